@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work began, and a second review later worked further cases through the plan and the requirements.
+Each entry gives the failing case found in the plan, its severity, the fix now in the Specification and the Interface, and the test or run that covers it.
+Bench runs are named ``test=NAME``, and ``make model`` runs the command-protocol and bank-port models.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The translation copy of the page-map word was reloaded only on a change of process. A process streaming 240 words while its pages move every 4 cycles has most words translated to old rows, later released to another carrier. A grant that grows the streaming process is missed, and the copy is random after reset.
+     - serious
+     - Every page-map write to the held process also writes the translation register in that cycle. Reset clears its valid bit. A word at or beyond 16 times the page count has no page.
+     - ``test=moves`` (moves and resizes of the streaming process), ``make model``
+   * - R2
+     - Each bank tracked one move, but a source row stays live for 10 to 16 cycles while moves start every 2 to 4. A late write-back to one move's source is compared with the next move and lost at the old row. Switching the map early lets a read of the destination overtake the move write.
+     - serious
+     - An open-move table per bank (8 entries), compared in the arbiter cycle. The planner waits while it is full. Accesses to the source after the bank's move read go to the destination, and reads wait for the move write. The map switches after all 16 move writes, and the source is released after old-map requests drain.
+     - ``make model`` (bank-port model), ``test=moves`` (stride-16 words during moves at ``MOVE_INTERVAL`` 2)
+   * - R3
+     - The page map and owner table were never initialized. A first grant after power-up reads a random count and releases rows of other processes. A core reset between the owner write and the page-map write of a grant leaves a row owned by nobody and never free.
+     - serious
+     - Validity is held in page-valid and process-valid registers, cleared by a core reset, which ends every allocation.
+     - ``test=reset_core`` (random SRAM start, reset in mid-grant), ``test=random``
+   * - R4
+     - ``rst_n`` falling between two edges left a registered ready high at the next edge, so a grant or beat was accepted at the edge that reset its logic and never answered.
+     - serious
+     - Ready registers are cleared by ``rst_ports`` one cycle before the logic resets (this replaces the plan's gating after the register, see case 5).
+     - ``test=reset_core``, ``test=reset_both`` (reset at every cycle offset of a transfer)
+   * - R5
+     - After a region change a carrier can be within quota with no free row in its region. A grant then waited for ever and blocked the shrink queued behind it.
+     - serious
+     - A grant that the free rows of the region cannot meet is refused at once with ``NOSPACE``. The quota test applies to grants that raise the carrier's total.
+     - ``test=grants`` (full memory, region change, grant then shrink)
+   * - R6
+     - A first transmission does not carry every word, so a later retransmission combined with the previous block's values, or with another process's on reused pages.
+     - serious
+     - A grant with ``new_block`` zero-fills every page of the process before its response, and beats of the process are held meanwhile (extended to every added page by case 1).
+     - ``test=grants`` (RV0 then RV2 over a reused process)
+   * - R7
+     - At ``MOVE_INTERVAL`` 2 moves need every bank port fully. A full flag seen through registered boundaries arrives at least four cycles late, so moves or beats reach a full queue and are lost or stalled.
+     - serious
+     - One port-queue entry is kept for write-backs. Moves and zero-fills use at most ``QUEUE_DEPTH`` - 1 entries, counted by per-bank credits at the planner.
+     - ``test=workload`` built at ``QUEUE_DEPTH`` 2 and 6, ``test=contention``
+   * - R8
+     - The page-map read on a change of process had no stage of its own, so each change cost a cycle: 30.1 LLRs per cycle at 16 beats per process, 28.4 with planner updates on the port.
+     - serious
+     - A page-map read stage ahead of translation with first claim on the port. Latency 10 cycles against the limit of 11.
+     - ``test=workload`` (change of process every 16 beats, ``FIGURE llr_per_cycle``), ``test=latency`` (``FIGURE combine_latency``)
+   * - R9
+     - The spine at x 104 had to carry ``dm_`` east, the slice bus west and the results of ``u_slice0`` and a mirrored ``u_slice3`` east, about 1,070 wires against about 750 tracks in 12 um.
+     - serious
+     - ``u_slice3`` unmirrored and facing a 36 um north strip that also takes ``dm_``, and a 24 um strip under the notch. Recounted from the slice's full port list, the spine still takes 79% of its tracks, above the 75% limit, and stays open (Specification, Routing and channel tracks).
+     - track table in the Specification (Floorplan), global-route overflow of ``sbm_top``
+   * - m1
+     - Gates that open only on a write strobe give their registers no edge during reset, so a register such as ``MOVE_INTERVAL`` comes up random.
+     - minor
+     - Every clock gate is open while its domain's reset is asserted.
+     - ``test=reset_core`` (register reset values read after a core reset)
+   * - m2
+     - During a core reset alone the APB bridge waited for an acknowledge that never came, so ``apb_pready`` stayed low.
+     - minor
+     - ``rst_n`` is synchronized into ``pclk`` and the bridge answers with PSLVERR, and the core side answers a request that it holds in reset with an error.
+     - ``test=reset_core`` (APB access during the core reset)
+   * - m3
+     - The mirrored ``u_slice3`` met the bump array at an offset the plan did not list, with the rails swapped.
+     - minor
+     - All slices R0, and the slice grid must hold at every offset within one period of the bump pattern.
+     - power-grid and IR run of ``sbm_slice`` at each offset
+   * - m4
+     - Three owner-table accesses per move saturated that port at one move every three cycles, below the rate the virus needs.
+     - minor
+     - Validity in registers, two accesses per move on each table, and the planner waits on the table ports.
+     - ``test=workload`` (``FIGURE cycles_per_move``)
+   * - m5
+     - Giving the slice tree the whole 80 ps leaves 20 ps for the top's part of the 100 ps, and the short branch to ``u_slice1`` runs 6 to 12 ps early at FF.
+     - minor
+     - Skew budget of 60 ps inside a slice and 40 ps for the top.
+     - sign-off skew of each level, flat timing across the hierarchy
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A grant that grows a live process without ``new_block`` gave it a row just freed by another process. The row kept the other process's LLRs, and the next retransmission combined with them.
+     - serious
+     - Every page that a grant adds is zero-filled before the response and before any beat can reach it. ``new_block`` still fills every page.
+     - ``test=grants`` (growth onto a reused row, then a retransmission of the added page)
+   * - 2
+     - A map write that lost the page-map port to a stage-2 read of the same process went in one cycle later. The translation register then loaded the old read data, and the process kept using the source row after it was released.
+     - serious
+     - A page-map write is also compared with the process whose read is in stage 2, and on a match the written word replaces the read data.
+     - ``test=moves`` (a change of process meeting a move's map write)
+   * - 3
+     - A shrink during an open move of the same process freed the source row and cut the count. The move then wrote the destination at an index beyond the count, so that row was lost until reset, and the freed source could be zero-filled into the redirected destination.
+     - serious
+     - The allocator waits until no move of the process is open before changing its pages, and the planner starts no move for a process with a grant in progress.
+     - ``test=moves`` (shrink with a move of the process open), ``make model``
+   * - 4
+     - Nothing limited the combining reads sent to one bank. Beats every cycle to words 0, 16, 32 and on overflowed the bank's queue, beats were lost and the in-order gather waited for ever.
+     - serious
+     - Per-bank combining credits (``QUEUE_DEPTH``) at distribution, backed by combining-queue entries that no other traffic takes and returned by ``comb_done``. A beat waits at distribution for its credit.
+     - ``test=contention`` (stride-16 words every cycle with moves running)
+   * - 5
+     - With an asynchronous reset assertion, ``dm_tready`` could fall inside the setup window of a running neighbour, which then took the beat as accepted and refused at once or went metastable. Static timing did not see the edge.
+     - serious
+     - Both edges of each reset are synchronized. Ready registers are cleared on a clock edge one cycle before the logic resets, and the minimum reset length includes those cycles. The ready outputs are now ordinary timed register outputs.
+     - ``test=reset_core``, ``test=reset_both``, port timing of ``dm_``, ``dec_`` and ``hc_``
+   * - 6
+     - BIST left every SRAM word at zero but kept the valid bits. Processes then read a count of 0 while their old rows stayed used, and the planner could write a moved row into process 0's map.
+     - serious
+     - The start of BIST clears page-valid, process-valid and the translation register's valid bit. BIST ends every allocation.
+     - ``test=bist`` (allocate, run BIST, check that every process holds 0 pages and grants start afresh)

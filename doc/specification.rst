@@ -1,0 +1,1042 @@
+Specification
+=============
+
+Watercress-SBM is the HARQ soft-buffer manager that sits beside one LDPC decoder cluster of an NR handset modem.
+It keeps the soft bits of 256 HARQ processes (16 carriers of 16 processes) in 16 LLR banks, combines each retransmission with the stored values at 32 LLRs per cycle, and passes the combined LLRs to the decoder.
+Software divides the memory among the carriers, the HARQ controller sizes each process with grants, and a planner compacts the memory by moving pages while combining goes on.
+The block is built in ASAP7 for a core clock of 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+Its ports, fields and registers, and the behaviour seen at them, are given in the Interface document.
+
+Levels
+------
+
+The slice partition is hardened once and placed four times. The top holds everything else and is hardened around the four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+     - planned cells
+     - SRAMs
+   * - slice partition
+     - ``sbm_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - four LLR banks with their bank ports, the 32-LLR combining datapath
+     - 24,000 each
+     - 4 ``fakeram_256x128``
+   * - top
+     - ``sbm_top``
+     - 1
+     - ingress, translation, distribution and gather, allocator, planner, drain tracker, page map and owner table, memory BIST, registers and APB bridge
+     - 17,000 (own logic)
+     - ``fakeram_256x128`` (page map), ``fakeram7_256x32`` (owner table)
+
+The slices are instantiated without parameter overrides, so every size comes from the package ``sbm_pkg``.
+
+.. list-table:: Sizing parameters
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ``QUEUE_DEPTH``
+     - 4
+     - entries of each bank's combining queue and port queue, allowed from 2 to 6
+   * - ``MOVE_ENTRIES``
+     - 8
+     - entries of each bank's open-move table
+   * - ``TAG_BITS``
+     - 4
+     - output slots and reorder window (16)
+   * - ``LLRS``
+     - 32
+     - LLRs per beat
+   * - ``BIST_FLUSH_CYCLES``
+     - 8
+     - wait after the last BIST command before the fail flags are read
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup and hold, modes ``func`` and ``shift``
+     - met at SS, and hold also at FF
+   * - static IR drop per rail at 1.25 times virus power
+     - 3% or less, at every level
+   * - clock skew
+     - 80 ps within a slice, 100 ps across the hierarchy
+   * - SLVT cells
+     - 25% of cells or less
+   * - combining latency without contention
+     - 11 cycles or less
+   * - sustained combining
+     - 32 LLRs per cycle while compaction moves a page every 4 cycles
+
+Memory organization
+-------------------
+
+A page is one row across all 16 LLR banks, so page numbers and row numbers are the same (0 to 255).
+Word ``w`` of a process lies in page index ``w[7:4]`` of that process, in bank ``w[3:0]``.
+Bank ``b`` is local bank ``b[3:2]`` of slice ``b[1:0]``.
+Consecutive words therefore go to different slices, and the combining load spreads evenly over all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - instances
+     - address
+     - word
+   * - LLR bank
+     - ``fakeram_256x128``
+     - 16, four in each slice
+     - row
+     - 32 stored 4-bit LLRs of one word of the page, LLR ``i`` in bits ``4i+3:4i``
+   * - page map
+     - ``fakeram_256x128``
+     - 1, top
+     - process
+     - rows of the process's pages and its page count
+   * - owner table
+     - ``fakeram7_256x32``
+     - 1, top
+     - row
+     - process that holds the row and the row's page index in it
+
+.. list-table:: Page-map word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``8i+7:8i`` (``i`` = 0 to 14)
+     - row of page index ``i``
+   * - 123:120
+     - page count, 0 to 15
+   * - 127:124
+     - 0
+
+.. list-table:: Owner-table word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - owning process
+   * - 11:8
+     - page index
+   * - 31:12
+     - 0
+
+Validity is held in registers and never in the SRAMs.
+A 256-bit page-valid vector marks every row that is held by a process or reserved as a move destination, and its inverse is the free map.
+A 256-bit process-valid vector marks every process that holds pages.
+A core reset and the start of memory BIST clear both, so the SRAM contents after power-up, a reset or BIST never matter, and both end every allocation.
+A page-map word is used only for a valid process, and an owner-table word only for a valid row.
+
+Every macro has one port, one access per cycle and full-word writes.
+Read data is valid in the cycle after the address is sampled, 218 ps after the clock before derate.
+The kit gives a typical timing view only, so every path to or from a macro carries a 10% derate.
+Each macro sits behind a wrapper (``sbm_sram_256x128``, ``sbm_sram_256x32``) that also holds its BIST collar.
+
+Combining pipeline
+------------------
+
+A beat passes through ten registers from ``dm_`` to ``dec_``.
+Without contention a beat accepted at one clock edge is presented on ``dec_`` nine edges later, a latency of 10 cycles against the limit of 11.
+The spare cycle is kept for a wire-pipelining register that placement may call for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - unit
+     - place
+   * - 1
+     - ingress register on ``dm_`` (beat, ``tlast``, slot tag)
+     - ``sbm_ingress``
+     - north strip, at the pins
+   * - 2
+     - page-map read (the SRAM samples the process on a change of process)
+     - ``sbm_translate``
+     - top column
+   * - 3
+     - translation register and translated request
+     - ``sbm_translate``
+     - top column
+   * - 4
+     - distribution register, drives one slice's request bus
+     - ``sbm_distribute``
+     - hub
+   * - 5
+     - slice input register
+     - ``sbm_slice``
+     - slice
+   * - 6
+     - bank arbiter, the SRAM samples the address
+     - ``sbm_bank_port``
+     - slice
+   * - 7
+     - read data, dequantize, add, saturate, sum register
+     - ``sbm_combine``
+     - slice
+   * - 8
+     - slice output register, requantized word into the bank's write-back slot
+     - ``sbm_slice``
+     - slice
+   * - 9
+     - gather register, in-order select
+     - ``sbm_gather``
+     - hub
+   * - 10
+     - output register on ``dec_``
+     - ``sbm_gather``
+     - hub
+
+The arithmetic of stages 7 and 8 is given in the Interface document (Combining).
+A stage-7 mux selects the read data of the issuing bank by a registered bank select, and the 32 lanes (``sbm_llr_lane``) work in parallel.
+
+Translation
+^^^^^^^^^^^
+
+Stage 2 reads the page-map word of a beat's process when that process differs from the one held in the translation register.
+The read has first claim on the page-map port and is never refused, so a change of process costs no cycle.
+Stage 3 holds the process, its page-map word and a valid bit, and turns (process, word) into slice ``w[1:0]``, local bank ``w[3:2]``, the row of page index ``w[7:4]``, and a kind.
+
+.. list-table:: Request kinds
+   :header-rows: 1
+
+   * - kind
+     - when
+     - slice action
+   * - ``KIND_COMBINE``
+     - process valid, ``w[7:4]`` below the page count, ``first`` = 0
+     - read the stored word, combine, write back
+   * - ``KIND_FIRST``
+     - process valid, ``w[7:4]`` below the page count, ``first`` = 1
+     - no read, dequantized value 0, write back
+   * - ``KIND_NOPAGE``
+     - process not valid, or ``w[7:4]`` not below the page count
+     - no bank access, output equals the new LLRs, nothing stored
+
+Every page-map write is snooped by translation.
+When it writes the held process, or the process whose read is in stage 2, the written word and the process-valid value after the write are loaded into the translation register in that cycle, in place of the SRAM data.
+Without the second comparison a map write that lost the port to a stage-2 read would leave the register holding the old row.
+A core reset and the start of BIST clear the register's valid bit.
+Beats of a process with a grant in progress are held at the input of stage 3, and every later beat waits behind them.
+When a request leaves stage 3 it raises its bank's bit of ``issue[15:0]`` for the drain tracker.
+
+Credits and reorder window
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ingress tags each beat with its sequence number modulo 16, which is also its output slot, and accepts a beat only while it holds a free slot.
+The slot returns when the beat leaves ``dec_``, so ``dec_tready`` low stops the input and never loses a beat.
+The gather keeps one entry per slot (256-bit result, ``nopage``, ``tuser[15:0]`` and ``tlast`` from the ingress) and sends the entries out in tag order.
+
+A slot is held for the 10 cycles of latency and one more to return it to the ingress count, so 11 slots just sustain full rate.
+The window has 16, the next power of two, and the 5 spare slots absorb a beat that waits at its bank for a few cycles (behind a write-back, or for a move write) without stopping the input.
+
+Distribution holds a beat while its bank has no combining credit.
+Each bank has ``QUEUE_DEPTH`` credits, one for each entry of its combining queue, and ``comb_done`` returns one when a request has finished (write-back done, or at issue for ``KIND_NOPAGE``).
+No other traffic takes those entries, so a stream of beats to one bank waits at distribution and never overflows its queue.
+The credit loop is about 7 cycles (distribution, slice input, read, sum, write-back, return), so one credit covers a bank that receives a beat every 16 cycles.
+
+Full-rate conditions
+^^^^^^^^^^^^^^^^^^^^
+
+The block accepts a beat on every cycle when all of the following hold:
+
+* ``dec_tready`` is high.
+* The beats are to consecutive words of one process, so each slice receives a beat every 4 cycles and each bank every 16 cycles, and each bank has a read and a write-back in those 16.
+* The process changes no more often than every 16 beats. The change itself costs nothing, and the limit leaves the page-map port free in 15 of 16 cycles for the planner and allocator.
+* No grant is in progress for the process.
+
+Compaction does not lower the rate, because combining reads and write-backs have priority at every bank port.
+Other patterns, such as several beats in a row to one bank, are processed correctly at a lower rate.
+
+Bank port
+---------
+
+Each bank has one port (``sbm_bank_port``), shared by combining reads and write-backs, page-move reads and writes, zero-fill writes and BIST.
+
+.. list-table:: Queues of one bank
+   :header-rows: 1
+
+   * - structure
+     - entries
+     - entry
+     - filled from
+   * - combining queue
+     - ``QUEUE_DEPTH``
+     - row, kind, tag, 256-bit new LLRs
+     - slice input register, bypassed when empty so that an uncontended request reaches the arbiter in stage 6
+   * - write-back slot
+     - 1 entry of the port queue
+     - row, 128-bit requantized word
+     - stage 8
+   * - maintenance entries
+     - ``QUEUE_DEPTH`` - 1 entries of the port queue
+     - move (source, destination, table index) or zero-fill (row)
+     - slice input register, in order
+   * - open-move table
+     - ``MOVE_ENTRIES`` (8)
+     - source ``s``, destination ``d``, phase, 128-bit word
+     - move read of ``s``
+
+The port queue keeps one entry for write-backs, and a combining read is issued only when its write-back has a place.
+The planner counts the maintenance entries with per-bank credits (``maint_credit``), so a maintenance operation never finds its queue full.
+
+Arbiter
+^^^^^^^
+
+In stage 6 the arbiter grants one access per bank, in this priority order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - access
+     - condition
+   * - 1
+     - combining read (queue head or bypassing request)
+     - the write-back slot is free, the slice's datapath slot is free this cycle (one combining read per slice per cycle, round-robin over the banks), and no older write to the same row is pending in the write-back slot or in a table entry in ``HELD`` whose source or destination matches
+   * - 2
+     - combining write-back
+     - the write-back slot is full
+   * - 3
+     - maintenance
+     - the oldest table entry in ``HELD`` writes ``d``, otherwise the port-queue head (move read of ``s``, or zero-fill write)
+
+``KIND_FIRST`` needs the datapath slot and the write-back slot but no read.
+``KIND_NOPAGE`` needs only the datapath slot.
+While ``bist_active`` is high the port makes BIST accesses only, and the top starts BIST only with traffic stopped.
+
+Open-move table
+^^^^^^^^^^^^^^^
+
+A move copies row ``s`` to row ``d`` in every bank, and stays open from its issue until its close.
+Each bank port holds every open move in its table, at the index that the planner chose.
+
+.. list-table:: Phases of a table entry
+   :header-rows: 1
+
+   * - phase
+     - entered when
+   * - ``READ``
+     - the move's read of ``s`` issues (its maintenance entry is freed and ``maint_credit`` pulses)
+   * - ``HELD``
+     - the read data is captured in the entry, the write of ``d`` is pending
+   * - ``WRITTEN``
+     - the write of ``d`` issues (``move_written`` pulses, in move order per bank)
+   * - free
+     - ``MAINT_CLOSE`` reaches the slice input register (no port access)
+
+The table has 8 entries, sized from the life of a move at ``MOVE_INTERVAL`` 2 (see Compaction rate).
+
+Move check
+^^^^^^^^^^
+
+In the arbiter cycle the row of every access is compared with the source of every open entry.
+Once a bank has read ``s`` for a move, every later access to ``s`` in that bank is served at ``d`` or by the table:
+
+* A combining write-back to ``s`` while the entry is in ``HELD`` replaces the held word and needs no port access. In ``READ`` it waits one cycle, until the word is captured, and then replaces it.
+* A combining read of ``s`` while the entry is in ``READ`` or ``HELD`` waits until it is ``WRITTEN``, then reads ``d``.
+* Any access to ``s`` while the entry is ``WRITTEN`` goes to ``d``.
+
+An access to ``s`` before the bank has read it for the move goes to ``s``, and the move then copies the new word.
+
+The check cannot be pipelined away.
+The table changes from one cycle to the next, and a move read of ``s`` can issue in the cycle just before a write-back to ``s``.
+A check made one cycle earlier would miss that read and send the write-back to ``s`` after the old word had been copied, so the write would be lost with the old row.
+Forwarding the table's next state into an earlier check is the same logic on a longer path.
+The comparison of one 8-bit row against 8 entries and the address select therefore sit between the queue head and the SRAM address pins, within one cycle.
+
+The ordering rules of the bank port and of the command protocol are model-checked (``make model``).
+The Models document states what each model covers and what it leaves out.
+
+Grants and allocation
+---------------------
+
+Each carrier owns a contiguous range of rows, its region, set in ``REGION[c]``, and the region size is its quota.
+The allocator (``sbm_allocator``) executes one grant at a time:
+
+#. Hold the beats of process ``p`` (``grant_busy``).
+#. Wait until every request of ``p`` already past translation is done (a drain slot) and no move of ``p`` is open.
+#. Read ``p``'s page-map word.
+#. Check the grant. A grant that raises the carrier's total above its quota is refused with ``QUOTA``. Otherwise a grant that adds more pages than the region has free rows is refused with ``NOSPACE``. A refusal changes nothing and is answered at once.
+#. Take the added rows from the free rows of the region, lowest first, set their page-valid bits and write their owner-table words.
+#. Zero-fill every added page, or every page of ``p`` for a grant with ``new_block``, and wait for ``zero_written`` from all 16 banks.
+#. Write ``p``'s page-map word (translation snoops it).
+#. For a shrink, release the highest page indices by clearing their page-valid bits.
+#. Update ``USED[c]`` and respond on ``hc_rsp_``.
+
+Zero-fill covers every page that a grant adds, not only those of a new transport block, because a first transmission does not carry every word.
+A page added in the middle of a block would otherwise keep the LLRs of its previous owner, and the next retransmission would combine with them.
+Beats of ``p`` are held for the whole grant, so no beat reaches a page before it is zero-filled.
+
+Defragmentation and page moves
+------------------------------
+
+With ``PLANNER_EN`` set, the planner (``sbm_planner``) scans the valid rows and reads the owner of each.
+A row whose owner's carrier region does not contain it is moved to the lowest free row ``d`` of that region, unless the owner has a grant in progress.
+The planner issues a move only when every bank has a maintenance credit, the open-move table has a free entry, and ``MOVE_INTERVAL`` cycles have passed since the last issue.
+
+.. list-table:: Life of a move (cycles from issue, estimated from the stage counts without contention)
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - set page-valid of ``d``, issue ``MAINT_MOVE`` (``s``, ``d``, table index) to all slices
+     - 0
+   * - hub register, slice input register, port queue
+     - 1 to 3
+   * - every bank reads ``s`` (credit returned), entry in ``READ``
+     - 4
+   * - word held, entry in ``HELD``
+     - 5
+   * - every bank writes ``d``, entry ``WRITTEN``
+     - 6
+   * - ``move_written`` from all 16 banks seen by the planner
+     - 8
+   * - page-map word of the owner read
+     - 9
+   * - page map (``d`` at the index) and owner table (``d`` to owner, index) written, translation updated
+     - 10
+   * - drain snapshot taken, last request translated with the old map written back
+     - 11 to 16
+   * - ``MAINT_CLOSE`` issued, page-valid of ``s`` cleared, entry free
+     - about 18
+
+The map switches to ``d`` only after all 16 banks have written it, so a read translated with the new map never overtakes the move's write.
+Row ``s`` is released only after every request translated with the old map has left the slices, so no late access to ``s`` can meet a new owner.
+Moves retire in order, and ``MOVE_COUNT`` counts the closes.
+
+The maintenance bus carries one operation per cycle to all four slices, in this order of priority: close, allocator zero-fill, planner move.
+Zero-fills and moves both need a maintenance credit in all 16 banks.
+
+Compaction rate
+^^^^^^^^^^^^^^^
+
+In the workload (``test=workload``) combining runs at full rate and the planner at ``MOVE_INTERVAL`` 2, and compaction must reach one move every 4 cycles.
+Each resource limits the move rate as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - use per move
+     - free share under full-rate combining
+     - least cycles per move
+   * - bank port
+     - 2 (read ``s``, write ``d``)
+     - 14 of 16 cycles
+     - 2.3
+   * - page-map port
+     - 2 (read, write)
+     - 15 of 16 cycles
+     - 2.1
+   * - owner table
+     - 2 or more (owner read during the scan, write)
+     - all
+     - 2
+   * - maintenance bus
+     - 2 (move, close)
+     - all
+     - 2
+   * - open-move table, 8 entries
+     - one entry for about 18 cycles
+     -
+     - 2.25
+   * - maintenance credits, ``QUEUE_DEPTH`` - 1 per bank
+     - one credit for about 5 cycles (issue to read)
+     -
+     - 5 / (``QUEUE_DEPTH`` - 1)
+
+The bank port sets the rate, at about one move every 2.3 cycles.
+The table size follows from it.
+With a life of about 18 cycles, 8 entries allow one move every 2.25 cycles, which matches the bank port, and at the required rate of one move every 4 cycles they hold moves whose life has stretched to 32 cycles under contention.
+At ``QUEUE_DEPTH`` 2 the single maintenance credit per bank limits compaction to about one move every 5 cycles, below the required rate, so the workload at that depth is expected to miss the move-rate target.
+From ``QUEUE_DEPTH`` 3 the credits allow one move every 2.5 cycles or better.
+
+Drain tracking
+--------------
+
+The drain tracker (``sbm_drain``) tells the allocator and the planner when every combining request translated before a given moment has finished.
+A client takes a slot, which records for each of the 16 banks the number of requests issued at stage 3 and not yet done.
+Each later ``comb_done`` of a bank counts that bank's figure down, and the slot is done when all 16 figures are zero.
+A bank completes its requests in issue order, so the first completions after the snapshot are exactly the requests that were outstanding at it.
+
+Memory BIST
+-----------
+
+One March C- controller (``sbm_mbist``) tests all 18 macros at once with solid all-zero and all-one words.
+All macros have 256 words, so they run in step.
+
+.. list-table:: March C- elements
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - 1
+     - either
+     - write 0
+   * - 2
+     - up
+     - read 0, write 1
+   * - 3
+     - up
+     - read 1, write 0
+   * - 4
+     - down
+     - read 0, write 1
+   * - 5
+     - down
+     - read 1, write 0
+   * - 6
+     - either
+     - read 0
+
+The test makes 10 accesses per word, 2,560 cycles in all, and leaves every word at zero.
+The slices receive one narrow command bus (address, read, write, data bit, expected bit, clear), registered at the slice input so that every collar sees the same command in the same cycle.
+Each collar registers the read and the expected bit with the SRAM access and compares the read data in the next cycle, so the controller needs no knowledge of the path latency.
+Fail flags are sticky until ``bist_clear``, and the controller reads them ``BIST_FLUSH_CYCLES`` (8) after its last command.
+
+When ``BIST_CTRL`` is written the controller stops new commands and moves (``bist_hold``), closes the ingress, and waits until the reorder window is empty, no grant is in progress and no move is open.
+It then clears the fail flags, the page-valid and process-valid vectors and the translation register's valid bit, and runs the test.
+BIST therefore ends every allocation, as a core reset does.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - domain
+   * - ``clk``
+     - 943 ps
+     - 5 ns
+     - core, both levels
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 5 ns
+     - APB side of the bridge (top only)
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% OCV on cells and nets.
+The register file is in the core domain behind an APB bridge (``sbm_apb_bridge``) whose APB side runs on ``pclk``.
+The bridge passes each access as a request toggle synchronized into ``clk`` and receives an acknowledge toggle back, with the read data held stable until it is taken.
+
+Resets
+^^^^^^
+
+Both resets are active low and reach the logic through a two-flop synchronizer in their own clock domain (``sbm_reset_sync``), on assertion as well as release.
+No register has an asynchronous reset.
+ASAP7 scan flip-flops have no reset pin, and a ready output that fell between clock edges could be taken as accepted by one flip-flop of a running neighbour and as refused by another.
+Control state resets synchronously, and registers that hold only data have no reset.
+
+The core reset runs through a chain of registers.
+The synchronizer output is ``rst_ports``, which clears the registers of ``dm_tready``, ``hc_cmd_ready``, ``dec_tvalid`` and ``hc_rsp_valid``.
+One flip-flop later it becomes ``rst_core``, which resets the rest of the top and is sent to the slices, and each slice registers it once more.
+A ready register is set only at an edge at which ``rst_core`` is already low.
+
+.. list-table:: Core reset, by clock edge (``k`` and ``m`` are the first edges that sample ``rst_n`` low and high)
+   :header-rows: 1
+
+   * - edge
+     - on assertion
+     - on release
+   * - ``k``, ``m``
+     - first synchronizer stage changes
+     - first synchronizer stage changes
+   * - +1
+     - ``rst_ports`` asserted
+     - ``rst_ports`` released
+   * - +2
+     - ready and output-valid registers cleared, ``rst_core`` asserted
+     - ``rst_core`` released
+   * - +3
+     - top logic reset, slice copy asserted
+     - top logic runs, ready registers may be set, slice copy released
+   * - +4
+     - slice logic reset
+     - slice logic runs, first transfer can be accepted
+
+The ports are therefore closed one cycle before the logic behind them resets, and open no earlier than one cycle after it runs again.
+``rst_n`` is also synchronized into ``pclk`` (``core_in_reset_p``), and ``presetn`` is synchronized into ``pclk`` as ``rst_apb``.
+
+The Interface document (Resets) sets the minimum lengths at 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``.
+``rst_n`` needs 4 cycles for the chain.
+One may be lost where the first stage samples near an edge, the ports clear one cycle ahead of the top, the slices follow one cycle behind it, and every register of the block must then be in reset at a common edge.
+Three more let a request already in the APB request synchronizer reach the core side of the bridge and be answered inside the reset, and the eighth is margin.
+
+A core reset of minimum length (7.5 ns) is shorter than one ``pclk`` period and may never be seen by ``core_in_reset_p``.
+The bridge therefore does not rely on it alone.
+While ``core_in_reset_p`` is high the APB side answers every new access with PSLVERR without passing it on.
+A request that the core side holds, or receives, while ``rst_core`` is asserted is answered with an error, reads 0 and writes nothing.
+In this way the bridge never waits for an acknowledge that a reset has discarded.
+
+``presetn`` resets the APB side of the bridge only.
+A request already passed to the core domain is carried out there (a write takes effect) and its acknowledge comes back within one core access and two ``pclk`` synchronizer stages.
+Four cycles cover that return and one cycle lost at sampling, so the bridge leaves reset with no request outstanding and the first access after it completes normally.
+
+Modes and scan
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 200 MHz
+
+Scan is full scan, with chains per clock domain and per level.
+Every slice has its own chains on its own scan ports, so the hardened slice carries them.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains on ``clk``
+     - chains on ``pclk``
+     - block ports
+   * - ``sbm_top``
+     - 2
+     - 1
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``u_sliceK`` (``K`` = 0 to 3)
+     - 2
+     - 0
+     - ``scan_in[4+2K:3+2K]``, ``scan_out[4+2K:3+2K]``
+
+Chains are stitched by location after placement, and no chain ends on the first stage of a synchronizer.
+Chain lengths come from scan insertion.
+
+Clock gating
+^^^^^^^^^^^^
+
+Wide data registers that load on an enable (groups of 32 flip-flops or more) are clocked through ``sbm_clkgate``, which wraps the ICG cell ``ICGx1_ASAP7_75t_R``.
+Smaller registers use plain enables.
+The gate enable is the load condition OR ``cg_open`` OR the domain's reset, and its test enable is ``scan_en`` OR ``test_mode``.
+A gate is open while its domain is in reset, so registers behind a gate that would open only on a write strobe still receive their synchronous reset.
+``CTRL.CG_OPEN`` forces every gate open, which the workload uses as the power virus, and reaches the slices as ``cg_open``.
+
+Floorplan
+---------
+
+The outline is an L, a 336 x 392 um rectangle whose northeast quarter is left for the decoder cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - size (um)
+     - orientation
+   * - bounding rectangle
+     - 0
+     - 0
+     - 336 x 392
+     -
+   * - notch (not part of the block)
+     - 168
+     - 196
+     - 168 x 196
+     -
+   * - ``u_slice0``
+     - 0
+     - 0
+     - 104 x 172
+     - R0
+   * - ``u_slice1``
+     - 116
+     - 0
+     - 104 x 172
+     - R0
+   * - ``u_slice2``
+     - 232
+     - 0
+     - 104 x 172
+     - R0
+   * - ``u_slice3``
+     - 0
+     - 184
+     - 104 x 172
+     - R0
+   * - top column
+     - 116
+     - 184
+     - 52 x 208
+     -
+   * - north strip
+     - 0
+     - 356
+     - 116 x 36
+     -
+   * - spine (channel above ``u_slice0`` and ``u_slice1``)
+     - 0
+     - 172
+     - 168 x 12
+     -
+   * - strip under the notch
+     - 168
+     - 172
+     - 168 x 24
+     -
+
+Channels between slices are 12 um wide.
+The hub, at the notch corner (168, 196), holds distribution, gather and the ``dec_`` output registers.
+The top column holds translation, the page map, the owner table, the allocator, the planner, the drain tracker, the registers and the BIST controller.
+The ingress registers sit in the north strip beside the ``dm_`` pins.
+
+A slice holds its four banks (16.72 x 84 um each) in two columns of two, the left column mirrored, so that every bank's pins (left edge, M4) face a central logic column of about 66 um.
+The slice pins lie on the top edge of that column.
+``u_slice0`` to ``u_slice2`` face the spine and the strip under the notch, and ``u_slice3`` faces the north strip.
+Utilization is cell, tap and macro area over core area, 53% in the slice.
+The slice is 17,888 um\ :sup:`2`, and its macros take 5,618 um\ :sup:`2` (31%), which leaves 3,863 um\ :sup:`2` for cells and taps at 53%, about 0.16 um\ :sup:`2` per cell at 24,000 cells.
+The L is 98,784 um\ :sup:`2`, of which the slices take 71,552 um\ :sup:`2`.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - place
+   * - ``dm_``
+     - west
+     - at the north strip (y 356 to 392)
+   * - ``dec_``
+     - both inner edges of the notch
+     - near its corner (168, 196)
+   * - ``hc_cmd_``, ``hc_rsp_``, ``apb_``, clocks, resets, test
+     - south
+     - at the channel between ``u_slice0`` and ``u_slice1`` (x 104 to 116), running up it on vertical layers
+
+Routing and channel tracks
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice routes signals up to M6 and the top up to M7, and M8 and M9 carry power.
+Over a slice the top has only M7, which is vertical, so every east-west bus crosses in a channel or strip on M2, M4 and M6.
+Those give about 26, 21 and 16 tracks per um of height, 63 in all, and the vertical M3, M5 and M7 give the same in a channel's width.
+Each slice has these ports besides its clock:
+
+.. list-table:: Slice signal ports
+   :header-rows: 1
+
+   * - group
+     - in
+     - out
+   * - request (``req_``)
+     - 273
+     -
+   * - result (``res_``)
+     -
+     - 261
+   * - maintenance (``maint_``)
+     - 22
+     -
+   * - BIST (``bist_``)
+     - 14
+     - 4
+   * - completions and credits (``comb_done``, ``maint_credit``, ``move_written``, ``zero_written``)
+     -
+     - 16
+   * - reset, scan and clock-gate control
+     - 6
+     - 2
+   * - total
+     - 315
+     - 283
+
+Every cut must stay below 75% of its tracks.
+
+.. list-table:: Busiest cuts
+   :header-rows: 1
+
+   * - cut
+     - carries
+     - wires
+     - tracks
+     - use
+   * - spine at x 104 (y 172 to 184)
+     - ``u_slice0``
+     - 598
+     - 756
+     - 79%
+   * - north strip at x 104 (y 356 to 392)
+     - ``u_slice3``, ``dm_``
+     - 874
+     - 2,268
+     - 39%
+   * - strip under the notch at x 220 (y 172 to 196)
+     - ``u_slice2``, ``dec_``
+     - 874
+     - 1,512
+     - 58%
+   * - south channel, x 104 to 116
+     - ``hc_``, ``apb_``, clocks, resets, test
+     - 241
+     - 756
+     - 32%
+
+The spine is over the limit.
+Its request and result buses alone take 534 tracks (71%), and the other 64 wires of ``u_slice0`` take it to 79%.
+Every slice pin is on the top edge, and ``u_slice0`` and ``u_slice3`` touch the west edge of the outline, so the only other way to ``u_slice0``'s pins is down M7 over ``u_slice3`` from the north strip.
+Routing those 64 wires that way would leave the spine at 71% and the north strip at 41%.
+This cut stays open until the top's global route, whose overflow decides it.
+
+Clock tree
+----------
+
+The clock enters on the south edge at the channel between ``u_slice0`` and ``u_slice1`` and runs up it to a root in the top column, near the centroid of the four slice clock pins.
+With each slice clock pin at the middle of its slice's top edge, the centroid is (139, 218).
+
+.. list-table:: Branches from the root
+   :header-rows: 1
+
+   * - branch
+     - slice clock pin (um)
+     - length from (139, 218) (um)
+   * - ``u_slice0``
+     - (52, 172)
+     - 133
+   * - ``u_slice1``
+     - (168, 172)
+     - 75
+   * - ``u_slice2``
+     - (284, 172)
+     - 191
+   * - ``u_slice3``
+     - (52, 356)
+     - 225
+
+The top tree balances the four branches by delay, and its own registers are balanced to the slice pins' arrival plus the slice's insertion delay from its timing model.
+Every slice copy has the same tree, so the slices differ only by their branch.
+
+Skew is budgeted at 60 ps inside a slice and 40 ps for the top's part.
+Between two registers in different slices the skew is at most the difference of their slices' pin arrivals plus the spread inside a slice, 40 + 60 = 100 ps, which meets the 100 ps limit across the hierarchy.
+Inside a slice 60 ps leaves 20 ps of the 80 ps limit.
+The top needs its 40 ps because the branches differ by 150 um of wire, and wire and buffer delay scale differently between SS and FF, so the short branch to ``u_slice1`` runs early at FF.
+Registers on port paths are held within the sign-off's port-skew bound of the mean arrival.
+
+Power grid and IR drop
+----------------------
+
+Supply comes from a bump array at 50 um pitch over the whole outline.
+VDD and VSS alternate from one bump column to the next, so each supply repeats every 100 um in x and every 50 um in y.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+   * - top
+     - M9
+     - straps under the bump columns
+   * - top
+     - M8
+     - straps
+   * - top
+     - M7
+     - vertical straps that drop onto the slice M6 straps, and top signals
+   * - slice
+     - M6
+     - horizontal straps, the slice's supply pins
+   * - slice
+     - M5
+     - vertical straps
+   * - slice
+     - M1, M2
+     - cell rails
+
+.. list-table:: Slice offsets to the bump array
+   :header-rows: 1
+
+   * - instance
+     - x offset (um, period 100)
+     - y offset (um, period 50)
+   * - ``u_slice0``
+     - 0
+     - 0
+   * - ``u_slice1``
+     - 16
+     - 0
+   * - ``u_slice2``
+     - 32
+     - 0
+   * - ``u_slice3``
+     - 0
+     - 34
+
+One slice grid serves all four instances, so it must meet its IR limit with the supply entering at every offset within one period, not only at these four.
+
+Static IR drop is linear in current, so the limit of 3% at 1.25 times virus power is 2.4% at virus power.
+A slice cell sees the top's drop at its slice's M6 pins plus the slice's own drop, so the two levels share the 2.4%.
+The slice gets 0.7%, from its M6 pins to its cells, and the top 1.7%, from the bumps to its own cells and the slice pins.
+The top's share is the larger because its grid carries the current of the whole block from bumps of each supply up to 100 um apart, while a slice spreads its own current over the short distance between its straps.
+The worst top drop is expected at the hub, where clock buffers, gather logic and bank activity meet at the notch corner.
+Hot spots are cleared with local straps, added vias and spread clock buffers, first at the hub, and straps added there take tracks from the strip under the notch.
+
+The virus is the workload run (``test=workload``): combining at full rate on words that alternate between all-zero and all-one LLRs, compaction at ``MOVE_INTERVAL`` 2, and every clock gate open.
+Macro power is counted at 5 mW for each ``fakeram_256x128`` and 2 mW for the ``fakeram7_256x32``.
+These figures rest on typical-only SRAM models, so the IR results are estimates.
+
+.. list-table:: Power and IR at virus power
+   :header-rows: 1
+
+   * - item
+     - slice (each)
+     - top (own)
+     - block
+   * - macro power
+     - 20 mW
+     - 7 mW
+     - 87 mW
+   * - logic power
+     - to be measured
+     - to be measured
+     - to be measured
+   * - static IR limit
+     - 0.7%
+     - 1.7%
+     - 2.4%
+   * - static IR drop
+     - to be measured
+     - to be measured
+     - to be measured
+
+Timing budgets
+--------------
+
+Every slice input is registered inside the slice and every slice output leaves from a register, so the partition boundary carries whole cycles.
+The slice SDC gives the outside part of each boundary path 60% of the period (566 ps), counted from the mean clock arrival.
+That covers the top's register and up to about 280 um of wire (hub to ``u_slice3``), and leaves the slice the rest for the way between its pin and its register.
+
+The block's ports are constrained from the mean clock arrival at their registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+
+.. list-table:: Port budgets (mode ``func``)
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside delay, each way
+     - left inside before uncertainty
+   * - ``dm_``
+     - ``clk``
+     - 380 ps
+     - 563 ps
+   * - ``dec_``
+     - ``clk``
+     - 425 ps
+     - 518 ps
+   * - ``hc_cmd_``, ``hc_rsp_``
+     - ``clk``
+     - 470 ps
+     - 473 ps
+   * - ``apb_``
+     - ``pclk``
+     - 4 ns
+     - 6 ns
+
+The ``dm_`` ingress registers and the ``dec_`` output registers sit beside their pins.
+Paths to and from macros carry the 10% derate for typical-only views.
+
+.. list-table:: Timing results
+   :header-rows: 1
+
+   * - figure
+     - ``sbm_slice``
+     - ``sbm_top``
+   * - setup WNS, ``func``, SS
+     - to be measured
+     - to be measured
+   * - hold WNS, ``func``, FF
+     - to be measured
+     - to be measured
+   * - setup and hold WNS, ``shift``
+     - to be measured
+     - to be measured
+   * - clock skew
+     - to be measured
+     - to be measured
+
+Size estimate
+-------------
+
+The cell counts are planned figures and are fixed at the first synthesis, where ``QUEUE_DEPTH`` is set within 2 to 6 to bring the total nearest 113,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - first synthesis
+   * - ``sbm_slice``, each
+     - 24,000
+     - to be measured
+   * - ``sbm_top``, own logic
+     - 17,000
+     - to be measured
+   * - block (four slices and the top)
+     - 113,000
+     - to be measured
+
+Most of a slice is registers.
+At ``QUEUE_DEPTH`` 4 it holds about 10,700 flip-flops: 4,320 in the combining queues (4 banks, 4 entries of 270 bits), 4,672 in the open-move tables (4 banks, 8 entries of 146 bits), about 800 in the write-back slots and maintenance entries, and about 900 in the boundary and sum registers.
+The rest of the 24,000 cells select queue entries, make the move check, form the 32 lanes and buffer the buses.
+In the top the reorder window is the largest part, 16 slots of 274 bits.
+
+``QUEUE_DEPTH`` moves the size most, by 270 flip-flops per bank for each step, 4,320 over the 16 banks with their selection logic.
+It changes the credits and the latency under contention, and at 2 it limits the move rate (see Compaction rate). It does not change the full-rate throughput or the uncontended latency.
+
+.. list-table:: Effect of ``QUEUE_DEPTH``
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - combining credits per bank
+     - maintenance credits per bank
+     - combining-queue flip-flops (16 banks)
+     - least cycles per move from the credits
+   * - 2
+     - 2
+     - 1
+     - 8,640
+     - 5
+   * - 3
+     - 3
+     - 2
+     - 12,960
+     - 2.5
+   * - 4
+     - 4
+     - 3
+     - 17,280
+     - 1.7
+   * - 5
+     - 5
+     - 4
+     - 21,600
+     - 1.25
+   * - 6
+     - 6
+     - 5
+     - 25,920
+     - 1
