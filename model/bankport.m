@@ -6,7 +6,7 @@ const
   VERSIONS: 2;
   IN_FLIGHT: 2;
   STALL_LIMIT: 2;
-  QUIET_LIMIT: 12;
+  QUIET_LIMIT: 9;
 
 type
   row_t: scalarset(ROWS);

@@ -286,7 +286,7 @@ end;
 
 procedure zero_written(b: bank_t);
 begin
-  if grant_phase != WAIT_ZERO & grant_phase != FILL | zero_pending[b] = 0 then
+  if (grant_phase != WAIT_ZERO & grant_phase != FILL) | zero_pending[b] = 0 then
     error "zero_written without a zero-fill";
   endif;
   zero_pending[b] := zero_pending[b] - 1;
