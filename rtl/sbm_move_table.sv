@@ -1,0 +1,190 @@
+module sbm_move_table
+  import sbm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  cg_open,
+  input  logic                  test_enable,
+  input  logic [7:0]            read_row,
+  output logic                  read_wait,
+  output logic                  read_redirect,
+  output logic [7:0]            read_dst,
+  input  logic [7:0]            wb_row_next,
+  output logic                  wb_wait,
+  output logic                  wb_replace,
+  output logic                  wb_redirect,
+  output logic [7:0]            wb_dst,
+  output logic                  held_ready,
+  output logic [7:0]            held_dst,
+  output logic [LLRS*4-1:0]     held_data,
+  input  logic                  open_ready,
+  input  logic                  open,
+  input  logic [$clog2(MOVE_ENTRIES)-1:0] open_index,
+  input  logic [7:0]            open_src,
+  input  logic [7:0]            open_dst,
+  input  logic                  write,
+  input  logic                  wb_pending,
+  input  logic [LLRS*4-1:0]     replace_word,
+  input  logic [LLRS*4-1:0]     rdata,
+  input  logic                  close,
+  input  logic [$clog2(MOVE_ENTRIES)-1:0] close_index,
+  input  logic                  zero_fill
+);
+
+  logic [MOVE_ENTRIES-1:0]              reading;
+  logic [MOVE_ENTRIES-1:0]              holding;
+  logic [MOVE_ENTRIES-1:0]              written;
+  logic [MOVE_ENTRIES-1:0]              newest;
+  logic [MOVE_ENTRIES-1:0][7:0]         src;
+  logic [MOVE_ENTRIES-1:0][7:0]         dst;
+  logic [MOVE_ENTRIES-1:0][7:0]         src_next;
+  logic [MOVE_ENTRIES-1:0][LLRS*4-1:0]  data;
+  logic [MOVE_ENTRIES-1:0]              read_src_hit;
+  logic [MOVE_ENTRIES-1:0]              read_dst_hit;
+  logic [MOVE_ENTRIES-1:0]              wb_hit;
+  logic [MOVE_ENTRIES-1:0]              oldest;
+  logic [MOVE_ENTRIES-1:0]              opening;
+  logic [MOVE_ENTRIES-1:0]              preload;
+  logic [MOVE_ENTRIES-1:0]              closing;
+  logic                                 capture;
+  logic [MOVE_ENTRIES-1:0]              replacing;
+  logic [LLRS*4-1:0]                    load_word;
+
+  // row compare
+  always_comb begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      read_src_hit[i] = (src[i] == read_row);
+      read_dst_hit[i] = (dst[i] == read_row);
+    end
+  end
+
+  // the write-back row is known a cycle ahead, so its compare is registered to keep it
+  // off the replace path, which selects 128 data bits
+  always_comb begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      src_next[i] = preload[i] ? open_src : src[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      wb_hit[i] <= (src_next[i] == wb_row_next);
+    end
+  end
+
+  // combining read of s waits for the move write, then reads d
+  // a read sent to d also waits while any move of this bank is between its read and its
+  // write, which covers a d that another open move reads or writes
+  assign read_redirect = |(written & read_src_hit);
+  assign read_wait = |((reading | holding) & (read_src_hit | read_dst_hit)) | (read_redirect & |(reading | holding));
+
+  // write-back to s replaces the held word, or goes to d once it is written
+  assign capture = |reading;
+  assign wb_wait = capture & |((reading | holding) & wb_hit);
+  assign wb_replace = ~capture & |(holding & wb_hit);
+  assign replacing = {MOVE_ENTRIES{wb_pending & ~capture}} & holding & wb_hit;
+  assign wb_redirect = |(written & wb_hit);
+
+  always_comb begin
+    read_dst = '0;
+    wb_dst = '0;
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      read_dst = read_dst | ({8{written[i] & read_src_hit[i]}} & dst[i]);
+      wb_dst = wb_dst | ({8{written[i] & wb_hit[i]}} & dst[i]);
+    end
+  end
+
+  // oldest held move
+  // at most two moves are reading or held, because a held move blocks the next move read,
+  // so the older of two held entries is the one that was not opened last
+  assign oldest = |(holding & ~newest) ? (holding & ~newest) : (holding & newest);
+  assign held_ready = |holding;
+
+  always_comb begin
+    held_dst = '0;
+    held_data = '0;
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      held_dst = held_dst | ({8{oldest[i]}} & dst[i]);
+      held_data = held_data | ({LLRS*4{oldest[i]}} & data[i]);
+    end
+  end
+
+  // phase
+  always_comb begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      opening[i] = open && open_index == $clog2(MOVE_ENTRIES)'(i);
+      preload[i] = open_ready && open_index == $clog2(MOVE_ENTRIES)'(i) && !(reading[i] || holding[i] || written[i]);
+      closing[i] = close && close_index == $clog2(MOVE_ENTRIES)'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= '0;
+      holding <= '0;
+      written <= '0;
+      newest <= '0;
+    end else begin
+      reading <= opening;
+      holding <= (holding & ~(oldest & {MOVE_ENTRIES{write}})) | reading;
+      written <= (written & ~closing) | (oldest & {MOVE_ENTRIES{write}});
+      if (open) begin
+        newest <= opening;
+      end
+    end
+  end
+
+  // rows of the next move are loaded while its entry is still free, so the late port
+  // decision only sets the phase
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      src[i] <= src_next[i];
+      if (preload[i]) begin
+        dst[i] <= open_dst;
+      end
+    end
+  end
+
+  // held data
+  // cg_open clocks every entry, so the load term also holds the data in the register
+  assign load_word = capture ? rdata : replace_word;
+
+  for (genvar i = 0; i < MOVE_ENTRIES; i++) begin : g_data
+    logic              data_load;
+    logic              data_clk;
+    logic [LLRS*4-1:0] stored;
+
+    assign data[i] = stored;
+    assign data_load = reading[i] | replacing[i];
+
+    sbm_clkgate u_gate (
+      .clk         (clk),
+      .enable      (data_load | cg_open | rst),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (data_load) begin
+        stored <= load_word;
+      end
+    end
+  end
+
+  // synthesis translate_off
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!close || written[close_index]) else $error("close of entry %0d that is not written", close_index);
+      assert (!open || !(reading[open_index] || holding[open_index] || written[open_index])) else $error("move into open entry %0d", open_index);
+      assert (!zero_fill || !(|((reading | holding | written) & source_match(open_src)))) else $error("zero-fill of row %0d, the source of an open move", open_src);
+    end
+  end
+
+  function automatic logic [MOVE_ENTRIES-1:0] source_match(input logic [7:0] row);
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      source_match[i] = (src[i] == row);
+    end
+  endfunction
+  // synthesis translate_on
+
+endmodule
