@@ -1,0 +1,169 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench, ``sbm_tb``, written from the Interface document.
+It drives ``sbm_top`` through its ports only and compares every output beat, every grant response and every register read with an untimed reference model.
+The slices are tested where they stand, inside the top.
+The testbench builds with Verilator (``--binary --timing``) and runs once for each entry of its run list, each run ending in ``BENCH PASS`` or ``BENCH FAIL``.
+``signoff run signoff/sbm_top.toml --only design,bench`` builds and runs it as the sign-off does.
+
+Testbench
+---------
+
+The testbench is a clock generator, a set of port drivers, a scoreboard and the reference model.
+``clk`` runs at the period given by ``+period_ns`` (943 ps in every run) and ``pclk`` at 10 ns with an unrelated phase, so the two clocks drift against each other.
+Both resets are asserted at arbitrary times between clock edges, as an asynchronous reset would be.
+
+The demapper driver presents beats from a queue and holds each beat until it is accepted.
+The HARQ controller driver presents grants from a queue and keeps to the controller's rules of the Interface document (Grants): no beat of a process is presented from the presentation of its grant until the response is taken, and a grant waits until every beat of its process still in flight goes to a page that the grant leaves as it is.
+A command also waits until every beat queued before it has been presented, so that beats and commands keep the order of the test.
+The decoder and the response port take their transfers with a ready that is always high, toggling or random, as each run sets.
+The APB master performs AMBA 3 transfers and is itself reset by ``presetn``, which abandons its access in progress.
+The SRAM macros are simulated by behavioural models with the kit's module names and pins. A read takes one cycle, a write replaces the word, and the contents start random, so that no test can depend on SRAM contents after reset.
+
+Every transfer is checked at the clock edge where it happens.
+An accepted beat is combined by the reference model at once, and the expected output beat is queued.
+A grant is applied when its response is taken, which gives the same result because no beat of its process is in flight to a page that it changes.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+The reference model keeps what the ports can see: the 4-bit LLRs stored for every word of every process, the page count of each process, the pages held by each carrier, ``NOPAGE_COUNT`` and the registers.
+It applies the combining arithmetic of the Interface document, the zero-fill of added pages and of every page of a new block, the release of the highest page indices, ``NOPAGE`` and the two refusals.
+A core reset and memory BIST end every allocation in the model.
+
+``QUOTA`` depends only on page counts and is always predicted.
+``NOSPACE`` depends on which rows are free, and page moves are invisible at the ports, so the model predicts it only in the following states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - when
+     - ``NOSPACE`` prediction
+   * - exact
+     - from reset or BIST, as long as the planner has no row to move; grants take the lowest free rows of the region, lowest page index first
+     - exact
+   * - settled
+     - after the planner has been seen idle (``STATUS`` bit 0 clear and ``MOVE_COUNT`` unchanged over several reads), with every region large enough for its carrier and holding no row that another carrier can own
+     - never, since the region then has at least as many free rows as the quota allows
+   * - unknown
+     - otherwise
+     - either ``OK`` or ``NOSPACE`` is accepted, and the model follows the response
+
+Where a grant both exceeds the quota and lacks free rows, the model expects ``QUOTA``.
+
+Checks in every run
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - check
+   * - ``dec_`` beats
+     - data, ``dec_tuser`` and ``dec_tlast`` of each beat equal the model's, in the order the beats were accepted; no beat without an accepted input
+   * - ``dec_`` and ``hc_rsp_`` handshake
+     - a valid beat or response is held unchanged until it is taken
+   * - grant responses
+     - process, page count, status, tag, ``carrier_used`` and the zero fields, in command order
+   * - latency
+     - beats marked as uncontended are presented for the decoder exactly 10 cycles after their acceptance
+   * - outputs between edges
+     - core outputs change only at a rising ``clk`` edge and APB outputs only at a rising ``pclk`` edge
+   * - core reset
+     - ``dm_tready`` and ``hc_cmd_ready`` low, and ``dec_tvalid`` and ``hc_rsp_valid`` low, from the third rising edge after ``rst_n`` is sampled low until the second rising edge after it is sampled high; no transfer accepted in that time
+   * - APB
+     - every access completes within 400 ``pclk`` cycles, and a read with ``apb_pslverr`` returns 0
+   * - end of run
+     - nothing left in flight; ``NOPAGE_COUNT`` and ``USED[c]`` equal the model's
+   * - watchdog
+     - the run ends within 60 us of simulated time
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``.
+Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and the protocol-model counterexamples as in the Models document (Counterexamples), in their order there (A to D).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 20
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``workload``
+     - The power virus. Eight processes of two carriers hold 15 pages each, ``CTRL.CG_OPEN`` is set, ``MOVE_INTERVAL`` is 2 and ``PLANNER_EN`` is set. The regions of both carriers swap between two areas every 150 cycles, so that about half of the rows are always outside their region. Beats arrive on every cycle, 16 consecutive words of one process and then the next, alternating between all-zero and all-one LLRs. Over a window of about 2,700 cycles between two reads of ``MOVE_COUNT`` the run measures the LLRs accepted per cycle and the cycles per completed move, and fails if no page moved.
+     - R7, R8, m4
+   * - ``latency``
+     - Register reset values, read and write of every writable register, unlisted and read-only addresses. Isolated beats and back-to-back consecutive words, each of which must take exactly 10 cycles, then 600 beats of extreme, small and rounding-edge LLRs to two processes with words beyond their pages. ``NOPAGE_COUNT`` is read and cleared.
+     - R8, combining arithmetic
+   * - ``moves``
+     - Six processes stream 16 words at a time with a new process every block while their regions swap at ``MOVE_INTERVAL`` 4, and ``dm_tready`` must stay high on every cycle of a 1,500-cycle window. A process then streams while its pages move and its grant changes through 10, 4, 12, 12 with ``new_block``, 0, 7, 15 and 3 pages, with beats to its kept pages in flight at each grant. At ``MOVE_INTERVAL`` 2, beats change process every one to three beats, half of them stride-16 words, while one carrier moves. Then a change of process on every beat keeps the page-map port busy with reads before each long run of the moving process, so that map writes of its moves follow its own reads; the rows left behind are granted to another carrier. Last, at ``MOVE_INTERVAL`` 6, a shrink of a five-page process races the region change that moves its pages, at eight delays, and its region must then take exactly its quota.
+     - R1, R2, R8, case 2, case 3
+   * - ``contention``
+     - 750 beats to bank 0 of one process (words 0, 16, 32 and on) on every cycle, with the decoder ready toggling and then random at 30%, and 900 stride-16 beats over eight processes with repeated words, all while the regions of both carriers swap at ``MOVE_INTERVAL`` 2.
+     - R2, R7, case 4
+   * - ``grants``
+     - A grown process receives a row that another process has just released, and a retransmission of the added page must combine with zero. A grant grows a process while beats to its kept pages are in flight. RV0 covering part of a block, then RV2 over the whole block, after a ``new_block`` grant on the same pages and on pages that another process used in between. The memory is filled, the regions change, a grant within quota but without a free row (``NOSPACE``, answered within 64 cycles) is followed by a shrink with the response port stalled at random, and then grants, a ``QUOTA`` refusal, a shrink of a carrier above its quota and a ``new_block`` grant of the same size.
+     - R5, R6, case 1
+   * - ``races``
+     - A: a shrink to 0 pages is accepted one to four cycles after a first transmission to the released page, with a beat without a page behind it, and the released row is granted to another process whose retransmission must combine with zero; the same with a move in place of the shrink. A grant that grows a process while one of its beats waits behind beats to one bank, at 48 offsets. B: one page outside its region with beats to one word queued, and exactly one move must follow. C: a page moved out of its region and back at five delays, with 0 or 2 moves and its data intact. D: a region change races a grant of a process of the same carrier at ten offsets, and both processes keep their data.
+     - counterexamples A to D, case 2
+   * - ``bist``
+     - BIST started with beats and a grant waiting at the ports: no transfer is accepted while ``BIST_STATUS`` shows busy, the verdict is done without fail and ``BIST_FAIL`` is 0. Afterwards every ``USED[c]`` is 0, ``REGION`` and ``CTRL`` keep their values, old processes have no page, and the whole memory can be granted again. After a second BIST, a region change with the planner on must move nothing, because no row is held.
+     - case 6
+   * - ``reset_core``
+     - Random beats, grants and APB accesses with ``rst_n`` asserted six times at random points for 8.5 to 27.5 cycles, the transfers waiting at the ports being accepted when ready rises. A long core reset with three APB accesses that must end with ``apb_pslverr``. A core reset at 1 to 12 cycles after a ``new_block`` grant of 15 pages is accepted, after which the region must take exactly its quota. Last, every register is read back at its reset value after a core reset that follows writes, moves and beats without a page.
+     - R3, R4, m1, m2, case 5
+   * - ``reset_both``
+     - Resets at their minimum length with random traffic running, from a random start state (``+verilator+rand+reset+2``). ``rst_n`` for 8 cycles starts in every ``clk`` cycle of an APB write and its crossing, at 10%, 50% and 98% of the cycle; ``presetn`` for 4 cycles starts at every half ``pclk`` cycle of an APB write; both start together in every second ``clk`` cycle. The written register must hold its old, reset or written value (never the written value after ``apb_pslverr``), and the first APB access after ``presetn`` rises must complete normally.
+     - R4, case 5
+   * - ``random`` (seed 1)
+     - 4,000 random beats and grants over four carriers with fixed regions, with random gaps, random decoder ready (30% to 100%) and random response ready. ``USED[c]`` and ``NOPAGE_COUNT`` are checked every 1,000 beats.
+     - R3, general
+   * - ``random`` (seed 2)
+     - As seed 1, with the planner on, a random ``MOVE_INTERVAL``, a random ``CG_OPEN`` and the regions of four carriers swapping every 400 cycles.
+     - general
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+   * - ``llr_per_cycle``
+     - ``workload``
+     - 32 times the beats accepted over the window, divided by the window's cycles
+   * - ``cycles_per_move``
+     - ``workload``
+     - the window's cycles divided by the rise of ``MOVE_COUNT`` across it
+   * - ``combine_latency``
+     - ``latency``
+     - the largest number of cycles from the edge that accepts an uncontended beat to the edge at which the decoder can take it
+
+The window of ``workload`` runs between the completions of two ``MOVE_COUNT`` reads, so the count is sampled a few ``pclk`` cycles before each end, which moves the figure by well under 1%.
+
+Queue depths
+^^^^^^^^^^^^
+
+``QUEUE_DEPTH`` is a package constant, so the testbench cannot change it.
+``tb/run_depths.sh`` builds the testbench with copies of the package at ``QUEUE_DEPTH`` 2 and 6, runs ``workload`` at each and fails on any failure of the testbench.
+It is run by hand and is not part of the sign-off runs.
+
+What is not covered
+-------------------
+
+* Scan shift: ``scan_en`` and ``test_mode`` are held at 0.
+* A BIST that finds a fault, since the SRAM models never fail.
+* The saturation of ``NOPAGE_COUNT`` at 65,535 and the wrap of ``MOVE_COUNT``, which need more beats or moves than a run allows.
+* Beats that break the controller's rule by arriving while a grant of their process is in progress, and beats in flight that a grant would change, apart from the shrink under first transmissions of ``races``.
+* ``NOSPACE`` while pages are being moved, which is accepted in either outcome.
+* Overlapping regions and word offsets of 240 and above.
+* Rules internal to the bank port, such as the order of ``comb_done`` and the bound on passing over a maintenance access. They are held by the bank-port model, and the testbench sees only their effect on the data.
+* The exact timing of case 2 and of counterexample C. A move writes the page map only in the cycle after its own read of it, and a grant writes it while the beats of its process are held, so no sequence at the ports puts a map write right after a translation read of the same process. Two region writes land about 65 ``clk`` cycles apart, and a move closes in about 30, so a region change cannot be made to meet an open move's destination.
+* Latency under contention, which is only required to be bounded.
