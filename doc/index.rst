@@ -12,3 +12,4 @@ Watercress-SBM is the HARQ soft-buffer manager of an NR handset modem, built in 
    design_review
    verification
    models
+   floorplan

@@ -1,0 +1,392 @@
+Floorplan
+=========
+
+The block is an L of four hardened slices and the top logic around them.
+Both levels are built by the scripts in ``flow/scripts``: ``floorplan.tcl`` sizes the outline and places macros and pins, ``pdn.tcl`` builds the power grid, ``place.tcl`` places and repairs the cells, and ``abstract.tcl`` writes the slice's LEF abstract and its Liberty views for the top.
+Every object is found in the netlist by its master or port name, and every size below is derived from the synthesized netlist when the floorplan is built.
+Figures in this document come from the first placement of the complete netlists (run ``place-1``: the floorplan, grid, placement and abstract stages of both levels, ``QUEUE_DEPTH`` 4).
+
+Slice
+-----
+
+The slice is a rectangle whose height is set by its two columns of banks and whose width gives 53% utilization (standard cells, taps and macros over the core).
+The core stands two rows (0.54 um) inside the die at the south and north edges, so the outermost followpin rails keep their vias.
+
+.. list-table:: Slice size (``place-1``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis
+     - 33,600 cells, 5,400 um\ :sup:`2`
+   * - taps
+     - 2,218 cells, 65 um\ :sup:`2`
+   * - banks
+     - 4 x ``fakeram_256x128``, 5,618 um\ :sup:`2`
+   * - die
+     - 122.256 x 171.990 um
+   * - core
+     - 122.256 x 170.910 um, 20,895 um\ :sup:`2`
+   * - utilization at floorplan
+     - 53.0%
+   * - utilization after placement and repair
+     - 53.4%
+
+The width is rounded up to 0.432 um, the least common multiple of the site width and the M3 and M5 pitches, so that the slice's top-edge pins stay on the top's tracks wherever a slice is placed.
+The synthesized cells take 40% more area than the plan's first figure (3,863 um\ :sup:`2` for cells and taps), so the slice is 122.3 um wide instead of 104 um.
+
+Banks
+^^^^^
+
+The four banks stand in two columns of two, flush with the west and east edges.
+The west column is mirrored (MY), so every bank's pins (left edge, M4) face the logic column between the columns.
+Bank origins lie on a 2.16 um grid, which is both on the rows and on the M4 tracks of the bank pins.
+The two banks of a column are 0.24 um apart.
+A keep-out of 2.16 um around every bank has no rows, which also removes the rows in the gap between the two banks of a column and above the upper banks, so no short row is left without a tap.
+The logic column is 84.5 um wide (x 18.88 to 103.36).
+
+.. list-table:: Bank placement
+   :header-rows: 1
+
+   * - bank
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``g_port[0]``
+     - 0
+     - 2.16
+     - MY
+   * - ``g_port[1]``
+     - 0
+     - 86.40
+     - MY
+   * - ``g_port[2]``
+     - 105.516
+     - 2.16
+     - R0
+   * - ``g_port[3]``
+     - 105.516
+     - 86.40
+     - R0
+
+Pins
+^^^^
+
+All 599 slice pins lie on the top edge over the logic column (x 19.88 to 102.36), alternately on M5 and M3 and each on a track.
+From west to east they run through LLR lanes 0 to 15, then the narrow buses and the clock, then lanes 16 to 31.
+Each lane's request byte (``req_llr[8i+7:8i]``) lies beside its result byte (``res_llr[8i+7:8i]``), so the lane logic sits under its own pins.
+The narrow buses in the middle are the request fields, the result tag, the maintenance, BIST, completion and credit buses, the reset, the clock-gate override, ``clk`` and the scan ports.
+The pins are on vertical layers because the top reaches a top-edge pin from the channel above it, and signals route no higher than M6 in the slice.
+
+Abstract and timing views
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``abstract.tcl`` writes ``build/sbm_slice/sbm_slice.lef`` with ``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to M6 over the whole slice apart from the pins.
+It then writes ``sbm_slice_slow.lib`` and ``sbm_slice_fast.lib`` in two further OpenROAD sessions, one corner each, because with both corners loaded the fast view takes the slow clock-to-output.
+The views are written from a copy of the SDC without ``set_driving_cell``, which would otherwise add the clock port's driver to every arc.
+Views written from the placed slice have ideal clocks and estimated wires, and every top figure that rests on them is an estimate.
+
+Top
+---
+
+The top's outline follows from the slice size with a fixed structure: three slices along the south edge, one above the first, channels of at most 12 um, a 36 um north strip, and a notch that takes the quadrant northeast of the centre of the bounding rectangle.
+OpenROAD takes the L as a polygon die (``initialize_floorplan -die_area`` with six vertices), creates rows only inside it, and needs no blockage over the notch.
+The slices reach the die edges outside the core, so they are placed through the database rather than with ``place_macro``, on the 0.432 um grid in x and on rows in y.
+
+.. list-table:: Top floorplan (``place-1``)
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - size (um)
+     - orientation
+   * - bounding rectangle
+     - 0
+     - 0
+     - 390.096 x 392.040
+     -
+   * - notch (not part of the block)
+     - 194.832
+     - 196.020
+     - 195.264 x 196.020
+     -
+   * - ``u_slice0``
+     - 0
+     - 0
+     - 122.256 x 171.990
+     - R0
+   * - ``u_slice1``
+     - 133.920
+     - 0
+     - 122.256 x 171.990
+     - R0
+   * - ``u_slice2``
+     - 267.840
+     - 0
+     - 122.256 x 171.990
+     - R0
+   * - ``u_slice3``
+     - 0
+     - 183.870
+     - 122.256 x 171.990
+     - R0
+   * - top column
+     - 133.920
+     - 183.870
+     - 60.912 x 208.170
+     -
+   * - north strip
+     - 0
+     - 355.860
+     - 133.920 x 36.180
+     -
+   * - strip under the notch
+     - 194.832
+     - 171.990
+     - 195.264 x 24.030
+     -
+   * - page map (``fakeram_256x128``)
+     - 178.092
+     - 306.720
+     - 16.720 x 84.000
+     - R0
+   * - owner table (``fakeram7_256x32``)
+     - 186.462
+     - 259.200
+     - 8.360 x 42.000
+     - R0
+
+Channels are 11.664 um wide between slices and 11.880 um between ``u_slice0`` and ``u_slice3``.
+The page map and the owner table stand against the notch's west edge at the north end of the top column, with their pins facing the translation and control logic to the west.
+Every macro and slice has the same 2.16 um keep-out as the banks, which leaves 7.3 um of rows in each channel for repeaters and keeps the space over the slices' pin edges free for the vias down to their pins.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - stretch
+     - layers
+   * - ``dm_`` (276)
+     - west
+     - y 356.4 to 391.5
+     - M4, M6
+   * - ``dec_`` (first 138)
+     - south edge of the notch
+     - x 195.3 to 234.8
+     - M5, M3, M7
+   * - ``dec_`` (other 138)
+     - west edge of the notch
+     - y 196.5 to 246.0
+     - M4, M6
+   * - ``hc_cmd_``, ``hc_rsp_``, ``apb_``, clocks, resets, scan and test (241)
+     - south
+     - x 122.6 to 133.6, under the channel between ``u_slice0`` and ``u_slice1``
+     - M3, M5, M7
+
+In ``place-1`` the gather and distribution logic lies around (180, 216), next to the notch corner, the ingress registers around (41, 373) beside the ``dm_`` pins, translation further east in the north strip, and the allocator, planner, drain tracker and tables in the top column.
+The top column is full from the spine to the north strip, and the control logic spills into the junction of the channels at its south-west corner.
+
+Channels and tracks
+-------------------
+
+Over a slice the top has only M7, which runs north and south, so every east-west bus crosses a channel or strip on M2, M4 and M6.
+These give 25.9, 20.8 and 15.6 tracks per um of height, and M3, M5 and M7 give 27.8, 20.8 and 15.6 per um of width.
+A slice has 598 signal pins and its clock.
+The table counts every track of the cut, and the use must stay below 75%.
+
+.. list-table:: Busiest cuts (``place-1``)
+   :header-rows: 1
+
+   * - cut
+     - carries
+     - wires
+     - tracks
+     - use
+   * - spine at x 122.256 (y 171.99 to 183.87)
+     - ``u_slice0``
+     - 598
+     - 740
+     - 81%
+   * - north strip at x 122.256 (y 355.86 to 392.04)
+     - ``u_slice3``, ``dm_``
+     - 874
+     - 2,256
+     - 39%
+   * - strip under the notch at x 267.84 (y 171.99 to 196.02)
+     - ``u_slice2``
+     - 598
+     - 1,498
+     - 40%
+   * - channel between ``u_slice0`` and ``u_slice1`` at y 86 (x 122.26 to 133.92)
+     - south-edge pins
+     - 241
+     - 749
+     - 32%
+
+The spine is over the 75% limit.
+Its followpin rails and the top's M6 straps take a further 54 of its 740 tracks, which puts its use at 87%.
+The slice's growth does not change this cut, because the spine's height is the channel width and every ``u_slice0`` signal crosses it.
+A global route of the ``place-1`` top (M2 to M7, capacity reduced by a quarter) had not finished after 45 minutes and was stopped, so the router has not judged the spine yet.
+
+Power grid
+----------
+
+Slice grid
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - followpin rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the logic column, and over each bank where they pick up its M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps from edge to edge, the slice's supply pins
+
+The M6 straps run the full width of the slice, so the top's M7 straps land on every one of them wherever the slice sits under the bump array.
+The M5 straps over a bank start about 2 um inside it, so that none ends half over the end of a supply bar.
+
+Top grid
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - use
+   * - M1, M2, M5, M6
+     -
+     -
+     -
+     - as in the slice, for the top's own cells
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps over the whole block, landing on the slice M6 pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 4.8
+     - spreads the bump current east and west
+   * - M9
+     - vertical
+     - 1.6
+     - 4.8
+     - straps under the bumps
+
+M6 to M7 vias are cut at a 0.078 um pitch and M8 to M9 vias at 0.114 um, because pdngen's own arrays break the V6 and V8 spacing of the rule deck.
+Each slice is joined to the M7 straps by a macro grid with only that connection.
+At 10.8 um of M7 pitch, at least 11 VDD and 11 VSS straps cross every slice.
+
+Bump array
+^^^^^^^^^^
+
+Bumps stand on a 50 um lattice from the block origin.
+VDD bumps are on even columns (x 0, 100, 200, 300) and VSS bumps on odd ones (x 50, 150, 250, 350), and the 48 bumps whose centres lie on the L belong to the block.
+Each bump feeds the M9 straps of its net under a 16 um pad, at three points along each strap (the bump's y and 6 um either side).
+``pdn.tcl`` writes these points to ``build/sbm_top/power_sources.toml`` as ``[power.sources]`` (layer, x and y in um), for the top's sign-off configuration to include.
+``place-1`` gave 148 VDD and 192 VSS feed points.
+
+.. list-table:: Slice offsets to the bump lattice (``place-1``)
+   :header-rows: 1
+
+   * - slice
+     - x offset (um)
+     - y offset (um)
+   * - ``u_slice0``
+     - 0
+     - 0
+   * - ``u_slice1``
+     - 33.92
+     - 0
+   * - ``u_slice2``
+     - 17.84
+     - 0
+   * - ``u_slice3``
+     - 0
+     - 33.87
+
+The offsets differ from the plan's first figures (x 0, 16 and 32 um, y 0 and 34 um) because the slice is wider.
+The supply pattern repeats every 100 um, so the slice grid must hold at any offset within one period.
+It does so by construction, since the M7 pitch is a small fraction of the slice width and the M6 pins cover its full width, but the drop at each offset is measured only by the IR check.
+
+Placement
+---------
+
+Global placement is timing-driven from the functional SDC, with a target density of 0.55.
+The slice's placement is also routability-driven.
+The top's is not, because its estimate counts every tile over the slices, where the top has only M7, as overflowed, and spends ten minutes spreading cells for them.
+``repair_design`` then fixes slew, capacitance and long wires, and the cells are legalised and mirrored.
+Timing is reported at SS (0.63 V, 100 C) with the LVT and RVT libraries and the typical-only SRAM views derated by 10%, with the SDC's uncertainty and 5% OCV, and with ideal clocks.
+Scan is not inserted yet, so the figures leave out the scan multiplexers (about 18 ps a path on ASAP7).
+``build/LEVEL/place_timing.rpt`` holds the worst paths, and ``build/LEVEL/place.png`` a picture of the placed layout.
+
+.. list-table:: Placement results (``place-1``)
+   :header-rows: 1
+
+   * - level
+     - placed cells
+     - utilization
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - run time (s)
+   * - ``sbm_slice``
+     - 33,840
+     - 53.4%
+     - -292
+     - -202.7
+     - 243
+   * - ``sbm_top``
+     - 51,818
+     -
+     - -219
+     - -34.1
+     - 663
+
+Run times are those of the floorplan, grid and placement stages on 4 threads.
+The slice's abstract took another 41 s.
+The placement target is a setup WNS of -47 ps (5% of the period) at both levels, and neither level meets it.
+
+In the slice, every failing path starts at a combining queue's read pointer and runs through the queue head's row, the move check against the open-move table, the bank's issue request and the round robin over the four banks for the datapath slot.
+It ends at another bank's SRAM address or at the read-stage registers of the combining lanes, about 1,180 ps after the clock against 898 ps available.
+In the top, the worst paths run from ``hc_rsp_ready`` and ``hc_cmd_valid`` through about 15 levels of logic to ``grant_active``, ``grant_busy``, ``hc_cmd_ready`` and ``hc_rsp_data``.
+After the 470 ps input budget, the wire from the south-edge pins to the top column takes about 130 ps of the rest.
+The drain tracker, allocator and translation follow at -78 to -133 ps.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow settings to this floorplan and prints one line for each failure:
+
+- The settings give slice signals to M6, top signals to M7, top supply to M9 and a slice utilization of 53%.
+- Every instance is placed. The banks and SRAMs have their planned orientation, lie on the 0.054 x 2.16 um grid and are fixed, and no macro overlaps another.
+- No standard cell lies within 2.16 um of a macro or slice.
+- The slice's utilization is within 2 points of 53%.
+- Every signal pin is on its planned edge and stretch, and no higher than the level's top layer.
+- VDD and VSS reach the level's top supply layer and no higher.
+- The scan ports exist, and once scan is inserted, every scan flop is on a chain from a ``scan_in`` to a ``scan_out``.
+
+It is run from the repository root as ``LEVEL=sbm_slice openroad -exit -threads 4 scripts/check_floorplan.tcl``.
+``CHECK_DB`` (an ``.odb``, or a ``.def`` read with the kit's LEFs) and ``CHECK_CONFIG`` replace ``build/LEVEL/place.odb`` and ``flow/config.mk``.
+Two inputs in ``tests/cases`` must fail it: ``slice_misplaced.def`` (a west bank in R0, a cell in a keep-out, pins on the south edge and on M7, no supply and no scan ports) and ``config_slice_layer.mk`` (slice signals up to M7).

@@ -1,0 +1,81 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set slice_build [file join [file dirname $build] sbm_slice]
+set vt_tag $::env(PRIMARY_VT_TAG)
+set_thread_count 4
+
+# placement grid and tracks
+# 0.432 um is the least common multiple of the site width (0.054) and the M3 and M5
+# pitches (0.036, 0.048), so a block placed on it keeps its top-edge pins on the top's tracks.
+set site_width 0.054
+set row_height 0.27
+set block_grid 0.432
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc read_physical {} {
+  global level slice_build
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  if {$level eq "sbm_top"} {
+    read_lef [file join $slice_build sbm_slice.lef]
+  }
+}
+
+proc read_timing {corner} {
+  global level slice_build
+  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+  foreach lib [concat $libs $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  if {$level eq "sbm_top"} {
+    read_liberty [file join $slice_build sbm_slice_$corner.lib]
+  }
+}
+
+proc read_stage {stage} {
+  global build
+  read_db [file join $build $stage.odb]
+}
+
+proc macro_insts {master_name} {
+  set insts [dict create]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $insts]] {
+    lappend sorted [dict get $insts $name]
+  }
+  return $sorted
+}
+
+proc set_timing_environment {} {
+  global platform
+  source $platform/setRC.tcl
+  read_sdc $::env(SDC_FUNC)
+  set_dont_use $::env(DONT_USE_CELLS)
+}

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# The M6 straps run from edge to edge of the slice and are its supply pins, so the top's
+# M7 straps land on them wherever the slice sits under the bump array.
+if {$level eq "sbm_slice"} {
+  define_pdn_grid -name core -voltage_domains Core -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains Core
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# upper grid
+# M7 lands on the slice M6 pins, M8 spreads the bump current east and west, and M9
+# runs under the bump columns. The cut pitches keep V6 and V8 arrays at the spacing
+# that the rule deck wants, which pdngen's own arrays break.
+if {$level eq "sbm_top"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 0.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 0.4
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name slices -macro -cells sbm_slice -voltage_domains Core
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+}
+
+# memories
+# The fakerams have their supply on horizontal M4 bars across the whole macro. M5
+# straps over each macro pick up every bar and meet the M6 straps above.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram7_256x32} \
+  -voltage_domains Core -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# bump array
+# Bumps sit on a square lattice from the block origin, VDD on even columns and VSS on
+# odd ones, and those over the die belong to the block. Each feeds the M9 straps of its
+# net under a 16 um pad, at three points along each strap. The points are written for
+# the IR check to read as its sources.
+proc inside_die {x y} {
+  set points [[[block] getDieAreaPolygon] getPoints]
+  set count [$points size]
+  set inside 0
+  for {set i 0; set j [expr {$count - 1}]} {$i < $count} {set j $i; incr i} {
+    set xi [um [[$points get $i] getX]]
+    set yi [um [[$points get $i] getY]]
+    set xj [um [[$points get $j] getX]]
+    set yj [um [[$points get $j] getY]]
+    if {($yi > $y) != ($yj > $y) && $x < ($xj - $xi) * ($y - $yi) / ($yj - $yi) + $xi} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+if {$level eq "sbm_top"} {
+  set pitch $::env(BUMP_PITCH_UM)
+  set pad_half 8.0
+  set die [[block] getDieArea]
+  set sources [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [um [$box yMin]] [um [$box yMax]]
+        }
+      }
+    }
+    dict set straps_of $net_name $straps
+  }
+  set bumps 0
+  for {set column 0} {$column * $pitch <= [um [$die xMax]]} {incr column} {
+    set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+    for {set row 0} {$row * $pitch <= [um [$die yMax]]} {incr row} {
+      set bump_x [expr {$column * $pitch}]
+      set bump_y [expr {$row * $pitch}]
+      # a bump on the west or south edge counts, half its pad lies on the die
+      if {![inside_die [expr {$bump_x + 0.001}] [expr {$bump_y + 0.001}]]} {
+        continue
+      }
+      incr bumps
+      foreach {strap_x low high} [dict get $straps_of $net_name] {
+        if {abs($strap_x - $bump_x) > $pad_half} {
+          continue
+        }
+        foreach offset {-6.0 0.0 6.0} {
+          set point_y [expr {$bump_y + $offset}]
+          if {$point_y >= $low && $point_y <= $high} {
+            dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
+        }
+      }
+    }
+  }
+  set file [open [file join $build power_sources.toml] w]
+  puts $file "\[power.sources\]"
+  foreach net_name {VDD VSS} {
+    puts $file "$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "],\n\]"
+  }
+  close $file
+  puts [format "%d bumps, feed points VDD %d, VSS %d" $bumps \
+    [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
+}
+
+write_db [file join $build pdn.odb]

@@ -1,0 +1,25 @@
+#!/bin/bash
+# Each case under tests/cases must make the floorplan check fail.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+status=0
+run_case() {
+  local name=$1
+  shift
+  if env LEVEL=sbm_slice "$@" openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > "build/check_floorplan_$name.log" 2>&1; then
+    echo "FAIL case $name: the floorplan check passed a bad input"
+    status=1
+  elif grep -q "^FAIL " "build/check_floorplan_$name.log"; then
+    echo "ok case $name: $(grep -c '^FAIL ' "build/check_floorplan_$name.log") failures reported"
+  else
+    echo "FAIL case $name: the check stopped without a failure line"
+    tail -5 "build/check_floorplan_$name.log"
+    status=1
+  fi
+}
+
+mkdir -p "$(readlink -m build)"
+run_case misplaced_def CHECK_DB=tests/cases/slice_misplaced.def
+run_case slice_layer CHECK_CONFIG=tests/cases/config_slice_layer.mk
+exit $status
