@@ -105,7 +105,7 @@ early: build/sbm_slice/place.odb build/sbm_top/synth.v
 check-floorplan: build/sbm_slice/place.odb
 	LEVEL=sbm_slice BUILD=build/sbm_slice openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-check-floorplan-cases:
+check-floorplan-cases: build/sbm_slice/place.odb
 	tests/check_floorplan_cases.sh
 
 ci: ci-function early check-floorplan check-floorplan-cases
