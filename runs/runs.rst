@@ -1,0 +1,79 @@
+Runs
+====
+
+Figures are at SS with ideal clocks unless a record says otherwise.
+No run has reached clock tree, routing or GDS, so hold, overflow and DRC are not measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - r01
+     - slice, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,993 / 6,272 um2 (cells only)
+     - r01_first_synthesis.rst
+   * - r02
+     - top (RTL)
+     - bench at depths 2, 3, 4, 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - r02_queue_depth.rst
+   * - r03
+     - slice
+     - placement (earlier RTL)
+     - -292 ps
+     - -202.7 ns
+     - not measured
+     - not run
+     - not run
+     -
+     - r03_trial_placement.rst
+   * - r03
+     - top
+     - placement (earlier RTL)
+     - -219 ps
+     - -34.1 ns
+     - not measured
+     - global route stopped after 45 min
+     - not run
+     -
+     - r03_trial_placement.rst
+   * - r04
+     - slice
+     - placement
+     - -5.9 ps
+     - -0.048 ns
+     - not measured
+     - not run
+     - not run
+     - 12,655 um2 with macros
+     - r04_placement.rst
+   * - r04
+     - top
+     - placement
+     - -159.8 ps
+     - -20.6 ns
+     - not measured
+     - not run
+     - not run
+     - 104,762 um2 with slices and macros
+     - r04_placement.rst
