@@ -142,6 +142,10 @@ Each is answered by a rule that the design now keeps.
      - A grant gives P the free row 0 and sets its page-valid bit. Before the owner-table write, software changes the region so that row 0 is outside it. The planner reads the stale owner entry of row 0 and moves the row on behalf of another process, whose page map it then rewrites.
      - The planner issues no move while a grant is in progress.
 
+The testbench run ``test=races`` replays the four sequences at the ports.
+The first, second and fourth are caught there when their rule is removed from the RTL.
+The third is not reachable from the ports with the present planner, because two region writes land about 65 cycles apart and a move closes in about 30, so its rule rests on the model alone.
+
 Decisions
 ---------
 
