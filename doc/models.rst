@@ -143,7 +143,7 @@ Each is answered by a rule that the design now keeps.
      - The planner issues no move while a grant is in progress.
 
 The testbench run ``test=races`` replays the four sequences at the ports.
-The first, second and fourth are caught there when their rule is removed from the RTL.
+The first two are caught there when their rule is removed from a copy of the RTL; the fourth was not tried that way.
 The third is not reachable from the ports with the present planner, because two region writes land about 65 cycles apart and a move closes in about 30, so its rule rests on the model alone.
 
 Decisions
