@@ -93,6 +93,7 @@ module sbm_allocator
   logic         cmd_new_block;
   logic [15:0]  cmd_tag;
   logic         accept;
+  logic         idle;
 
   // grant
   logic [3:0]   old_pages;
@@ -135,6 +136,11 @@ module sbm_allocator
   logic [8:0]   rsp_used;
 
   assign accept = hc_cmd_valid & hc_cmd_ready;
+
+  // the state machine learns of the response transfer from hc_rsp_valid a cycle later, which keeps
+  // hc_rsp_ready on the handshake flops only, and RESPOND with the response gone acts as IDLE
+  assign idle = (state == IDLE) | ((state == RESPOND) & ~hc_rsp_valid);
+
   assign carrier = cmd_process[7:4];
   assign grow = cmd_pages > old_pages;
   assign added = cmd_pages - old_pages;
@@ -253,7 +259,9 @@ module sbm_allocator
       end
 
       RESPOND: begin
-        if (hc_rsp_ready) begin
+        if (accept) begin
+          state_next = READ_COUNT;
+        end else if (~hc_rsp_valid) begin
           state_next = IDLE;
         end
       end
@@ -274,7 +282,7 @@ module sbm_allocator
       state <= state_next;
       grant_busy <= accept | (grant_busy & ~post);
       grant_active <= accept | (grant_active & ~((state == RESPOND) & hc_rsp_ready));
-      if ((state == DECIDE) & (state_next == COUNT)) begin
+      if ((state == DECIDE) & ~quota_fail_q & ~nothing_to_do_q & grow) begin
         lock <= 1'b1;
       end else if (((state == SPACE) & no_space) | last_take) begin
         lock <= 1'b0;
@@ -288,7 +296,7 @@ module sbm_allocator
       hc_cmd_ready <= 1'b0;
       hc_rsp_valid <= 1'b0;
     end else begin
-      hc_cmd_ready <= ~bist_hold & (((state == IDLE) & ~accept) | ((state == RESPOND) & hc_rsp_ready));
+      hc_cmd_ready <= ~bist_hold & ((idle & ~accept) | ((state == RESPOND) & hc_rsp_valid & hc_rsp_ready));
       if (post) begin
         hc_rsp_valid <= 1'b1;
       end else if (hc_rsp_ready) begin

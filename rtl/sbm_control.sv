@@ -13,8 +13,8 @@ module sbm_control
   input  logic [7:0]   pm_rd_process,
   output logic [127:0] pm_rd_data,
   output logic         pm_rd_proc_valid,
-  output logic         pm_wr_en,
-  output logic [7:0]   pm_wr_process,
+  output logic         pm_wr_pending,
+  output logic [7:0]   pm_wr_target,
   output logic [127:0] pm_wr_data,
   output logic         pm_wr_proc_valid,
   output logic         tr_invalidate,
@@ -159,8 +159,8 @@ module sbm_control
     .pm_rd_process        (pm_rd_process),
     .pm_rd_data           (pm_rd_data),
     .pm_rd_proc_valid     (pm_rd_proc_valid),
-    .pm_wr_en             (pm_wr_en),
-    .pm_wr_process        (pm_wr_process),
+    .pm_wr_en             (),
+    .pm_wr_process        (),
     .pm_wr_data           (pm_wr_data),
     .pm_wr_proc_valid     (pm_wr_proc_valid),
     .plan_map_req         (plan_map_req),
@@ -202,6 +202,10 @@ module sbm_control
     .bist_clear           (bist_clear),
     .bist_fail            (bist_fail)
   );
+
+  // page-map write ahead of the port select, which the translation read wins
+  assign pm_wr_pending = plan_map_req ? plan_map_write : alloc_map_write;
+  assign pm_wr_target = plan_map_req ? plan_map_process : grant_busy_process;
 
   sbm_allocator u_allocator (
     .clk                  (clk),

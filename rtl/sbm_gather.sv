@@ -50,6 +50,11 @@ module sbm_gather
   logic                   open_output;
   logic                   take;
   logic                   dec_clk;
+  logic                   skid_valid;
+  logic [255:0]           skid_tdata;
+  logic [16:0]            skid_tuser;
+  logic                   skid_tlast;
+  logic                   skid_clk;
 
   function automatic logic [1:0] slot_after(input logic [1:0] index);
     return (index == 2'(SLICE_SLOTS - 1)) ? 2'd0 : index + 2'd1;
@@ -62,7 +67,7 @@ module sbm_gather
   assign head = order[order_read];
   assign order_next = order_after(order_read);
   assign open_output = !dec_tvalid | dec_tready;
-  assign take = next_present[head_slice] & open_output;
+  assign take = next_present[head_slice] & !skid_valid;
 
   // order queue, never more entries than busy slots
   always_ff @(posedge clk) begin
@@ -170,33 +175,58 @@ module sbm_gather
     end
   end
 
-  // output register
+  // output register and skid register
+  // the window takes a beat whenever the skid register is empty, so dec_tready reaches only these registers
   always_ff @(posedge clk) begin
     if (rst_ports) begin
       dec_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (open_output) begin
+      dec_tvalid <= skid_valid | take;
+      skid_valid <= 1'b0;
     end else if (take) begin
-      dec_tvalid <= 1'b1;
-    end else if (dec_tready) begin
-      dec_tvalid <= 1'b0;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  sbm_clkgate u_skid_gate (
+    .clk         (clk),
+    .enable      (take | cg_open | rst),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  // an empty skid register may load anything
+  always_ff @(posedge skid_clk) begin
+    if (!skid_valid) begin
+      skid_tdata <= next_llr[head_slice];
+      skid_tuser <= head[16:0];
+      skid_tlast <= head[17];
     end
   end
 
   sbm_clkgate u_dec_gate (
     .clk         (clk),
-    .enable      (take | cg_open | rst),
+    .enable      (take | skid_valid | cg_open | rst),
     .test_enable (test_enable),
     .gated_clk   (dec_clk)
   );
 
-  // an open output register may load anything, since dec_tvalid stays low unless take
+  // an open output register may load anything, since dec_tvalid stays low unless take or skid_valid
   always_ff @(posedge dec_clk) begin
     if (open_output) begin
-      dec_tdata <= next_llr[head_slice];
-      dec_tuser <= head[16:0];
-      dec_tlast <= head[17];
+      if (skid_valid) begin
+        dec_tdata <= skid_tdata;
+        dec_tuser <= skid_tuser;
+        dec_tlast <= skid_tlast;
+      end else begin
+        dec_tdata <= next_llr[head_slice];
+        dec_tuser <= head[16:0];
+        dec_tlast <= head[17];
+      end
     end
   end
 
-  assign idle = !(|slice_busy);
+  assign idle = !(|slice_busy) & !skid_valid;
 
 endmodule

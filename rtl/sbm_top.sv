@@ -92,8 +92,8 @@ module sbm_top (
   logic [7:0]   pm_rd_process;
   logic [127:0] pm_rd_data;
   logic         pm_rd_proc_valid;
-  logic         pm_wr_en;
-  logic [7:0]   pm_wr_process;
+  logic         pm_wr_pending;
+  logic [7:0]   pm_wr_target;
   logic [127:0] pm_wr_data;
   logic         pm_wr_proc_valid;
   logic         tr_invalidate;
@@ -274,8 +274,8 @@ module sbm_top (
     .pm_rd_process      (pm_rd_process),
     .pm_rd_data         (pm_rd_data),
     .pm_rd_proc_valid   (pm_rd_proc_valid),
-    .pm_wr_en           (pm_wr_en),
-    .pm_wr_process      (pm_wr_process),
+    .pm_wr_pending      (pm_wr_pending),
+    .pm_wr_target       (pm_wr_target),
     .pm_wr_data         (pm_wr_data),
     .pm_wr_proc_valid   (pm_wr_proc_valid),
     .tr_invalidate      (tr_invalidate),
@@ -401,8 +401,8 @@ module sbm_top (
     .pm_rd_process      (pm_rd_process),
     .pm_rd_data         (pm_rd_data),
     .pm_rd_proc_valid   (pm_rd_proc_valid),
-    .pm_wr_en           (pm_wr_en),
-    .pm_wr_process      (pm_wr_process),
+    .pm_wr_pending      (pm_wr_pending),
+    .pm_wr_target       (pm_wr_target),
     .pm_wr_data         (pm_wr_data),
     .pm_wr_proc_valid   (pm_wr_proc_valid),
     .tr_invalidate      (tr_invalidate),

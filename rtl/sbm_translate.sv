@@ -18,8 +18,8 @@ module sbm_translate
   output logic [7:0]   pm_rd_process,
   input  logic [127:0] pm_rd_data,
   input  logic         pm_rd_proc_valid,
-  input  logic         pm_wr_en,
-  input  logic [7:0]   pm_wr_process,
+  input  logic         pm_wr_pending,
+  input  logic [7:0]   pm_wr_target,
   input  logic [127:0] pm_wr_data,
   input  logic         pm_wr_proc_valid,
   input  logic         tr_invalidate,
@@ -175,8 +175,9 @@ module sbm_translate
   // translation register
   // a map write in the cycle of the read data is missing from that data, so it replaces the read word,
   // and a write to the held process updates the held word
-  assign read_hit = pm_wr_en & (pm_wr_process == s2_process);
-  assign held_hit = pm_wr_en & (pm_wr_process == tr_process);
+  // the write goes ahead only without a translation read, and its target is compared before that select
+  assign read_hit = pm_wr_pending & !pm_rd_en & (pm_wr_target == s2_process);
+  assign held_hit = pm_wr_pending & !pm_rd_en & (pm_wr_target == tr_process);
   assign tr_load = s2_advance & s2_read;
 
   always_ff @(posedge clk) begin
