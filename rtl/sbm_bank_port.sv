@@ -130,6 +130,7 @@ module sbm_bank_port
     .push_data   (req_llr),
     .pop         (comb_pop),
     .empty       (queue_empty),
+    .grant       (issue_grant),
     .issued_data (issued_llr)
   );
 
@@ -223,7 +224,9 @@ module sbm_bank_port
     .rst           (rst),
     .cg_open       (cg_open),
     .test_enable   (test_enable),
-    .read_row      (issue_row),
+    .head_row      (queue_head[HEAD_BITS-1-:8]),
+    .new_row       (req_row),
+    .bypass        (queue_empty),
     .read_wait     (read_wait),
     .read_redirect (read_redirect),
     .read_dst      (read_dst),

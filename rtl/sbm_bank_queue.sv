@@ -11,6 +11,7 @@ module sbm_bank_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   input  logic             empty,
+  input  logic             grant,
   output logic [WIDTH-1:0] issued_data
 );
 
@@ -19,7 +20,7 @@ module sbm_bank_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
-  logic [POINTER_BITS-1:0]     issue_pointer;
+  logic [DEPTH-1:0]            issue_select;
 
   // pointers
   always_ff @(posedge clk) begin
@@ -36,14 +37,22 @@ module sbm_bank_queue #(
     end
   end
 
-  // a request issued in this cycle is read out in the next one. a bypassing request was
+  // a request granted in this cycle is read out in the next one. a bypassing request was
   // loaded under the write pointer, and no later arrival can overwrite either entry before
-  // the end of that next cycle, so the pointer is simply registered every cycle
+  // the end of that next cycle. the select is one-hot and stays zero without a grant, so
+  // the combining stage only ORs the banks
   always_ff @(posedge clk) begin
-    issue_pointer <= empty ? write_pointer : read_pointer;
+    for (int i = 0; i < DEPTH; i++) begin
+      issue_select[i] <= grant && (empty ? write_pointer : read_pointer) == POINTER_BITS'(i);
+    end
   end
 
-  assign issued_data = entry[issue_pointer];
+  always_comb begin
+    issued_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      issued_data = issued_data | (entry[i] & {WIDTH{issue_select[i]}});
+    end
+  end
 
   // storage
   // the entry under the write pointer loads on every arrival, so its enable does not wait

@@ -22,7 +22,6 @@ module sbm_combine
 );
 
   logic                 read_valid;
-  logic [3:0]           read_select;
   logic [3:0]           stored_select;
   logic [1:0]           read_bank;
   logic [7:0]           read_row;
@@ -45,7 +44,6 @@ module sbm_combine
   // the stored select stays all zero unless the word is read, which dequantizes the others to 0
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      read_select[b] <= issue_bank == 2'(b);
       stored_select[b] <= issue_bank == 2'(b) && issue_kind == KIND_COMBINE;
     end
     read_bank <= issue_bank;
@@ -55,11 +53,12 @@ module sbm_combine
   end
 
   // bank select
+  // only the granted bank drives its llrs, the others are zero
   always_comb begin
     new_llr = '0;
     stored = '0;
     for (int b = 0; b < 4; b++) begin
-      new_llr = new_llr | (bank_llr[b] & {LLRS*8{read_select[b]}});
+      new_llr = new_llr | bank_llr[b];
       stored = stored | (bank_rdata[b] & {LLRS*4{stored_select[b]}});
     end
   end

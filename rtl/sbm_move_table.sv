@@ -5,7 +5,9 @@ module sbm_move_table
   input  logic                  rst,
   input  logic                  cg_open,
   input  logic                  test_enable,
-  input  logic [7:0]            read_row,
+  input  logic [7:0]            head_row,
+  input  logic [7:0]            new_row,
+  input  logic                  bypass,
   output logic                  read_wait,
   output logic                  read_redirect,
   output logic [7:0]            read_dst,
@@ -39,8 +41,10 @@ module sbm_move_table
   logic [MOVE_ENTRIES-1:0][7:0]         dst;
   logic [MOVE_ENTRIES-1:0][7:0]         src_next;
   logic [MOVE_ENTRIES-1:0][LLRS*4-1:0]  data;
-  logic [MOVE_ENTRIES-1:0]              read_src_hit;
-  logic [MOVE_ENTRIES-1:0]              read_dst_hit;
+  logic [1:0][7:0]                      lookup_row;
+  wire  [1:0]                           lookup_wait;
+  wire  [1:0]                           lookup_redirect;
+  wire  [1:0][7:0]                      lookup_dst;
   logic [MOVE_ENTRIES-1:0]              wb_hit;
   logic [MOVE_ENTRIES-1:0]              oldest;
   logic [MOVE_ENTRIES-1:0]              opening;
@@ -51,12 +55,9 @@ module sbm_move_table
   logic [LLRS*4-1:0]                    load_word;
 
   // row compare
-  always_comb begin
-    for (int i = 0; i < MOVE_ENTRIES; i++) begin
-      read_src_hit[i] = (src[i] == read_row);
-      read_dst_hit[i] = (dst[i] == read_row);
-    end
-  end
+  // the queue head and the arriving request are both checked, and the empty queue picks
+  // one at the end, to keep the bypass select off the compare inputs
+  assign lookup_row = {new_row, head_row};
 
   // the write-back row is known a cycle ahead, so its compare is registered to keep it
   // off the replace path, which selects 128 data bits
@@ -75,8 +76,28 @@ module sbm_move_table
   // combining read of s waits for the move write, then reads d
   // a read sent to d also waits while any move of this bank is between its read and its
   // write, which covers a d that another open move reads or writes
-  assign read_redirect = |(written & read_src_hit);
-  assign read_wait = |((reading | holding) & (read_src_hit | read_dst_hit)) | (read_redirect & |(reading | holding));
+  for (genvar k = 0; k < 2; k++) begin : g_lookup
+    logic [MOVE_ENTRIES-1:0] src_hit;
+    logic [MOVE_ENTRIES-1:0] dst_hit;
+    logic [7:0]              redirect_dst;
+
+    always_comb begin
+      redirect_dst = '0;
+      for (int i = 0; i < MOVE_ENTRIES; i++) begin
+        src_hit[i] = (src[i] == lookup_row[k]);
+        dst_hit[i] = (dst[i] == lookup_row[k]);
+        redirect_dst = redirect_dst | ({8{written[i] & src_hit[i]}} & dst[i]);
+      end
+    end
+
+    assign lookup_redirect[k] = |(written & src_hit);
+    assign lookup_wait[k] = |((reading | holding) & (src_hit | dst_hit)) | (lookup_redirect[k] & |(reading | holding));
+    assign lookup_dst[k] = redirect_dst;
+  end
+
+  assign read_wait = bypass ? lookup_wait[1] : lookup_wait[0];
+  assign read_redirect = bypass ? lookup_redirect[1] : lookup_redirect[0];
+  assign read_dst = bypass ? lookup_dst[1] : lookup_dst[0];
 
   // write-back to s replaces the held word, or goes to d once it is written
   assign capture = |reading;
@@ -86,10 +107,8 @@ module sbm_move_table
   assign wb_redirect = |(written & wb_hit);
 
   always_comb begin
-    read_dst = '0;
     wb_dst = '0;
     for (int i = 0; i < MOVE_ENTRIES; i++) begin
-      read_dst = read_dst | ({8{written[i] & read_src_hit[i]}} & dst[i]);
       wb_dst = wb_dst | ({8{written[i] & wb_hit[i]}} & dst[i]);
     end
   end
