@@ -77,3 +77,23 @@ No run has reached clock tree, routing or GDS, so hold, overflow and DRC are not
      - not run
      - 104,762 um2 with slices and macros
      - r04_placement.rst
+   * - r05
+     - slice
+     - placement
+     - 0.0 ps
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 12,719 um2 with macros
+     - r05_path_fixes.rst
+   * - r05
+     - top
+     - placement
+     - -127.8 ps
+     - -5.3 ns
+     - not measured
+     - not run
+     - not run
+     - 104,899 um2 with slices and macros
+     - r05_path_fixes.rst
