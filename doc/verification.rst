@@ -167,3 +167,5 @@ What is not covered
 * Rules internal to the bank port, such as the order of ``comb_done`` and the bound on passing over a maintenance access. They are held by the bank-port model, and the testbench sees only their effect on the data.
 * The exact timing of case 2 and of counterexample C. A move writes the page map only in the cycle after its own read of it, and a grant writes it while the beats of its process are held, so no sequence at the ports puts a map write right after a translation read of the same process. Two region writes land about 65 ``clk`` cycles apart, and a move closes in about 30, so a region change cannot be made to meet an open move's destination.
 * Latency under contention, which is only required to be bounded.
+* Removing the combining-credit check at distribution, or the planner's own test for a process with a grant in progress, from a copy of the RTL was not caught by any run. The write-back slot already limits each bank to one beat every three cycles, and the allocator's wait for open moves covers the second, so neither removal changed an output in these runs.
+* Removing the combining read's wait on an open move was not caught either, because reading the source row returns the same data as the held copy.
