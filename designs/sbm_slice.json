@@ -46,6 +46,7 @@
       "rtl/sbm_mbist.sv",
       "rtl/sbm_apb_bridge.sv",
       "rtl/sbm_regs.sv",
+      "rtl/sbm_hc_port.sv",
       "rtl/sbm_top.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_256x32.sv",

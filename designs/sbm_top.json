@@ -29,6 +29,7 @@
     "rtl/sbm_mbist.sv",
     "rtl/sbm_apb_bridge.sv",
     "rtl/sbm_regs.sv",
+    "rtl/sbm_hc_port.sv",
     "rtl/sbm_top.sv"
   ],
   "inc": [],

@@ -107,6 +107,15 @@ module sbm_top (
   logic         grant_active;
   logic         control_idle;
 
+  // grant port, between the port stage and the control block
+  logic [63:0]  cmd_data;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [63:0]  rsp_data;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic         hc_port_idle;
+
   // maintenance bus, before and after the hub register
   logic         ctl_maint_valid;
   logic [1:0]   ctl_maint_op;
@@ -374,7 +383,7 @@ module sbm_top (
     .rst          (rst_core),
     .start        (bist_start),
     .traffic_idle (ingress_idle & translate_idle & distribute_idle & gather_idle),
-    .control_idle (control_idle),
+    .control_idle (control_idle & hc_port_idle),
     .fail_in      ({ctl_bist_fail, bank_bist_fail}),
     .clear_valid  (bist_clear_valid),
     .bist_active  (mb_active),
@@ -387,6 +396,26 @@ module sbm_top (
     .busy         (bist_busy),
     .done         (bist_done),
     .fail         (bist_fail_flags)
+  );
+
+  // grant port stage
+  sbm_hc_port u_hc_port (
+    .clk          (clk),
+    .rst_ports    (rst_ports),
+    .hold         (bist_busy),
+    .hc_cmd_data  (hc_cmd_data),
+    .hc_cmd_valid (hc_cmd_valid),
+    .hc_cmd_ready (hc_cmd_ready),
+    .hc_rsp_data  (hc_rsp_data),
+    .hc_rsp_valid (hc_rsp_valid),
+    .hc_rsp_ready (hc_rsp_ready),
+    .cmd_data     (cmd_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .rsp_data     (rsp_data),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
+    .idle         (hc_port_idle)
   );
 
   // allocator, planner and tables
@@ -410,12 +439,12 @@ module sbm_top (
     .comb_done          (comb_done),
     .grant_busy         (grant_busy),
     .grant_busy_process (grant_busy_process),
-    .hc_cmd_data        (hc_cmd_data),
-    .hc_cmd_valid       (hc_cmd_valid),
-    .hc_cmd_ready       (hc_cmd_ready),
-    .hc_rsp_data        (hc_rsp_data),
-    .hc_rsp_valid       (hc_rsp_valid),
-    .hc_rsp_ready       (hc_rsp_ready),
+    .hc_cmd_data        (cmd_data),
+    .hc_cmd_valid       (cmd_valid),
+    .hc_cmd_ready       (cmd_ready),
+    .hc_rsp_data        (rsp_data),
+    .hc_rsp_valid       (rsp_valid),
+    .hc_rsp_ready       (rsp_ready),
     .maint_valid        (ctl_maint_valid),
     .maint_op           (ctl_maint_op),
     .maint_src          (ctl_maint_src),
@@ -432,7 +461,7 @@ module sbm_top (
     .move_done          (move_done),
     .planner_busy       (planner_busy),
     .grant_active       (grant_active),
-    .bist_hold          (bist_busy),
+    .bist_hold          (bist_busy & ~cmd_valid),
     .control_idle       (control_idle),
     .bist_clear_valid   (bist_clear_valid),
     .bist_active        (mb_active),
