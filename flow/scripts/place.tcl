@@ -21,6 +21,11 @@ if {$level eq "sbm_slice"} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
