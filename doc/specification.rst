@@ -927,8 +927,8 @@ Timing budgets
 --------------
 
 Every slice input is registered inside the slice and every slice output leaves from a register, so the partition boundary carries whole cycles.
-The slice SDC gives the outside part of each boundary path 60% of the period (566 ps), counted from the mean clock arrival.
-That covers the top's register and up to about 280 um of wire (hub to ``u_slice3``), and leaves the slice the rest for the way between its pin and its register.
+The slice SDC gives the outside part of each boundary path 40% of the period (377 ps), counted from the mean clock arrival.
+That covers the top's register and its wire to the slice pin, and leaves the slice 60% for the way between its pin and its register, which can be long because every slice pin sits on the top edge of the 172 um tall logic column.
 
 The block's ports are constrained from the mean clock arrival at their registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 
@@ -965,7 +965,10 @@ Paths to and from macros carry the 10% derate for typical-only views.
    * - figure
      - ``sbm_slice``
      - ``sbm_top``
-   * - setup WNS, ``func``, SS
+   * - setup WNS, ``func``, SS, placed, ideal clocks
+     - 0.0 ps (run r05)
+     - +5.2 ps (run r07)
+   * - setup WNS, ``func``, SS, routed
      - to be measured
      - to be measured
    * - hold WNS, ``func``, FF
@@ -991,17 +994,19 @@ The cell counts are planned figures and are fixed at the first synthesis, where 
      - first synthesis
    * - ``sbm_slice``, each
      - 24,000
-     - to be measured
+     - 52,029 (run r05)
    * - ``sbm_top``, own logic
      - 17,000
-     - to be measured
+     - 51,431 (run r06)
    * - block (four slices and the top)
      - 113,000
-     - to be measured
+     - about 259,500
 
 Most of a slice is registers.
 At ``QUEUE_DEPTH`` 4 it holds about 10,700 flip-flops: 4,320 in the combining queues (4 banks, 4 entries of 270 bits), 4,672 in the open-move tables (4 banks, 8 entries of 146 bits), about 800 in the write-back slots and maintenance entries, and about 900 in the boundary and sum registers.
-The rest of the 24,000 cells select queue entries, make the move check, form the 32 lanes and buffer the buses.
+The rest of the cells select queue entries, make the move check, form the 32 lanes and buffer the buses.
+Each stored bit also needs a hold multiplexer, two cells in ASAP7, because the kit has no enable flip-flop and ``CG_OPEN`` may open every clock gate; this is why the synthesized slice is about twice the planned size.
+``QUEUE_DEPTH`` stays at 4 because 2 and 3 miss the move-rate goal in the workload run (4.05 cycles per move at 3).
 In the top the reorder window is the largest part, 16 slots of 274 bits.
 
 ``QUEUE_DEPTH`` moves the size most, by 270 flip-flops per bank for each step, 4,320 over the 16 banks with their selection logic.

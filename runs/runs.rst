@@ -97,3 +97,23 @@ No run has reached clock tree, routing or GDS, so hold, overflow and DRC are not
      - not run
      - 104,899 um2 with slices and macros
      - r05_path_fixes.rst
+   * - r06
+     - top
+     - placement
+     - -54.7 ps
+     - -0.147 ns
+     - not measured
+     - not run
+     - not run
+     - 105,243 um2 with slices and macros
+     - r06_port_stage.rst
+   * - r07
+     - top
+     - placement
+     - +5.2 ps
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 105,244 um2 with slices and macros
+     - r07_setup_repair.rst

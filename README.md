@@ -6,31 +6,32 @@ The block is four hardened slice partitions (`sbm_slice`, four banks and a combi
 
 ![placed top level](runs/place_top.png)
 
-The picture is the placed top level of run r05: the L outline with the decoder cluster's notch to the northeast, the four slice abstracts, and the top's logic in the top column, the north strip and the strip under the notch.
+The picture is the placed top level of run r07: the L outline with the decoder cluster's notch to the northeast, the four slice abstracts, and the top's logic in the top column, the north strip and the strip under the notch.
 
 ## Status
 
 The design is **not signed off**.
-It has been taken to placement at both levels (runs r04 and r05), and no level has a clock tree, routing, GDS or a whole `signoff run` yet.
+Both levels have been placed and meet the placement target with ideal clocks (slice run r05, top run r07).
+No level has a clock tree, routing, GDS or a whole `signoff run` yet.
 Scan insertion, clock trees, routing, the hand-off views and the full sign-off are the next work.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload) |
-| compaction during the virus | a move every 4 cycles or fewer | 2.8 cycles per move | `make bench` (test=workload) |
+| compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move | `make bench` (test=workload) |
 | combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency) |
 | slice setup at SS, placed | within 47 ps of 943 ps | 0.0 ps, met (ideal clocks, no scan) | r05 |
-| top setup at SS, placed | within 47 ps of 943 ps | -127.8 ps, missed (ideal clocks, no scan, slice by its placed abstract) | r05 |
+| top setup at SS, placed | within 47 ps of 943 ps | +5.2 ps, met (ideal clocks, no scan, slice by its placed abstract) | r07 |
 | setup and hold in both modes at SS, hold at FF | closed | not measured: no clock tree or routing yet | |
 | static IR at 1.25 times virus power | 3% or less per rail | not measured | |
 | clock skew | 80 ps in a slice, 100 ps across | not measured: no clock tree yet | |
 | SLVT share | 25% of cells or less | 0% (synthesis uses LVT and RVT) | r01 |
 | slice utilization | 53% | 53% | r04 |
 | cells, slice | about 24,000 | 52,029 after synthesis | r05 |
-| cells, top | about 17,000 | 51,440 after synthesis | r05 |
-| cells, all levels | about 113,000 | about 259,600 after synthesis | r05 |
+| cells, top | about 17,000 | 51,431 after synthesis | r06 |
+| cells, all levels | about 113,000 | about 259,500 after synthesis | r06 |
 
-The `make bench` figures come from commit 79ceec4 (bench run on that commit), and each run record names the commit it placed.
+The `make bench` figures come from commit b650aef, and each run record names the commit it placed (r05 slice 79ceec4, r07 top 2243d03).
 
 ## Open items
 
@@ -44,9 +45,8 @@ The `make bench` figures come from commit 79ceec4 (bench run on that commit), an
 - **Spine channel.** With every slice pin on the top edge, the 12 um spine channel carries 598 wires against about 740 tracks (81%), over the 75% that the specification allows.
   It has not been judged by a global route yet (see doc/floorplan.rst).
 - **Slice outline.** The slice grew from the plan's 104 x 172 um to 140 x 172 um at 53% utilization, and the top's L outline with it.
+- **Mutants.** On the present RTL the testbench catches 25 of 30 drawn mutants (83.3%, at least 85% needed); the survivors are named in `signoff/pending` and each needs a better test.
 - **Scan.** The scan ports exist at both levels, but no scan flops are inserted or chains stitched yet.
-- **Top placed timing** misses the -47 ps target by 81 ps (run r05).
-  The remaining paths are buffered wire between the south-edge `hc_` pins and the allocator's registers in the top column; a registered port stage beside the pins is the next step.
 - Every check that `signoff` makes beyond lock, design, bench, mutants and the early checks has not been run.
 
 ## Layout of the repository
@@ -69,7 +69,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at the top, lock, design and bench for the slice, the slice flow through placement, the early checks of both levels, and the floorplan check with its bad inputs |
+| `make ci` | the test command (about 30 minutes here; `.ci/run` calls it): lock, design, bench and mutants at the top, lock, design and bench for the slice, the slice flow through placement, the early checks of both levels, and the floorplan check with its bad inputs |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make abstract-slice`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
