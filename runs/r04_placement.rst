@@ -55,5 +55,5 @@ From ``build/sbm_top/place_timing.rpt``, the three failing groups at the top are
 
 Two of them start at ports whose budgets leave about 450 ps inside the block, and the pins on the south edge and at the notch lie 150 to 250 um from the logic in the top column.
 The third runs from the ingress register in the north strip to the translation register in the top column, through the held-process compare and the 128-bit word select.
-The top misses the placement target, so the trial-netlist milestone stays open on this item.
+The top missed the placement target in this run (see runs r05 to r07 for the fixes).
 The slice's placed outline grew from the plan's 104 um to 140 um wide, and the L outline with it.
