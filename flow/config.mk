@@ -1,7 +1,7 @@
 # platform
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-export LIB_BUILD = build/lib
+export LIB_BUILD = $(B)/lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export THREADS = 4
 

@@ -40,7 +40,11 @@ module sbm_move_table
   logic [MOVE_ENTRIES-1:0][7:0]         src;
   logic [MOVE_ENTRIES-1:0][7:0]         dst;
   logic [MOVE_ENTRIES-1:0][7:0]         src_next;
-  logic [MOVE_ENTRIES-1:0][LLRS*4-1:0]  data;
+  logic [MOVE_ENTRIES-1:0]              word_slot;
+  logic                                 next_slot;
+  logic [1:0][LLRS*4-1:0]               words;
+  logic [1:0]                           slot_load;
+  logic                                 oldest_slot;
   logic [1:0][7:0]                      lookup_row;
   wire  [1:0]                           lookup_wait;
   wire  [1:0]                           lookup_redirect;
@@ -121,12 +125,14 @@ module sbm_move_table
 
   always_comb begin
     held_dst = '0;
-    held_data = '0;
     for (int i = 0; i < MOVE_ENTRIES; i++) begin
       held_dst = held_dst | ({8{oldest[i]}} & dst[i]);
-      held_data = held_data | ({LLRS*4{oldest[i]}} & data[i]);
     end
   end
+
+  // a zero-fill writes this bus while nothing is held, so it must be zero then
+  assign oldest_slot = |(oldest & word_slot);
+  assign held_data = {LLRS*4{held_ready}} & words[oldest_slot];
 
   // phase
   always_comb begin
@@ -164,38 +170,69 @@ module sbm_move_table
     end
   end
 
-  // held data
-  // cg_open clocks every entry, so the load term also holds the data in the register
+  // move buffer
+  // Only the entries in READ or HELD carry a word, and there are at most two of them,
+  // because a held move blocks the next move read. They are written in the order they
+  // were opened, so two words taken in turn at each open are enough.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_slot <= 1'b0;
+    end else if (open) begin
+      next_slot <= ~next_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MOVE_ENTRIES; i++) begin
+      if (opening[i]) begin
+        word_slot[i] <= next_slot;
+      end
+    end
+  end
+
+  // cg_open clocks both words, so the load term also holds the data in the register
   assign load_word = capture ? rdata : replace_word;
 
-  for (genvar i = 0; i < MOVE_ENTRIES; i++) begin : g_data
-    logic              data_load;
-    logic              data_clk;
-    logic [LLRS*4-1:0] stored;
+  assign slot_load[0] = |((reading | replacing) & ~word_slot);
+  assign slot_load[1] = |((reading | replacing) & word_slot);
 
-    assign data[i] = stored;
-    assign data_load = reading[i] | replacing[i];
+  for (genvar s = 0; s < 2; s++) begin : g_word
+    logic word_clk;
 
     sbm_clkgate u_gate (
       .clk         (clk),
-      .enable      (data_load | cg_open | rst),
+      .enable      (slot_load[s] | cg_open | rst),
       .test_enable (test_enable),
-      .gated_clk   (data_clk)
+      .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge data_clk) begin
-      if (data_load) begin
-        stored <= load_word;
+    always_ff @(posedge word_clk) begin
+      if (slot_load[s]) begin
+        words[s] <= load_word;
       end
     end
   end
 
   // synthesis translate_off
+  // the checks start at the first reset, since a random start state breaks them before it
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!close || written[close_index]) else $error("close of entry %0d that is not written", close_index);
       assert (!open || !(reading[open_index] || holding[open_index] || written[open_index])) else $error("move into open entry %0d", open_index);
       assert (!zero_fill || !(|((reading | holding | written) & source_match(open_src)))) else $error("zero-fill of row %0d, the source of an open move", open_src);
+      assert ($countones(reading | holding) <= 2) else $error("more than two moves carry a word");
     end
   end
 
