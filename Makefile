@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth-slice synth-top floorplan-slice place-slice abstract-slice floorplan-top place-top \
-  libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff
+  libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff sources
 
 all: place-slice place-top
 
@@ -17,7 +17,7 @@ $(B)/%/.dir:
 	@touch $@
 
 # liberty copies
-libs: $(filter $(LIB_BUILD)/%,$(SLOW_LIBS) $(FAST_LIBS))
+libs: $(filter $(LIB_BUILD)/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
 $(LIB_BUILD)/%.lib: | $(B)/lib/.dir
 	gzip -dc $(LIB_DIR)/$*.lib.gz > $@
@@ -58,6 +58,10 @@ place-slice: $(B)/sbm_slice/place.odb
 abstract-slice: $(B)/sbm_slice/sbm_slice.lef
 floorplan-top: $(B)/sbm_top/pdn.odb
 place-top: $(B)/sbm_top/place.odb
+cts-%: $(B)/%/cts.odb ;
+groute-%: $(B)/%/groute.odb ;
+route-%: $(B)/%/route.odb ;
+final-%: $(B)/%/final.gds ;
 
 $(B)/%/floorplan.sha256: $(B)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FLOORPLAN_$*))
@@ -77,15 +81,63 @@ $(B)/%/place.sha256: $(B)/%/pdn.odb flow/scripts/place.tcl flow/scripts/common.t
 $(B)/%/place.odb: $(B)/%/place.sha256 | libs
 	$(call OPENROAD,$*,place)
 
-$(B)/sbm_slice/abstract.sha256: $(B)/sbm_slice/place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl \
-  flow/constraints/sbm_slice.func.sdc FORCE
+$(B)/%/cts.sha256: $(B)/%/place.odb flow/scripts/cts.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(B)/%/cts.odb: $(B)/%/cts.sha256 | libs
+	$(call OPENROAD,$*,cts)
+
+$(B)/%/groute.sha256: $(B)/%/cts.odb flow/scripts/groute.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(B)/%/groute.odb: $(B)/%/groute.sha256 | libs
+	$(call OPENROAD,$*,groute)
+
+$(B)/%/route.sha256: $(B)/%/groute.odb flow/scripts/route.tcl flow/scripts/common.tcl FORCE
+	$(call digest,)
+
+$(B)/%/route.odb: $(B)/%/route.sha256 | libs
+	$(call OPENROAD,$*,route)
+
+$(B)/%/finish.sha256: $(B)/%/route.odb flow/scripts/finish.tcl flow/scripts/common.tcl FORCE
+	$(call digest,$(SLOW_LIBS))
+
+$(B)/%/final.odb: $(B)/%/finish.sha256 | libs
+	$(call OPENROAD,$*,finish)
+
+$(B)/%/final.def $(B)/%/final.v $(B)/%/final.spef: $(B)/%/final.odb ;
+
+# GDS
+# The fakerams ship no layout, so their cells stay empty.
+GDS_CELLS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(B)/sbm_slice/final.gds: $(B)/sbm_slice/final.def flow/scripts/gds.py
+	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY=fakeram \
+	  $(PYTHON) flow/scripts/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ sbm_slice > $(B)/sbm_slice/gds.log
+
+$(B)/sbm_top/final.gds: $(B)/sbm_top/final.def $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef flow/scripts/gds.py
+	GDS_LEFS="$(GDS_LEFS) $(B)/sbm_slice/sbm_slice.lef" GDS_CELLS="$(GDS_CELLS) $(B)/sbm_slice/final.gds" \
+	  GDS_ALLOW_EMPTY=fakeram $(PYTHON) flow/scripts/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ sbm_top \
+	  > $(B)/sbm_top/gds.log
+
+# slice abstract and timing views
+# The views come from the routed slice. ABSTRACT_SOURCE=place lets the top start from the
+# placed slice while the slice routes, for trial runs only.
+$(B)/sbm_slice/abstract.sha256: $(B)/sbm_slice/$(ABSTRACT_SOURCE).odb flow/scripts/abstract.tcl \
+  flow/scripts/common.tcl flow/constraints/sbm_slice.func.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ABSTRACT_SOURCE))
 
 $(B)/sbm_slice/sbm_slice.lef: $(B)/sbm_slice/abstract.sha256 | libs
 	$(call OPENROAD,sbm_slice,abstract)
 
-# The top places the hardened slice from its abstract.
+$(B)/sbm_slice/sbm_slice_slow.lib $(B)/sbm_slice/sbm_slice_fast.lib $(B)/sbm_slice/sbm_slice_typical.lib: \
+  $(B)/sbm_slice/sbm_slice.lef ;
+
+# The top places the hardened slice from its abstract and times it by its views.
+SLICE_VIEWS = $(B)/sbm_slice/sbm_slice_slow.lib $(B)/sbm_slice/sbm_slice_fast.lib
 $(B)/sbm_top/floorplan.sha256: $(B)/sbm_slice/sbm_slice.lef
+$(B)/sbm_top/place.sha256 $(B)/sbm_top/cts.sha256 $(B)/sbm_top/groute.sha256: $(SLICE_VIEWS)
 
 # models and sign-off
 model:
@@ -112,6 +164,11 @@ check-floorplan-cases: $(B)/sbm_slice/place.odb
 
 ci: ci-function early check-floorplan check-floorplan-cases
 
-signoff: $(B)/sbm_slice/final.odb $(B)/sbm_slice/final.gds $(B)/sbm_top/final.odb $(B)/sbm_top/final.gds
+# The top's IR check reads the bump feed points that its grid script writes. The copy under
+# signoff/ is committed, so a configuration can be read before anything is built.
+sources: $(B)/sbm_top/pdn.odb
+	cp $(B)/sbm_top/power_sources.toml signoff/sbm_top.sources.toml
+
+signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/final.gds sources
 	signoff run signoff/sbm_slice.toml -j $(THREADS)
 	signoff run signoff/sbm_top.toml -j $(THREADS)

@@ -285,8 +285,12 @@ Each bank has one port (``sbm_bank_port``), shared by combining reads and write-
      - slice input register, in order
    * - open-move table
      - ``MOVE_ENTRIES`` (8)
-     - source ``s``, destination ``d``, phase, 128-bit word
+     - source ``s``, destination ``d``, phase, move buffer word
      - move read of ``s``
+   * - move buffer
+     - 2 words
+     - 128-bit word of a move in ``READ`` or ``HELD``
+     - read data of ``s``, or a combining write-back that replaces it
 
 The port queue keeps one entry for write-backs, and a combining read is issued only when its write-back has a place.
 The planner counts the maintenance entries with per-bank credits (``maint_credit``), so a maintenance operation never finds its queue full.
@@ -337,6 +341,10 @@ Each bank port holds every open move in its table, at the index that the planner
      - ``MAINT_CLOSE`` reaches the slice input register (no port access)
 
 The table has 8 entries, sized from the life of a move at ``MOVE_INTERVAL`` 2 (see Compaction rate).
+Only entries in ``READ`` or ``HELD`` carry a word, and a bank never has more than two of them, because no move read issues while an entry is in ``HELD``.
+Held moves are written in the order they were opened, so the two buffer words are taken in turn at each open, and every entry records which word it holds.
+A zero-fill drives the write-data bus from the move buffer path while nothing is held, so that path is forced to zero then.
+The bound is checked by a simulation assertion in the move table in every testbench run. The bank-port model has two table entries, so it cannot exceed the bound and does not check it.
 
 Move check
 ^^^^^^^^^^
@@ -991,23 +999,28 @@ The cell counts are planned figures and are fixed at the first synthesis, where 
 
    * - level
      - planned cells
-     - first synthesis
+     - first synthesis (run r05, r06)
+     - with the two-word move buffer (run r08)
    * - ``sbm_slice``, each
      - 24,000
-     - 52,029 (run r05)
+     - 52,029
+     - 39,376
    * - ``sbm_top``, own logic
      - 17,000
-     - 51,431 (run r06)
+     - 51,431
+     - 51,431
    * - block (four slices and the top)
      - 113,000
      - about 259,500
+     - 208,935
 
 Most of a slice is registers.
-At ``QUEUE_DEPTH`` 4 it holds about 10,700 flip-flops: 4,320 in the combining queues (4 banks, 4 entries of 270 bits), 4,672 in the open-move tables (4 banks, 8 entries of 146 bits), about 800 in the write-back slots and maintenance entries, and about 900 in the boundary and sum registers.
+At ``QUEUE_DEPTH`` 4 it holds 7,794 flip-flops: 4,096 in the combining queues' LLR fields (4 banks, 4 entries of 256 bits), 1,024 in the move buffers (4 banks, 2 words of 128 bits), about 700 in the open-move tables' rows and phases, about 900 in the write-back slots and maintenance entries, and about 900 in the boundary and sum registers.
 The rest of the cells select queue entries, make the move check, form the 32 lanes and buffer the buses.
-Each stored bit also needs a hold multiplexer, two cells in ASAP7, because the kit has no enable flip-flop and ``CG_OPEN`` may open every clock gate; this is why the synthesized slice is about twice the planned size.
+Each stored bit also needs a hold multiplexer, two cells in ASAP7 (``AO21`` and ``NOR2`` on the flip-flop's inverted output), because the kit has no enable flip-flop or multiplexer cell and ``CG_OPEN`` may open every clock gate.
+This is why the synthesized slice is well over the planned size.
 ``QUEUE_DEPTH`` stays at 4 because 2 and 3 miss the move-rate goal in the workload run (4.05 cycles per move at 3).
-In the top the reorder window is the largest part, 16 slots of 274 bits.
+In the top the reorder window is the largest part, 16 slots of 256 LLR bits (4,096 flip-flops), followed by the distribution registers (1,080) and the boundary registers.
 
 ``QUEUE_DEPTH`` moves the size most, by 270 flip-flops per bank for each step, 4,320 over the 16 banks with their selection logic.
 It changes the credits and the latency under contention, and at 2 it limits the move rate (see Compaction rate). It does not change the full-rate throughput or the uncontended latency.

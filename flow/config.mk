@@ -37,6 +37,8 @@ GRID_sbm_slice = $(SLICE_TOP_LAYER)
 GRID_sbm_top = $(TOP_TOP_LAYER) $(TOP_SUPPLY_LAYER) $(BUMP_PITCH_UM)
 
 # timing views
+export ABSTRACT_SOURCE ?= final
+export PYTHON ?= $(or $(PYTHON_EXE),python3)
 vt_tag = $(patsubst %VT,%,$(1))
 corner_libs = $(foreach vt,$(SYNTH_VT), \
   $(LIB_BUILD)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
@@ -46,6 +48,7 @@ corner_libs = $(foreach vt,$(SYNTH_VT), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIBS = $(strip $(call corner_libs,SS))
 export FAST_LIBS = $(strip $(call corner_libs,FF))
+export TYPICAL_LIBS = $(strip $(call corner_libs,TT))
 export DFF_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib
 export MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 export CELL_LEFS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)

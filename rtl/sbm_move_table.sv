@@ -44,7 +44,7 @@ module sbm_move_table
   logic                                 next_slot;
   logic [1:0][LLRS*4-1:0]               words;
   logic [1:0]                           slot_load;
-  logic                                 oldest_slot;
+  logic                                 write_slot;
   logic [1:0][7:0]                      lookup_row;
   wire  [1:0]                           lookup_wait;
   wire  [1:0]                           lookup_redirect;
@@ -130,9 +130,10 @@ module sbm_move_table
     end
   end
 
-  // a zero-fill writes this bus while nothing is held, so it must be zero then
-  assign oldest_slot = |(oldest & word_slot);
-  assign held_data = {LLRS*4{held_ready}} & words[oldest_slot];
+  // The oldest held word is the one after the last written, so a register that turns at
+  // every move write selects it, which keeps the phase compare off the SRAM data pins.
+  // A zero-fill writes this bus while nothing is held, so it must be zero then.
+  assign held_data = {LLRS*4{held_ready}} & words[write_slot];
 
   // phase
   always_comb begin
@@ -179,6 +180,14 @@ module sbm_move_table
       next_slot <= 1'b0;
     end else if (open) begin
       next_slot <= ~next_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+    end else if (write) begin
+      write_slot <= ~write_slot;
     end
   end
 
@@ -233,6 +242,7 @@ module sbm_move_table
       assert (!open || !(reading[open_index] || holding[open_index] || written[open_index])) else $error("move into open entry %0d", open_index);
       assert (!zero_fill || !(|((reading | holding | written) & source_match(open_src)))) else $error("zero-fill of row %0d, the source of an open move", open_src);
       assert ($countones(reading | holding) <= 2) else $error("more than two moves carry a word");
+      assert (!held_ready || write_slot == |(oldest & word_slot)) else $error("move buffer word out of order");
     end
   end
 

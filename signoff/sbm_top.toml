@@ -1,4 +1,4 @@
-include = "signoff/sbm_top.limits.toml"
+include = ["signoff/sbm_top.limits.toml", "signoff/sbm_top.sources.toml"]
 design = "designs/sbm_top.json"
 
 [files]

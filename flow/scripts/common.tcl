@@ -45,12 +45,28 @@ proc read_physical {} {
 
 proc read_timing {corner} {
   global level slice_build
-  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+  set libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
   foreach lib [concat $libs $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
   if {$level eq "sbm_top"} {
     read_liberty [file join $slice_build sbm_slice_$corner.lib]
+  }
+}
+
+# Both corners in one session, for repair after the tree. Hold is repaired at the fast
+# corner with the slow corner's setup in view.
+proc read_corners {} {
+  global level slice_build
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+    foreach lib [concat $libs $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+    if {$level eq "sbm_top"} {
+      read_liberty -corner $corner [file join $slice_build sbm_slice_$corner.lib]
+    }
   }
 }
 
@@ -73,9 +89,17 @@ proc macro_insts {master_name} {
   return $sorted
 }
 
+# Clock wires are estimated on M5, where the tree runs, and not at the platform's
+# 51 ohm/um. Once the chains are stitched the flow leaves scan_en and test_mode free,
+# so that the shift paths get hold repair in the same session as the functional ones.
 proc set_timing_environment {} {
   global platform
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }

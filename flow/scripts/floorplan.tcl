@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_physical
 read_verilog [file join $build synth.v]
 link_design $level
+
+# The slice is sized from its cell area, so the flops take their scan twins first.
+swap_scan_flops
 
 set tap_master TAPCELL_ASAP7_75t_$vt_tag
 set macro_halo 2.16

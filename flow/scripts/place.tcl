@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_stage pdn
 read_timing slow
@@ -16,6 +17,7 @@ if {$level eq "sbm_slice"} {
 } else {
   global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 }
+stitch_scan_chains
 
 # electrical repair and legalisation
 estimate_parasitics -placement

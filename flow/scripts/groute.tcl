@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage cts
+read_corners
+set ::clock_tree_built 1
+set_timing_environment
+set_propagated_clock [all_clocks]
+
+set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# global route
+# M2 and M3 carry the cell pins and the followpin vias, so they keep more room free.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+pin_access
+global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations 50
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build congestion_repair.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build congestion_timing.rpt]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report [file join $build groute_timing.rpt]
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_tns
+report_wns
+report_worst_slack -min
+write_db [file join $build groute.odb]

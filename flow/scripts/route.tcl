@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage groute
+set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
+if {![grt::have_routes]} {
+  error "the global-route database holds no routes"
+}
+
+# detailed route
+detailed_route -output_drc [file join $build route_drc.rpt] -output_maze [file join $build maze.log] \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+
+write_db [file join $build route.odb]
