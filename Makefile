@@ -149,7 +149,7 @@ bench:
 # continuous integration
 # The slice is tested where it stands, so its bench check runs the top's bench.
 ci-function:
-	signoff run signoff/sbm_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(B)/signoff-ci-top
+	signoff run signoff/sbm_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(B)/signoff-ci-top
 	signoff run signoff/sbm_slice.toml -j $(THREADS) --only lock,design,bench --out $(B)/signoff-ci-slice
 
 early: $(B)/sbm_slice/place.odb $(B)/sbm_top/synth.v

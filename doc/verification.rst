@@ -20,6 +20,8 @@ A command also waits until every beat queued before it has been presented, so th
 The decoder and the response port take their transfers with a ready that is always high, toggling or random, as each run sets.
 The APB master performs AMBA 3 transfers and is itself reset by ``presetn``, which abandons its access in progress.
 The SRAM macros are simulated by behavioural models with the kit's module names and pins. A read takes one cycle, a write replaces the word, and the contents start random, so that no test can depend on SRAM contents after reset.
+Each model takes a number when it is built, and the testbench package holds a read fault that the models apply: one bit of one row stuck at 0 or 1 in every macro whose number is selected.
+The fault is off except while ``bist`` runs its fault passes.
 
 Every transfer is checked at the clock edge where it happens.
 An accepted beat is combined by the reference model at once, and the expected output beat is queued.
@@ -103,16 +105,16 @@ Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and 
      - Six processes stream 16 words at a time with a new process every block while their regions swap at ``MOVE_INTERVAL`` 4, and ``dm_tready`` must stay high on every cycle of a 1,500-cycle window. A process then streams while its pages move and its grant changes through 10, 4, 12, 12 with ``new_block``, 0, 7, 15 and 3 pages, with beats to its kept pages in flight at each grant. At ``MOVE_INTERVAL`` 2, beats change process every one to three beats, half of them stride-16 words, while one carrier moves. Then a change of process on every beat keeps the page-map port busy with reads before each long run of the moving process, so that map writes of its moves follow its own reads; the rows left behind are granted to another carrier. Last, at ``MOVE_INTERVAL`` 6, a shrink of a five-page process races the region change that moves its pages, at eight delays, and its region must then take exactly its quota.
      - R1, R2, R8, case 2, case 3
    * - ``contention``
-     - 750 beats to bank 0 of one process (words 0, 16, 32 and on) on every cycle, with the decoder ready toggling and then random at 30%, and 900 stride-16 beats over eight processes with repeated words, all while the regions of both carriers swap at ``MOVE_INTERVAL`` 2.
-     - R2, R7, case 4
+     - 832 beats presented on every cycle, each to one bank at a time and every bank in turn, with the decoder ready toggling and then random at 30%, and 900 stride-16 beats over eight processes with repeated words, all while the regions of both carriers swap at ``MOVE_INTERVAL`` 2. Then, at ``MOVE_INTERVAL`` 0 (which must act as 2), a one-page process moves between rows 0 and 1 136 times while one of its words is hit every few cycles, so that write-backs to the row meet its open move. The word moves to the next bank at every move, and every seventeenth move has no beats, which shifts the open-move table entry, so that every bank meets the move in every one of its 8 entries.
+     - R2, R7, case 4, move check
    * - ``grants``
-     - A grown process receives a row that another process has just released, and a retransmission of the added page must combine with zero. A grant grows a process while beats to its kept pages are in flight. RV0 covering part of a block, then RV2 over the whole block, after a ``new_block`` grant on the same pages and on pages that another process used in between. The memory is filled, the regions change, a grant within quota but without a free row (``NOSPACE``, answered within 64 cycles) is followed by a shrink with the response port stalled at random, and then grants, a ``QUOTA`` refusal, a shrink of a carrier above its quota and a ``new_block`` grant of the same size.
+     - A grown process receives a row that another process has just released, and a retransmission of the added page must combine with zero. A grant grows a process while beats to its kept pages are in flight. RV0 covering part of a block, then RV2 over the whole block, after a ``new_block`` grant on the same pages and on pages that another process used in between. The memory is filled, the regions change, a grant within quota but without a free row (``NOSPACE``, answered within 64 cycles) is followed by a shrink with the response port stalled at random, and then grants, a ``QUOTA`` refusal, a shrink of a carrier above its quota and a ``new_block`` grant of the same size. Four commands are then answered while ``hc_rsp_ready`` stays low for 80 cycles. Last, all 16 ``REGION`` registers are written in ascending and then in descending order and read back each time, and every carrier takes two pages and is refused a third, with ``USED[c]`` checked for all of them.
      - R5, R6, case 1
    * - ``races``
      - A: a shrink to 0 pages is accepted one to four cycles after a first transmission to the released page, with a beat without a page behind it, and the released row is granted to another process whose retransmission must combine with zero; the same with a move in place of the shrink. A grant that grows a process while one of its beats waits behind beats to one bank, at 48 offsets. B: one page outside its region with beats to one word queued, and exactly one move must follow. C: a page moved out of its region and back at five delays, with 0 or 2 moves and its data intact. D: a region change races a grant of a process of the same carrier at ten offsets, and both processes keep their data.
      - counterexamples A to D, case 2
    * - ``bist``
-     - BIST started with beats and a grant waiting at the ports: no transfer is accepted while ``BIST_STATUS`` shows busy, the verdict is done without fail and ``BIST_FAIL`` is 0. Afterwards every ``USED[c]`` is 0, ``REGION`` and ``CTRL`` keep their values, old processes have no page, and the whole memory can be granted again. After a second BIST, a region change with the planner on must move nothing, because no row is held.
+     - BIST started with beats and a grant waiting at the ports: no transfer is accepted while ``BIST_STATUS`` shows busy, the verdict is done without fail and ``BIST_FAIL`` is 0. Afterwards every ``USED[c]`` is 0, ``REGION`` and ``CTRL`` keep their values, old processes have no page, and the whole memory can be granted again. Five BIST passes follow with a read fault in a different set of macros each time (see below), each of which must end done with fail. After a clean BIST, which must clear the flags of the faulty passes, a region change with the planner on must move nothing, because no row is held.
      - case 6
    * - ``reset_core``
      - Random beats, grants and APB accesses with ``rst_n`` asserted six times at random points for 8.5 to 27.5 cycles, the transfers waiting at the ports being accepted when ready rises. A long core reset with three APB accesses that must end with ``apb_pslverr``. A core reset at 1 to 12 cycles after a ``new_block`` grant of 15 pages is accepted, after which the region must take exactly its quota. Last, every register is read back at its reset value after a core reset that follows writes, moves and beats without a page.
@@ -126,6 +128,16 @@ Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and 
    * - ``random`` (seed 2)
      - As seed 1, with the planner on, a random ``MOVE_INTERVAL``, a random ``CG_OPEN`` and the regions of four carriers swapping every 400 cycles.
      - general
+
+BIST faults
+^^^^^^^^^^^
+
+The 17 wide macros are numbered 1 to 17 in the order in which they are built and the owner table is number 18.
+In fault pass ``j`` (0 to 4) every macro whose number has bit ``j`` set has the fault, so over the five passes each ``BIST_FAIL`` bit collects the number of the macro that it reports.
+Bits 0 to 16 must collect 1 to 17 once each, bit 17 must collect 18, and bits 31 to 18 must stay 0.
+The fault row is 255 in the first pass, the last word that March C- reads before it waits for the flags, 0 in the second and random afterwards.
+The stuck value alternates between passes, so that faults are found both by reads of 0 and by reads of 1.
+The order in which the wide macros are built is not known to the testbench, so the check proves that each collar reports exactly one distinct bit, but not which bank a bit belongs to.
 
 Figures
 ^^^^^^^
@@ -155,11 +167,62 @@ Queue depths
 ``tb/run_depths.sh`` builds the testbench with copies of the package at ``QUEUE_DEPTH`` 2 and 6, runs ``workload`` at each and fails on any failure of the testbench.
 It is run by hand and is not part of the sign-off runs.
 
+Coverage and mutants
+--------------------
+
+The figures below come from ``signoff run signoff/sbm_top.toml -j 4 --only lock,design,bench,coverage,mutants`` on the RTL of commit ``ee0c716``, with the configuration of that commit and the testbench of this revision, which was not yet committed when the figures were taken.
+Every group passed its bars.
+The run also reported the open-item row for mutants as no longer needed, which is the only failure.
+The 11 runs took 7.6 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - result
+     - bar
+   * - lines
+     - 1,155 of 1,155 (100%)
+     - 90%
+   * - branches
+     - 574 of 576 (99.7%)
+     - 90%
+   * - mutants over all modules
+     - 28 of 30 caught (one more proved equivalent and replaced)
+     - 26
+   * - mutants in control logic
+     - 15 of 20 caught
+     - 14
+
+No coverage exclusion is used.
+The two branches not reached are the clamp of ``MOVE_INTERVAL`` in ``sbm_planner``, whose input is already clamped to 2 or more by the register file, and the arm of ``sbm_translate`` that takes the process-valid bit from a page-map write meeting the read of the same process in stage 2 (see the timing of case 2 under What is not covered).
+
+Every mutant that survives is listed here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - mutant
+     - why no run fails
+   * - bit 2 of entry 4's destination stuck at 0 in the queue-head compare of one bank (``sbm_move_table``)
+     - The compare stops a read of a move's destination while the move is in ``READ`` or ``HELD``. No process holds the destination until the planner writes the page map, and it does so only after every bank has written the destination, so no read meets that case. The stuck bit can instead make a queued read of another row wait a cycle or two, which changes no data, and contended latency has no required value.
+   * - ``scan_en`` inverted in the test enable of one gather clock gate (``sbm_top``)
+     - Equivalent in function. The gate is open in functional mode, and every register behind it loads only under its own condition, exactly as with ``CG_OPEN`` set. With ``scan_en`` high the gate only returns to its functional enable.
+   * - the result-register gate enable of one slice stuck at 1 (``sbm_slice``), and ``cg_open`` stuck at 1 in the sum-register gate enable (``sbm_combine``)
+     - Equivalent in function, for the same reason: a gate that is always open changes no value that is used, which the runs with ``CG_OPEN`` set show.
+   * - bit 7 of the planner's scan pointer inverted (``sbm_planner``)
+     - The scan still visits every valid row, in another order. Each move takes the lowest free row of the region when it issues, so the rows held at the end are the same and only the order of the moves differs, which the ports do not show.
+   * - bank 15's destination-write count updated in every cycle (``sbm_planner``)
+     - The planner then switches the page map without waiting for bank 15. A beat could only read the stale destination if bank 15 were still to read the source when the beat arrived, after the map read and write and stages 3 to 6. A temporary probe (not part of the testbench) saw bank 15 at most 6 cycles behind the other banks over about 1,700 moves of ``contention``, and no run holds it back for longer.
+   * - the owner-write term stuck at 0 in the planner's stale-candidate test (``sbm_planner``)
+     - The term marks a candidate stale when the owner entry of its row is written in the cycle in which the entry is captured. That happens only when the planner's own switch writes the owner of a destination in the cycle after the scan read it, and it shows only if the old entry names a process of a carrier whose region excludes the row. No run arranges that coincidence.
+
 What is not covered
 -------------------
 
-* Scan shift: ``scan_en`` and ``test_mode`` are held at 0.
-* A BIST that finds a fault, since the SRAM models never fail.
+* Scan shift: ``scan_en`` and ``test_mode`` are held at 0. The RTL has no chains yet, and raised they only open the clock gates, which ``CG_OPEN`` already does.
+* Which bank each of ``BIST_FAIL`` bits 0 to 16 reports. The fault passes show that each collar reports its own distinct bit, but not that bit ``4 * local + slice`` belongs to that bank.
 * The saturation of ``NOPAGE_COUNT`` at 65,535 and the wrap of ``MOVE_COUNT``, which need more beats or moves than a run allows.
 * Beats that break the controller's rule by arriving while a grant of their process is in progress, and beats in flight that a grant would change, apart from the shrink under first transmissions of ``races``.
 * ``NOSPACE`` while pages are being moved, which is accepted in either outcome.

@@ -132,7 +132,6 @@ module sbm_planner
 
   // issue checks
   logic [3:0]             gap;
-  logic [3:0]             interval;
   logic                   src_busy;
   logic                   head_reject;
 
@@ -351,8 +350,6 @@ module sbm_planner
     end
   end
 
-  assign interval = (move_interval < 4'd2) ? 4'd2 : move_interval;
-
   // The open-move check is registered and only used once the head has stayed for a cycle, as the
   // finder result is. A move issued meanwhile is from this head, which leaves the queue with it.
   always_ff @(posedge clk) begin
@@ -369,7 +366,7 @@ module sbm_planner
   // No move is issued while any grant is in progress, as the rows it takes and releases change
   // owners under the scan.
   assign drop = head_valid & head_settled & (queue_stale[0] | head_reject | (~lock & finder_fresh & ~finder_found));
-  assign move_req = scanning & head_valid & head_settled & ~drop & ~grant_active & finder_fresh & finder_found & (gap >= interval) & ~entry_valid[tail];
+  assign move_req = scanning & head_valid & head_settled & ~drop & ~grant_active & finder_fresh & finder_found & (gap >= move_interval) & ~entry_valid[tail];
   assign issue = move_req & move_gnt;
   assign pop = issue | drop;
 

@@ -1,5 +1,16 @@
 package sbm_tb_pkg;
 
+  // SRAM read faults for memory BIST. Every model takes a number at time 0,
+  // and a read of fault_row in a model whose bit is set in fault_wide or
+  // fault_narrow returns fault_bit stuck at fault_value.
+  int wide_macros = 0;
+  int narrow_macros = 0;
+  logic [31:0] fault_wide = '0;
+  logic fault_narrow = 1'b0;
+  logic [7:0] fault_row = '0;
+  int fault_bit = 0;
+  logic fault_value = 1'b0;
+
   // xorshift source for the stimulus, so that a run repeats from its seed
   class sbm_random;
 

@@ -416,6 +416,20 @@
     check_nopage_count();
   endtask
 
+  // beats to one word of process 20
+  bit hammer_on = 1'b0;
+  bit hammer_stop = 1'b0;
+  int hammer_word = 0;
+
+  task run_hammer();
+    while (!hammer_stop) begin
+      if (hammer_on && beat_queue.size() < 2) begin
+        queue_beat(8'h20, hammer_word, 1'b0, random_llrs());
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // one bank at a time: stride-16 words during moves at MOVE_INTERVAL 2
   task test_contention();
     write_register(ADDR_MOVE_INTERVAL, 32'd2);
@@ -428,16 +442,16 @@
     set_control(1'b0, 1'b1);
     start_flips();
 
-    // every beat to bank 0 of one process, decoder ready toggling
+    // every beat to one bank of one process, bank by bank, decoder ready toggling
     dec_ready_mode = 2;
-    for (int i = 0; i < 450; i++) begin
-      queue_beat(8'h00, 16 * (i % 15), 1'b0, random_llrs());
+    for (int i = 0; i < 512; i++) begin
+      queue_beat(8'h00, 16 * (i % 15) + i / 32, 1'b0, random_llrs());
     end
     wait_beats_sent();
     dec_ready_mode = 1;
     dec_ready_percent = 30;
-    for (int i = 0; i < 300; i++) begin
-      queue_beat(8'h00, 16 * (i % 15), chance(5), random_llrs());
+    for (int i = 0; i < 320; i++) begin
+      queue_beat(8'h10, 16 * (i % 15) + i / 20, chance(5), random_llrs());
     end
     wait_beats_sent();
 
@@ -462,6 +476,34 @@
     check_usage();
     check_nopage_count();
     check_value(ADDR_STATUS, 32'd0);
+
+    // A single page moves between rows 0 and 1 while one word of it is hit
+    // every few cycles, so that its write-backs meet the open move. Each bank
+    // is hit in turn, and a move without beats after every sixteenth one
+    // shifts the table entry, so every bank meets the move in every entry.
+    // MOVE_INTERVAL 0 must act as 2.
+    release_all();
+    write_register(ADDR_MOVE_INTERVAL, 32'd0);
+    set_region(0, 0, 0);
+    set_region(1, 0, 0);
+    set_region(2, 0, 1);
+    grant_expect(8'h20, 1, 1'b1, STATUS_OK);
+    queue_block(8'h20, 16, 1'b1);
+    wait_quiet();
+    fork
+      run_hammer();
+    join_none
+    for (int i = 0; i < 8 * 17; i++) begin
+      hammer_on = (i % 17) != 16;
+      hammer_word = i % 17;
+      set_region(2, (i + 1) % 2, 1, 1'b0);
+      wait_cycles(60);
+    end
+    hammer_stop = 1'b1;
+    wait_quiet();
+    settle();
+    check_usage();
+    check_nopage_count();
   endtask
 
   // allocation outcomes: zero-fill of added pages, new blocks and refusals
@@ -551,6 +593,39 @@
     queue_block(8'h10, 96, 1'b0);
     queue_block(8'h09, 64, 1'b0);
     queue_block(8'h00, 240, 1'b0);
+    wait_quiet();
+    check_usage();
+    release_all();
+    check_usage();
+
+    // responses held back while later commands finish behind them
+    rsp_ready_percent = 0;
+    for (int k = 0; k < 4; k++) begin
+      void'(queue_grant(8'h40 + k, 0, 1'b0));
+    end
+    wait_cycles(80);
+    rsp_ready_percent = 100;
+    wait_commands();
+
+    // every region register, written in both orders, and two pages in each carrier
+    for (int c = 0; c < 16; c++) begin
+      set_region(c, 255 - 16 * c, 1);
+    end
+    for (int c = 0; c < 16; c++) begin
+      check_register(ADDR_REGION + 12'(4 * c));
+    end
+    for (int c = 15; c >= 0; c--) begin
+      set_region(c, 16 * c, 2);
+    end
+    for (int c = 0; c < 16; c++) begin
+      check_register(ADDR_REGION + 12'(4 * c));
+    end
+    for (int c = 0; c < 16; c++) begin
+      grant_expect(16 * c + c, 1, 1'b0, STATUS_OK);
+      grant_expect(16 * c + 15 - c, 1, 1'b1, STATUS_OK);
+      grant_expect(16 * c + (c + 8) % 16, 1, 1'b0, STATUS_QUOTA);
+      queue_block(16 * c + c, 16, 1'b0);
+    end
     wait_quiet();
     check_usage();
     release_all();
@@ -720,7 +795,7 @@
   endtask
 
   // memory BIST ends every allocation
-  task run_bist(bit with_traffic);
+  task run_bist(input bit with_traffic, input bit faulty, output logic [31:0] flags);
     logic [31:0] status;
     longint busy_read_edge;
     longint read_edge;
@@ -755,8 +830,8 @@
     end
     bist_watch = 1'b0;
     apply_bist_clear();
-    if (status[2:0] != 3'b010) begin
-      fail($sformatf("BIST_STATUS %h at the end, expected done without fail", status));
+    if (status[2:0] != {faulty, 2'b10}) begin
+      fail($sformatf("BIST_STATUS %h at the end, expected done %s fail", status, faulty ? "with" : "without"));
     end
     if (busy_read_edge < 0) begin
       fail("BIST_STATUS never showed busy");
@@ -766,12 +841,59 @@
         fail($sformatf("transfer accepted at edge %0d while BIST was running", bist_accepts[i]));
       end
     end
-    check_value(ADDR_BIST_FAIL, 32'd0);
+    read_register(ADDR_BIST_FAIL, flags);
+    if (!faulty && flags != 0) begin
+      fail($sformatf("BIST_FAIL reads %h with no fault", flags));
+    end
+  endtask
+
+  // Five runs fault every macro whose number plus one has bit j set, so each
+  // BIST_FAIL bit collects the code of the macro that it reports. The codes
+  // must be 1 to 17 once each for the wide macros and 18 for the owner table.
+  task check_bist_faults();
+    logic [31:0] flags;
+    int code [18];
+    bit seen [19];
+    if (wide_macros != 17 || narrow_macros != 1) begin
+      fail($sformatf("%0d wide and %0d narrow SRAM models, expected 17 and 1", wide_macros, narrow_macros));
+    end
+    for (int i = 0; i < 18; i++) begin
+      code[i] = 0;
+    end
+    for (int j = 0; j < 5; j++) begin
+      for (int k = 0; k < 17; k++) begin
+        fault_wide[k] = ((k + 1) >> j) & 1;
+      end
+      fault_narrow = (18 >> j) & 1;
+      fault_row = (j == 0) ? 8'd255 : (j == 1) ? 8'd0 : 8'(random_below(256));
+      fault_bit = random_below(32);
+      fault_value = j % 2;
+      run_bist(1'b0, 1'b1, flags);
+      fault_wide = '0;
+      fault_narrow = 1'b0;
+      if (flags[31:18] != 0) begin
+        fail($sformatf("BIST_FAIL reads %h, bits above 17 set", flags));
+      end
+      for (int i = 0; i < 18; i++) begin
+        code[i] |= int'(flags[i]) << j;
+      end
+    end
+    foreach (seen[i]) begin
+      seen[i] = 1'b0;
+    end
+    for (int i = 0; i < 18; i++) begin
+      if (code[i] < 1 || code[i] > 18 || seen[code[i]] || (i == 17) != (code[i] == 18)) begin
+        fail($sformatf("BIST_FAIL bit %0d reported the faults of macro code %0d", i, code[i]));
+      end else begin
+        seen[code[i]] = 1'b1;
+      end
+    end
   endtask
 
   task test_bist();
     logic [31:0] moves_before;
     logic [31:0] moves_after;
+    logic [31:0] flags;
 
     set_region(0, 0, 128);
     set_region(1, 128, 128);
@@ -785,7 +907,7 @@
     wait_quiet();
 
     // with beats and a command waiting at the ports
-    run_bist(1'b1);
+    run_bist(1'b1, 1'b0, flags);
     wait_quiet();
     check_usage();
     check_register(ADDR_REGION);
@@ -808,8 +930,11 @@
     wait_quiet();
     check_usage();
 
+    // single-bit read faults, then a clean run that must clear their flags
+    check_bist_faults();
+
     // rows held before BIST must not come back through the planner
-    run_bist(1'b0);
+    run_bist(1'b0, 1'b0, flags);
     check_usage();
     grant_expect(8'h00, 4, 1'b0, STATUS_OK);
     queue_block(8'h00, 64, 1'b1);

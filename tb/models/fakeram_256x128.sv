@@ -8,9 +8,13 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  int number;
+  logic [127:0] word;
 
   // random contents, so that nothing can rely on the array after reset
   initial begin
+    number = sbm_tb_pkg::wide_macros;
+    sbm_tb_pkg::wide_macros++;
     for (int row = 0; row < 256; row++) begin
       memory[row] = {$urandom, $urandom, $urandom, $urandom};
     end
@@ -21,7 +25,11 @@ module fakeram_256x128 (
   // and the output holds while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      word = memory[addr_in];
+      if (sbm_tb_pkg::fault_wide[number] && addr_in == sbm_tb_pkg::fault_row) begin
+        word[sbm_tb_pkg::fault_bit] = sbm_tb_pkg::fault_value;
+      end
+      rd_out <= word;
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
