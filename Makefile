@@ -6,7 +6,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth-slice synth-top floorplan-slice place-slice abstract-slice floorplan-top place-top \
-  libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff sources
+  libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff sources \
+  own-checks own-checks-cases scan-shift four-state
 
 all: place-slice place-top
 
@@ -162,13 +163,47 @@ check-floorplan: $(B)/sbm_slice/place.odb
 check-floorplan-cases: $(B)/sbm_slice/place.odb
 	tests/check_floorplan_cases.sh
 
-ci: ci-function early check-floorplan check-floorplan-cases
+ci: ci-function early check-floorplan check-floorplan-cases own-checks-cases
 
 # The top's IR check reads the bump feed points that its grid script writes. The copy under
 # signoff/ is committed, so a configuration can be read before anything is built.
 sources: $(B)/sbm_top/pdn.odb
 	cp $(B)/sbm_top/power_sources.toml signoff/sbm_top.sources.toml
 
+# Sign-off of both levels, then the project's own layout checks on their results. Every
+# step runs, and the target fails if any of them failed.
 signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/final.gds sources
-	signoff run signoff/sbm_slice.toml -j $(THREADS)
-	signoff run signoff/sbm_top.toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/sbm_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/sbm_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
+# own layout checks
+OWN_CHECKS = REPORTS=$(B)/own_checks SLICE_DB=$(B)/sbm_slice/final.odb TOP_DB=$(B)/sbm_top/final.odb
+
+own-checks: libs
+	@status=0; \
+	for script in clock_skew flat_timing; do \
+	  $(OWN_CHECKS) sta -no_init -no_splash -exit scripts/$$script.tcl || status=1; \
+	done; \
+	for script in vt_share utilization; do \
+	  $(OWN_CHECKS) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/$$script.tcl || status=1; \
+	done; \
+	exit $$status
+
+own-checks-cases: libs
+	B=$(B) tests/own_checks_cases.sh
+
+# scan shift through every chain of the final netlists, and the same with one chain cut,
+# which must fail
+scan-shift: $(B)/sbm_slice/final.v $(B)/sbm_top/final.v
+	scripts/scan_shift.sh sbm_slice $(B)/sbm_slice/final.v
+	scripts/scan_shift.sh --cut sbm_slice $(B)/sbm_slice/final.v
+	scripts/scan_shift.sh sbm_top $(B)/sbm_top/final.v $(B)/sbm_slice/final.v
+
+# no control output unknown after reset, on the final netlists
+four-state: $(B)/sbm_top/final.v $(B)/sbm_slice/final.v
+	scripts/four_state.sh $(B)/sbm_top/final.v $(B)/sbm_slice/final.v

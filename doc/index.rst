@@ -13,3 +13,5 @@ Watercress-SBM is the HARQ soft-buffer manager of an NR handset modem, built in 
    verification
    models
    floorplan
+   scan
+   own_checks

@@ -11,6 +11,8 @@ set plan_top_layer [dict create sbm_slice M6 sbm_top M7]
 set plan_supply_layer [dict create sbm_slice M6 sbm_top M9]
 set keep_out 2.16
 set scan_width [dict create sbm_slice 2 sbm_top 11]
+set chain_plan [dict create sbm_slice {clk {0 1}} sbm_top {clk {0 1} pclk {2}}]
+set chain_balance 1.0
 
 set failures 0
 
@@ -356,80 +358,197 @@ foreach port {scan_en test_mode} {
   }
 }
 set width [dict get $scan_width $level]
-set missing_ports 0
 for {set bit 0} {$bit < $width} {incr bit} {
   foreach port [list scan_in\[$bit\] scan_out\[$bit\]] {
     if {[$block findBTerm $port] eq "NULL"} {
       fail "no $port port"
-      incr missing_ports
     }
   }
 }
 
-proc next_in_chain {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
-    }
-  }
+# chain inputs reached from a net through buffers: flop SI pins, slice scan_in
+# pins and scan_out ports
+proc chain_loads {net} {
+  set loads {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      return $bterm
+      lappend loads $bterm
     }
   }
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || [string match scan_in* $pin]} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [next_in_chain [$output getNet]]
+          lappend loads {*}[chain_loads [$output getNet]]
         }
       }
     }
   }
-  return {}
+  return $loads
+}
+
+# port behind a pin, through buffers and clock gates
+proc driving_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return "nothing"
+    }
+    switch -regexp [[$driver getMaster] getName] {
+      ^ICG {set net [[$driver findITerm CLK] getNet]}
+      ^(BUF|INV) {set net [[$driver findITerm A] getNet]}
+      default {return [$driver getName]}
+    }
+  }
+  return "nothing"
+}
+
+proc describe_load {load} {
+  if {$load eq {}} {
+    return "nothing"
+  }
+  if {[string match *dbBTerm* $load]} {
+    return [$load getName]
+  }
+  return "[[$load getInst] getName]/[[$load getMTerm] getName]"
 }
 
 set scan_flops {}
+set plain_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend scan_flops $inst
+  switch -glob [[$inst getMaster] getName] {
+    SDF* {lappend scan_flops $inst}
+    DFF* {lappend plain_flops $inst}
   }
 }
+if {[llength $plain_flops] > 0} {
+  fail "flops without a scan input: [llength $plain_flops], [[lindex $plain_flops 0] getName] among them"
+}
 if {[llength $scan_flops] == 0} {
-  if {$missing_ports == 0} {
-    note "scan not inserted yet, the $width scan_in and scan_out ports exist"
+  fail "no scan flops"
+}
+
+set stray_enables 0
+foreach flop $scan_flops {
+  if {[driving_port [$flop findITerm SE]] ne "scan_en"} {
+    incr stray_enables
   }
-} else {
-  set chained 0
-  for {set bit 0} {$bit < $width} {incr bit} {
+}
+if {$stray_enables > 0} {
+  fail "scan flops whose SE is not on scan_en: $stray_enables"
+}
+
+# Each chain is walked from its scan_in, one SI pin at a time, to the scan_out of
+# the same bit.
+set on_chain [dict create]
+set lengths [dict create]
+dict for {clock bits} [dict get $chain_plan $level] {
+  foreach bit $bits {
     set term [$block findBTerm scan_in\[$bit\]]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       fail "scan_in\[$bit\] drives no chain"
       continue
     }
-    set step [next_in_chain [$term getNet]]
-    set length 0
-    while {$step ne {} && [string match *dbInst* $step] && $length <= [llength $scan_flops]} {
-      incr length
-      set output {}
-      foreach iterm [$step getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set output [$iterm getNet]
+    set chain {}
+    set loads [chain_loads [$term getNet]]
+    while {[llength $loads] == 1 && [string match *dbITerm* [lindex $loads 0]]} {
+      set load [lindex $loads 0]
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] ne "SI" || [dict exists $on_chain [$flop getName]]} {
+        break
+      }
+      dict set on_chain [$flop getName] $bit
+      lappend chain $flop
+      set loads {}
+      foreach output [$flop getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set loads [chain_loads [$output getNet]]
         }
       }
-      set step [expr {$output eq {} ? {} : [next_in_chain $output]}]
     }
-    if {$step eq {} || ![string match *dbBTerm* $step]} {
-      fail "chain from scan_in\[$bit\] ends after $length flops without reaching a scan_out"
-    } else {
-      note "chain scan_in\[$bit\] to [$step getName], $length flops"
-      incr chained $length
+    switch [llength $loads] {
+      0 {set end "nothing"}
+      1 {set end [describe_load [lindex $loads 0]]}
+      default {set end "[llength $loads] chain inputs"}
+    }
+    if {$end ne "scan_out\[$bit\]"} {
+      fail "chain from scan_in\[$bit\] reaches $end after [llength $chain] flops, not scan_out\[$bit\]"
+      continue
+    }
+    if {[llength $chain] == 0} {
+      fail "scan_in\[$bit\] runs straight to scan_out\[$bit\]"
+      continue
+    }
+
+    set failures_before $failures
+    set clocks [lsort -unique [lmap flop $chain {driving_port [$flop findITerm CLK]}]]
+    if {$clocks ne [list $clock]} {
+      fail "chain $bit is clocked from [join $clocks {, }], the plan has $clock alone"
+    }
+    # A synchronizer's first stage may hold a metastable value, which scan_out would
+    # carry out of the block.
+    set last [[lindex $chain end] getName]
+    if {[regexp {meta|stage\\?\[0\\?\]} $last]} {
+      fail "chain $bit ends on the synchronizer stage $last"
+    }
+    dict lappend lengths $clock [llength $chain]
+    if {$failures == $failures_before} {
+      note "chain $bit on $clock, [llength $chain] flops from scan_in\[$bit\] to scan_out\[$bit\]"
     }
   }
-  if {$chained != [llength $scan_flops]} {
-    fail "[llength $scan_flops] scan flops, $chained of them on chains"
+}
+
+dict for {clock counts} $lengths {
+  set longest [tcl::mathfunc::max {*}$counts]
+  set shortest [tcl::mathfunc::min {*}$counts]
+  if {100.0 * ($longest - $shortest) / $longest > $chain_balance} {
+    fail "chains on $clock have [join $counts {, }] flops, not within $chain_balance%"
   }
+}
+if {[llength $scan_flops] > 0 && [dict size $on_chain] != [llength $scan_flops]} {
+  fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] of [llength $scan_flops] scan flops are on no chain"
+}
+
+# The top passes each slice's chains straight between its ports and the slice's.
+set failures_before $failures
+foreach slice [expr {$level eq "sbm_top" ? $slices : {}}] {
+  regexp {(\d+)$} [$slice getName] -> index
+  foreach local {0 1} {
+    set bit [expr {3 + 2 * $index + $local}]
+    set term [$block findBTerm scan_in\[$bit\]]
+    set input [$slice findITerm scan_in\[$local\]]
+    set output [$slice findITerm scan_out\[$local\]]
+    if {$term eq "NULL" || $input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set loads [expr {[$term getNet] eq "NULL" ? {} : [chain_loads [$term getNet]]}]
+    if {[llength $loads] != 1 || [lindex $loads 0] ne $input} {
+      fail "scan_in\[$bit\] reaches [join [lmap load $loads {describe_load $load}] {, }], not [$slice getName]/scan_in\[$local\]"
+    }
+    set loads [expr {[$output getNet] eq "NULL" ? {} : [chain_loads [$output getNet]]}]
+    if {[llength $loads] != 1 || [describe_load [lindex $loads 0]] ne "scan_out\[$bit\]"} {
+      fail "[$slice getName]/scan_out\[$local\] does not reach scan_out\[$bit\] alone"
+    }
+  }
+}
+if {$level eq "sbm_top" && [llength $slices] > 0 && $failures == $failures_before} {
+  note "scan_in and scan_out bits 3 to 10 pass straight to the slices' chains"
 }
 
 puts "check_floorplan $level: $failures failures"

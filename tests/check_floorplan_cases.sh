@@ -22,4 +22,5 @@ run_case() {
 mkdir -p "$(readlink -m build)"
 run_case misplaced_def CHECK_DB=tests/cases/slice_misplaced.def
 run_case slice_layer CHECK_CONFIG=tests/cases/config_slice_layer.mk
+run_case scan_broken CHECK_DB=tests/cases/slice_scan_broken.def
 exit $status

@@ -91,15 +91,20 @@ proc macro_insts {master_name} {
 
 # Clock wires are estimated on M5, where the tree runs, and not at the platform's
 # 51 ohm/um. Once the chains are stitched the flow leaves scan_en and test_mode free,
-# so that the shift paths get hold repair in the same session as the functional ones.
+# so that their nets are buffered and the shift paths get hold repair in the same
+# session as the functional ones.
 proc set_timing_environment {} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   read_sdc $::env(SDC_FUNC)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[info exists ::scan_stitched] && $::scan_stitched} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    # Both are constant in functional operation, and in shift they have 40% of a 5 ns
+    # period. The functional port budget would otherwise make repair chase the scan_en
+    # tree to every flop into 377 ps.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
   }
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage place
 read_corners
+set ::scan_stitched 1
 set_timing_environment
 
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
@@ -37,8 +38,12 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
-# Each memory clock pin takes the leaf net of the nearest register that shared its net
-# before the tree, so it stays on the same branch of any clock gate.
+# Each memory gets a clock buffer of its own beside its clock pin, fed from the net that
+# drives the leaf buffer of the nearest register that shared its net before the tree. The
+# SRAM then sees about the registers' latency, with a sharp edge, rather than a late edge at
+# the end of a loaded leaf, which cost about 90 ps of hold on every data pin.
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_tag]
+set index 0
 foreach memory $memories {
   lassign $memory inst registers
   set pin_box [[$inst findITerm clk] getBBox]
@@ -55,10 +60,30 @@ foreach memory $memories {
     }
   }
   set leaf_net [[$best findITerm CLK] getNet]
-  [$inst findITerm clk] connect $leaf_net
-  puts [format "%s clock pin on %s, %.1f um from %s" [$inst getName] [$leaf_net getName] \
-    [um $best_distance] [$best getName]]
+  set leaf_driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "leaf net [$leaf_net getName] has no driver"
+  }
+  set feed_net [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create [block] $memory_buffer memory_clock_buffer_$index]
+  set net [odb::dbNet_create [block] memory_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s through %s, next to %s" [$inst getName] [$feed_net getName] \
+    [$buffer getName] [$best getName]]
+  incr index
 }
+global_connect
 
 # timing after the tree
 # The SDC is read again with the tree built, so the port budgets count from the mean
@@ -75,7 +100,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

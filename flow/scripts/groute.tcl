@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage cts
 read_corners
 set ::clock_tree_built 1
+set ::scan_stitched 1
 set_timing_environment
 set_propagated_clock [all_clocks]
 
@@ -29,7 +30,7 @@ global_route -end_incremental -congestion_report_file [file join $build congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build congestion_timing.rpt]

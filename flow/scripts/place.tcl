@@ -18,6 +18,8 @@ if {$level eq "sbm_slice"} {
   global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 }
 stitch_scan_chains
+set ::scan_stitched 1
+set_timing_environment
 
 # electrical repair and legalisation
 estimate_parasitics -placement

@@ -7,7 +7,8 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc [file join $build route_drc.rpt] -output_maze [file join $build maze.log] \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 write_db [file join $build route.odb]

@@ -65,19 +65,19 @@ proc clock_port {net} {
   return {}
 }
 
-# A chain ends on a flop that the synchronous reset clears (Yosys names it $_SDFF_ or
-# $_SDFFE_), so scan_out is known after reset. It never ends on a synchronizer's first
-# stage, because scan_out would carry a possibly metastable value out of the block.
+# A chain ends on a flop that the synchronous reset clears, so that scan_out is known
+# after reset. Yosys names such flops $_SDFF_, or $_SDFFE_ with an enable, and a valid bit
+# is preferred, since other reset flops may load unknown data right after reset. An
+# $_SDFFE_ name also marks any clear that waits for an enable, so those come last. A chain
+# never ends on a synchronizer's first stage, because scan_out would carry a possibly
+# metastable value out of the block.
 proc chain_end {chain} {
   set stages [lmap flop $chain {regexp {meta|stage\\?\[0\\?\]} [$flop getName]}]
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![lindex $stages $index] && [regexp {\$_SDFFE?_} [[lindex $chain $index] getName]]} {
-      return $index
-    }
-  }
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![lindex $stages $index]} {
-      return $index
+  foreach pattern {{valid[^.]*\$_SDFFE?_} {\$_SDFF_} {\$_SDFFE_} {}} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+      if {![lindex $stages $index] && [regexp $pattern [[lindex $chain $index] getName]]} {
+        return $index
+      }
     }
   }
   error "a chain holds synchronizer stages alone"
@@ -89,18 +89,20 @@ proc serpentine {flops} {
   set points {}
   foreach flop $flops {
     set box [$flop getBBox]
-    lappend points [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend points [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-  set area [expr {double([lindex $xs end] - [lindex $xs 0] + 1) * ([lindex $ys end] - [lindex $ys 0] + 1)}]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0] + 1}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0] + 1}]
   set row [ord::microns_to_dbu 0.27]
-  set band [expr {max($row, int(sqrt(2.0 * $area / [llength $flops]) / $row) * $row)}]
+  set band [expr {max($row, int(sqrt(2.0 * $width * $height / [llength $flops]) / $row) * $row)}]
 
   set keyed {}
   foreach point $points {
     lassign $point flop x y
-    set index [expr {([lindex $point 2] - [lindex $ys 0]) / $band}]
+    set index [expr {($y - [lindex $ys 0]) / $band}]
     lappend keyed [list $flop $index [expr {$index % 2 ? -$x : $x}]]
   }
   set ordered [lsort -integer -index 2 $keyed]
@@ -193,7 +195,8 @@ proc stitch_scan_chains {} {
       set out [$block findBTerm scan_out\[$bit\]]
       release_port $out
       $out connect $net
-      puts "scan: chain $bit on $clock, [llength $chain] flops, scan_in\[$bit\] to scan_out\[$bit\], ending on [$moved getName]"
+      puts "scan: chain $bit on $clock, [llength $chain] flops, scan_in\[$bit\] to scan_out\[$bit\],\
+        ending on [$moved getName]"
     }
   }
 }
