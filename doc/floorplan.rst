@@ -12,28 +12,28 @@ Slice
 The slice is a rectangle whose height is set by its two columns of banks and whose width gives 53% utilization (standard cells, taps and macros over the core).
 The core stands two rows (0.54 um) inside the die at the south and north edges, so the outermost followpin rails keep their vias.
 
-.. list-table:: Slice size (``place-1``)
+.. list-table:: Slice size (run r10)
    :header-rows: 1
 
    * - item
      - value
    * - standard cells after synthesis
-     - 33,600 cells, 5,400 um\ :sup:`2`
-   * - taps
-     - 2,218 cells, 65 um\ :sup:`2`
+     - 39,376 cells, 5,225 um\ :sup:`2`; 5,844 um\ :sup:`2` with the scan flops
    * - banks
      - 4 x ``fakeram_256x128``, 5,618 um\ :sup:`2`
    * - die
-     - 122.256 x 171.990 um
+     - 127.440 x 171.990 um
    * - core
-     - 122.256 x 170.910 um, 20,895 um\ :sup:`2`
+     - 127.440 x 170.910 um, 21,781 um\ :sup:`2`
    * - utilization at floorplan
      - 53.0%
    * - utilization after placement and repair
-     - 53.4%
+     - 53%
+   * - utilization after the clock tree and hold repair
+     - 58%
 
 The width is rounded up to 0.432 um, the least common multiple of the site width and the M3 and M5 pitches, so that the slice's top-edge pins stay on the top's tracks wherever a slice is placed.
-The synthesized cells take 40% more area than the plan's first figure (3,863 um\ :sup:`2` for cells and taps), so the slice is 122.3 um wide instead of 104 um.
+The synthesized cells with their scan flops take half as much area again as the plan's first figure (3,863 um\ :sup:`2` for cells and taps), so the slice is 127.4 um wide instead of 104 um, and the top's L outline is 405.6 x 392.0 um with its notch from (202.6, 196.0).
 
 Banks
 ^^^^^
@@ -339,7 +339,7 @@ The slice's placement is also routability-driven.
 The top's is not, because its estimate counts every tile over the slices, where the top has only M7, as overflowed, and spends ten minutes spreading cells for them.
 ``repair_design`` then fixes slew, capacitance and long wires, and the cells are legalised and mirrored.
 Timing is reported at SS (0.63 V, 100 C) with the LVT and RVT libraries and the typical-only SRAM views derated by 10%, with the SDC's uncertainty and 5% OCV, and with ideal clocks.
-Scan is not inserted yet, so the figures leave out the scan multiplexers (about 18 ps a path on ASAP7).
+The figures in the table below come from the first placement, before scan and the two-word move buffer; later runs are in the run table.
 ``build/LEVEL/place_timing.rpt`` holds the worst paths, and ``build/LEVEL/place.png`` a picture of the placed layout.
 
 .. list-table:: Placement results (``place-1``)

@@ -2,7 +2,7 @@ Runs
 ====
 
 Figures are at SS with ideal clocks unless a record says otherwise.
-No run has reached clock tree, routing or GDS, so hold, overflow and DRC are not measured yet.
+Figures after the clock tree use propagated clocks, both corners and estimated parasitics, with hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,53 @@ No run has reached clock tree, routing or GDS, so hold, overflow and DRC are not
      - not run
      - 105,244 um2 with slices and macros
      - r07_setup_repair.rst
+   * - r08
+     - slice, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,225 / 6,528 um2 (cells only)
+     - r08_move_buffer.rst
+   * - r09
+     - slice (no scan)
+     - clock tree
+     - -146.9 ps
+     - -36.0 ns
+     - +14.9 ps
+     - not run
+     - not run
+     - 11,325 um2 cells
+     - r09_sram_data_hold.rst
+   * - r10
+     - slice
+     - placement
+     - 0.0 ps
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 11,649 um2 cells (53%)
+     - r10_slice_clock_tree.rst
+   * - r10
+     - slice
+     - clock tree
+     - 0.0 ps
+     - 0
+     - +9.2 ps
+     - not run
+     - not run
+     - 12,569 um2 cells (58%)
+     - r10_slice_clock_tree.rst
+   * - r10
+     - slice
+     - global route
+     - 0.0 ps
+     - 0
+     - +4.7 ps
+     - none
+     - not run
+     - 12,588 um2 cells (58%)
+     - r10_slice_clock_tree.rst
