@@ -95,7 +95,7 @@ $(B)/%/groute.odb: $(B)/%/groute.sha256 | libs
 	$(call OPENROAD,$*,groute)
 
 $(B)/%/route.sha256: $(B)/%/groute.odb flow/scripts/route.tcl flow/scripts/common.tcl FORCE
-	$(call digest,)
+	$(call digest,$(ROUTE_THREADS))
 
 $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 	$(call OPENROAD,$*,route)

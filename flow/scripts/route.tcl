@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage groute
+
+# Detailed routing is most of the run time, so it takes more threads than the other stages.
+set_thread_count $::env(ROUTE_THREADS)
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 if {![grt::have_routes]} {
   error "the global-route database holds no routes"
