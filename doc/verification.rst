@@ -221,7 +221,7 @@ Every mutant that survives is listed here with the reason.
 What is not covered
 -------------------
 
-* Scan shift: ``scan_en`` and ``test_mode`` are held at 0. The RTL has no chains yet, and raised they only open the clock gates, which ``CG_OPEN`` already does.
+* Scan shift: ``scan_en`` and ``test_mode`` are held at 0. The chains exist only in the netlists after placement, and their shift is simulated there (``make scan-shift``, see the Scan document).
 * Which bank each of ``BIST_FAIL`` bits 0 to 16 reports. The fault passes show that each collar reports its own distinct bit, but not that bit ``4 * local + slice`` belongs to that bank.
 * The saturation of ``NOPAGE_COUNT`` at 65,535 and the wrap of ``MOVE_COUNT``, which need more beats or moves than a run allows.
 * Beats that break the controller's rule by arriving while a grant of their process is in progress, and beats in flight that a grant would change, apart from the shrink under first transmissions of ``races``.
@@ -232,3 +232,8 @@ What is not covered
 * Latency under contention, which is only required to be bounded.
 * Removing the combining-credit check at distribution, or the planner's own test for a process with a grant in progress, from a copy of the RTL was not caught by any run. The write-back slot already limits each bank to one beat every three cycles, and the allocator's wait for open moves covers the second, so neither removal changed an output in these runs.
 * Removing the combining read's wait on an open move was not caught either, because reading the source row returns the same data as the held copy.
+* Unknown start states. The testbench is two-state, so a flip-flop that no reset has reached yet starts at 0 or 1 and never at X.
+  The four-state check (``make four-state``, Icarus on the final netlists) showed that with both resets at their minimum length the core leaves reset about 10 ns after power-up, while the APB bridge's request flip-flop is cleared only after the two ``pclk`` cycles of its synchronizer (about 25 ns).
+  The register file can then act on a request that no APB master made, with an unknown address and data, and ``dm_tready``, ``hc_cmd_ready`` and ``scan_out[1]`` read X.
+  With ``rst_n`` held for 64 ``clk`` cycles every control output is known.
+  This is an open fault of the reset design; it is listed in ``signoff/pending`` and not yet fixed.

@@ -167,3 +167,43 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      - 12,588 um2 cells (58%)
      - r10_slice_clock_tree.rst
+   * - r10
+     - slice
+     - detailed route, fill, GDS
+     - see sign-off
+     -
+     -
+     -
+     - 0 router markers
+     - 12,588 um2 cells (58%)
+     - r10_slice_clock_tree.rst
+   * - r11
+     - top
+     - placement
+     - -4.4 ps
+     - -4 ps
+     - not measured
+     - not run
+     - not run
+     - 97,266 um2 with slices and macros (61%)
+     - r11_top_global_route.rst
+   * - r11
+     - top
+     - clock tree
+     - -206.8 ps
+     - -32.7 ns
+     - -81.5 ps
+     - not run
+     - not run
+     - 98,435 um2 with slices and macros (62%)
+     - r11_top_global_route.rst
+   * - r11
+     - top
+     - global route, failed
+     -
+     -
+     -
+     - 68,299 (45,985 at lower adjustments)
+     - not run
+     -
+     - r11_top_global_route.rst

@@ -3,9 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage route
 
 # fill
-filler_placement [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  format %s_ASAP7_75t_%s $name $vt_tag
-}]
+# Fillers come in every threshold flavour that the cells use, so that each implant
+# row stays continuous.
+set fillers {}
+foreach vt $::env(SYNTH_VT) {
+  set tag [string map {VT ""} $vt]
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers [format %s_ASAP7_75t_%s $name $tag]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
