@@ -207,3 +207,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      -
      - r11_top_global_route.rst
+   * - r10
+     - slice
+     - sign-off
+     - +9.6 ps
+     - 0
+     - -2.5 ps (FF, 10 endpoints)
+     -
+     - drc passed, 0 router markers
+     - 6,906 um2 cells, 21,918 um2 die
+     - signoff_slice.rst
