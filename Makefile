@@ -64,7 +64,8 @@ groute-%: $(B)/%/groute.odb ;
 route-%: $(B)/%/route.odb ;
 final-%: $(B)/%/final.gds ;
 
-$(B)/%/floorplan.sha256: $(B)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
+$(B)/%/floorplan.sha256: $(B)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/scan.tcl \
+  $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FLOORPLAN_$*))
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.sha256 | libs
@@ -76,7 +77,8 @@ $(B)/%/pdn.sha256: $(B)/%/floorplan.odb flow/scripts/pdn.tcl flow/scripts/common
 $(B)/%/pdn.odb: $(B)/%/pdn.sha256 | libs
 	$(call OPENROAD,$*,pdn)
 
-$(B)/%/place.sha256: $(B)/%/pdn.odb flow/scripts/place.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
+$(B)/%/place.sha256: $(B)/%/pdn.odb flow/scripts/place.tcl flow/scripts/common.tcl flow/scripts/scan.tcl \
+  $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FAST_LIBS))
 
 $(B)/%/place.odb: $(B)/%/place.sha256 | libs

@@ -976,18 +976,24 @@ Paths to and from macros carry the 10% derate for typical-only views.
    * - setup WNS, ``func``, SS, placed, ideal clocks
      - 0.0 ps (run r05)
      - +5.2 ps (run r07)
+   * - setup WNS, ``func``, SS, placed with scan
+     - 0.0 ps (run r10)
+     - -4.4 ps (run r11)
    * - setup WNS, ``func``, SS, routed
-     - to be measured
-     - to be measured
-   * - hold WNS, ``func``, FF
-     - to be measured
-     - to be measured
-   * - setup and hold WNS, ``shift``
-     - to be measured
-     - to be measured
-   * - clock skew
-     - to be measured
-     - to be measured
+     - +9.6 ps (run r10 sign-off)
+     - not routed (run r11)
+   * - hold WNS, ``func``, FF, routed
+     - -2.5 ps at 10 SRAM pins (run r10 sign-off)
+     - not routed
+   * - setup and hold WNS, ``shift``, SS, routed
+     - +2,579 ps and +9.7 ps (run r10 sign-off)
+     - not routed
+   * - clock skew at the registers, SS
+     - 101.8 ps (run r10 sign-off)
+     - not routed
+   * - port-register skew, SS
+     - 71.4 ps (run r10 sign-off)
+     - not routed
 
 Size estimate
 -------------
