@@ -77,7 +77,7 @@ Hold misses by 2.5 ps at FF on ten SRAM pins. In the worst path the SRAM clock a
 The port registers spread 71 ps around their mean, against 47 ps, because the tree builder puts the input and output registers on leaves of several depths.
 The IR drop of VDD is 0.717% against the slice's 0.7% share, worst at a memory clock buffer next to the pin edge. The cause there has not been studied yet.
 Nine input ports drive logic without a buffer.
-``record`` fails only because no run has been recorded yet.
+``record`` failed only because no run had been recorded. A second whole run with ``--record`` wrote ``runs/signoff.csv`` (15 figures, equal to the first run's) and ended SIGNOFF FAIL only on the pending row for ``record``, which is now removed, so with the present pending list the slice's verdict is SIGNOFF OPEN.
 
 The project's own checks on the same database (``make own-checks``, the slice parts) gave a clock skew of 101.8 ps at SS and 83.4 ps at FF (target 80 ps), an SLVT share of 0.0% of 51,221 cells, and a utilization of 57.8% against 53% within 2 points.
 The scan shift simulation passed on ``build/sbm_slice/final.v`` (7,798 flops in two chains), and its copy with a cut chain failed as it must.

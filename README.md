@@ -48,7 +48,7 @@ The slice's layout and sign-off figures come from the database built by the scri
 
 - **Top routing.** The top's global route overflowed 68,299 times (run r11), nine in ten over `u_slice0` and `u_slice3`, fed by the spine channel between them, which carries 81% of its tracks against the 75% the floorplan allows.
   The top's floorplan (the slices' pin edge or the place of `u_slice3`) must change before the top can be routed, signed off and timed flat with its slices.
-- **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, nine unbuffered input ports, and no recorded figures yet.
+- **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
   The hold misses are meant for an ECO on the routed database, which is not written yet.
 - **Clock skew.** 101.8 ps inside the slice at SS against 80 ps, because the tree builder balances the gated branches against the free ones only coarsely; the clock gates also sit about 250 ps ahead of their registers.
 - **Hold buffers.** 10,868 in the slice, mostly on scan inputs between leaves up to 87 ps apart, which takes the routed slice to 57.8%. Chains stitched by clock leaf would need far fewer.
