@@ -591,8 +591,11 @@ While ``core_in_reset_p`` is high the APB side answers every new access with PSL
 A request that the core side holds, or receives, while ``rst_core`` is asserted is answered with an error, reads 0 and writes nothing.
 In this way the bridge never waits for an acknowledge that a reset has discarded.
 
-``presetn`` resets the APB side of the bridge only.
-A request already passed to the core domain is carried out there (a write takes effect) and its acknowledge comes back within one core access and two ``pclk`` synchronizer stages.
+``presetn`` resets the APB side of the bridge.
+A second two-flop synchronizer takes it into ``clk`` (``rst_apb_core``), and the register file writes nothing while that copy is asserted.
+At power-up the bridge's request flop holds an arbitrary value until ``rst_apb`` clears it, and a core reset of minimum length can end before that, so without this copy the register file could carry out a request that no master made.
+The request flop is cleared two ``pclk`` edges after ``presetn`` is first sampled low, at least one ``pclk`` period before ``presetn`` rises, so the synchronized request is low before ``rst_apb_core`` ends.
+A request that reaches the core side while ``presetn`` is asserted is acknowledged there without effect, and the acknowledge falls with the request within one core access and two ``pclk`` synchronizer stages.
 Four cycles cover that return and one cycle lost at sampling, so the bridge leaves reset with no request outstanding and the first access after it completes normally.
 
 Modes and scan

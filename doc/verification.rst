@@ -233,7 +233,6 @@ What is not covered
 * Removing the combining-credit check at distribution, or the planner's own test for a process with a grant in progress, from a copy of the RTL was not caught by any run. The write-back slot already limits each bank to one beat every three cycles, and the allocator's wait for open moves covers the second, so neither removal changed an output in these runs.
 * Removing the combining read's wait on an open move was not caught either, because reading the source row returns the same data as the held copy.
 * Unknown start states. The testbench is two-state, so a flip-flop that no reset has reached yet starts at 0 or 1 and never at X.
-  The four-state check (``make four-state``, Icarus on the final netlists) showed that with both resets at their minimum length the core leaves reset about 10 ns after power-up, while the APB bridge's request flip-flop is cleared only after the two ``pclk`` cycles of its synchronizer (about 25 ns).
-  The register file can then act on a request that no APB master made, with an unknown address and data, and ``dm_tready``, ``hc_cmd_ready`` and ``scan_out[1]`` read X.
-  With ``rst_n`` held for 64 ``clk`` cycles every control output is known.
-  This is an open fault of the reset design; it is listed in ``signoff/pending`` and not yet fixed.
+  The four-state check (``make four-state``, Icarus on the gate netlists) showed that with both resets at their minimum length the core left reset about 10 ns after power-up, while the APB bridge's request flip-flop was cleared only after the two ``pclk`` cycles of its synchronizer (about 25 ns).
+  The register file could then act on a request that no APB master made, and ``dm_tready``, ``hc_cmd_ready`` and ``scan_out[1]`` read X.
+  The register file now writes nothing while ``presetn``, synchronized into ``clk``, is asserted (specification, Resets), and the same check passes on the synthesized top with the routed slices.

@@ -1,6 +1,7 @@
 module sbm_regs (
   input  logic         clk,
   input  logic         rst,
+  input  logic         apb_in_reset,
   input  logic         test_enable,
 
   input  logic         req,
@@ -64,8 +65,10 @@ module sbm_regs (
     ack <= req_sync;
   end
 
+  // a request flop that presetn has not cleared yet holds no access, so writes wait for the
+  // APB side to leave reset
   assign access = req_sync & !ack;
-  assign write = access & req_write & !rst;
+  assign write = access & req_write & !rst & !apb_in_reset;
 
   always_ff @(posedge clk) begin
     if (access) begin

@@ -41,6 +41,7 @@ module sbm_top (
   logic rst_ports;
   logic rst_core;
   logic rst_apb;
+  logic rst_apb_core;
   logic core_in_reset_p;
   logic test_enable;
 
@@ -193,6 +194,12 @@ module sbm_top (
     .rst   (rst_apb)
   );
 
+  sbm_reset_sync u_apb_reset_core (
+    .clk   (clk),
+    .rst_n (presetn),
+    .rst   (rst_apb_core)
+  );
+
   assign test_enable = scan_en | test_mode;
 
   // registers
@@ -220,6 +227,7 @@ module sbm_top (
   sbm_regs u_regs (
     .clk           (clk),
     .rst           (rst_core),
+    .apb_in_reset  (rst_apb_core),
     .test_enable   (test_enable),
     .req           (apb_req),
     .req_addr      (apb_req_addr),

@@ -63,7 +63,7 @@ reason = "asynchronous core reset, sampled by its own two-stage synchronizer on 
 scheme = "synchroniser"
 from = ["presetn"]
 modes = ["func"]
-reason = "asynchronous APB reset, sampled by a two-stage synchronizer on pclk"
+reason = "asynchronous APB reset, sampled by a two-stage synchronizer on pclk and another on clk"
 
 # apb bridge
 [[crossing]]
