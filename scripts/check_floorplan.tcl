@@ -394,6 +394,28 @@ proc chain_loads {net} {
   return $loads
 }
 
+# pins other than chain inputs that a net reaches through buffers
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[functional_loads [$output getNet]]
+        }
+      }
+    } elseif {$pin ne "SI" && ![string match scan_in* $pin]} {
+      lappend loads "[$inst getName]/$pin"
+    }
+  }
+  return $loads
+}
+
 # port behind a pin, through buffers and clock gates
 proc driving_port {iterm} {
   set net [$iterm getNet]
@@ -464,6 +486,12 @@ dict for {clock bits} [dict get $chain_plan $level] {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       fail "scan_in\[$bit\] drives no chain"
       continue
+    }
+    # With scan_en low every scan flop takes D, so a scan_in that reaches only scan inputs
+    # has no functional path, which the functional constraints rely on.
+    set stray [functional_loads [$term getNet]]
+    if {[llength $stray] > 0} {
+      fail "scan_in\[$bit\] also drives [llength $stray] functional pins, [lindex $stray 0] among them"
     }
     set chain {}
     set loads [chain_loads [$term getNet]]

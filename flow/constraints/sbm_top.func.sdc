@@ -55,6 +55,10 @@ set_input_delay {*}$outside -max 470 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 470 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+# The slice views carry their shift arcs whatever scan_en is. With scan_en low every slice scan
+# flop takes D, and the floorplan check shows that scan_in[3] to scan_in[10] reach nothing but
+# scan inputs at both levels, so their setup paths into the slices are false here. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$apb_outside -max 470 [get_ports {scan_in[2]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$apb_outside -max 470 [get_ports {scan_out[2]}]
