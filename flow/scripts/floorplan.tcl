@@ -256,6 +256,31 @@ if {$level eq "sbm_slice"} {
     $macro setPlacementStatus FIRM
   }
 
+  # spine
+  # Every u_slice0 signal runs east through the spine, which has fewer horizontal tracks than
+  # wires. It therefore gets no rows west of the junction with the first channel, so no cell
+  # pins or followpin rails take its M2 tracks.
+  set spine_east [expr {$slice_width + $macro_halo}]
+  set spine_bottom [dbu $slice_height]
+  set spine_top [dbu $pitch_y]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top || [$box xMin] >= [dbu $spine_east]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set first [expr {int(ceil(double([dbu $spine_east]) / $site_dbu))}]
+    set sites [expr {([$box xMax] - $first * $site_dbu) / $site_dbu}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create [block] $name $site [expr {$first * $site_dbu}] $y $orient HORIZONTAL $sites $site_dbu
+    }
+  }
+
   # rows and taps
   # The keep-out around the slices leaves room over their pin edges for the vias down
   # to the pins, and the channels keep 7 um of rows for repeaters.

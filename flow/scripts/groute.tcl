@@ -8,13 +8,30 @@ set_timing_environment
 set_propagated_clock [all_clocks]
 
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # global route
 # M2 and M3 carry the cell pins and the followpin vias, so they keep more room free.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.2
+if {$level eq "sbm_slice"} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+} else {
+  # The global router takes a layer that has a block's obstruction below it and the top
+  # routing layer above it as blocked, which closed M7 over every slice. M8 is therefore in
+  # its range with no capacity, and detailed routing stops at M7.
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+
+  # The spine has no rows west of the junction, so its M2 and M3 carry no cell pins.
+  set west_slice [[ord::get_db_block] findInst u_slice0]
+  set north_slice [[ord::get_db_block] findInst u_slice3]
+  set spine [list 0 [um [[$west_slice getBBox] yMax]] [um [[$west_slice getBBox] xMax]] \
+    [um [[$north_slice getBBox] yMin]]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $spine -layer $layer -adjustment 0.1
+  }
+}
 pin_access
 global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations 50
 
