@@ -647,6 +647,10 @@ Smaller registers use plain enables.
 The gate enable is the load condition OR ``cg_open`` OR the domain's reset, and its test enable is ``scan_en`` OR ``test_mode``.
 A gate is open while its domain is in reset, so registers behind a gate that would open only on a write strobe still receive their synchronous reset.
 ``CTRL.CG_OPEN`` forces every gate open, which the workload uses as the power virus, and reaches the slices as ``cg_open``.
+The two ingress gates are the exception to the load condition.
+They open whenever their register may take a beat (``ready`` high and the register free, or a beat waiting in the skid register), because an enable built from ``dm_tvalid`` missed setup at the gate by about 90 ps after the top's clock tree: the input budget leaves 560 ps, and a gate sits ahead of its registers in the tree.
+A register that is not marked valid may load anything, so the wider enable changes no output.
+At the top, the flow splits every gate that drives more than 32 registers into clones by location, so that each clone sits one or two buffer levels above its registers.
 
 Floorplan
 ---------

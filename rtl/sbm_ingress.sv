@@ -33,7 +33,6 @@ module sbm_ingress (
   logic                 ready_q;
   logic                 accept;
   logic                 main_free;
-  logic                 main_load;
   logic                 skid_load;
   logic                 skid_next;
   logic                 main_clk;
@@ -42,7 +41,6 @@ module sbm_ingress (
   assign in_beat = {dm_tlast, dm_tuser, dm_tdata};
   assign accept = dm_tvalid & ready_q;
   assign main_free = !main_valid | out_ready;
-  assign main_load = main_free & (skid_valid | accept);
   assign skid_load = accept & !main_free;
   assign skid_next = skid_valid ? !main_free : skid_load;
 
@@ -69,14 +67,15 @@ module sbm_ingress (
   end
 
   // beat registers
+  // The gates open on ready rather than on an accepted beat, so that dm_tvalid reaches no
+  // gate enable. A register that is not marked valid may load anything.
   sbm_clkgate u_main_gate (
     .clk         (clk),
-    .enable      (main_load | cg_open | rst),
+    .enable      ((main_free & (skid_valid | ready_q)) | cg_open | rst),
     .test_enable (test_enable),
     .gated_clk   (main_clk)
   );
 
-  // an empty register may load anything, which keeps the selects short
   always_ff @(posedge main_clk) begin
     if (main_free) begin
       main_beat <= skid_valid ? skid_beat : in_beat;
@@ -85,7 +84,7 @@ module sbm_ingress (
 
   sbm_clkgate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load | cg_open | rst),
+    .enable      ((ready_q & !main_free) | cg_open | rst),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );

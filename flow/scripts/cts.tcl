@@ -32,6 +32,90 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# clock gate clones
+# A gate in front of hundreds of registers sits at the top of a deep subtree of its own, about
+# 250 ps ahead of the registers, and its enable loses that much of the period. At the top each
+# such gate is split by location into clones of at most 32 registers, so that every clone sits
+# one or two buffer levels above its registers.
+proc clone_clock_gates {limit} {
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $limit} {
+      continue
+    }
+
+    # columns by x, then runs of registers by y within each column
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {($count + $columns - 1) / $columns}]
+    set by_x [lsort -integer -index 1 $sinks]
+    set clusters {}
+    for {set first 0} {$first < $count} {incr first $per_column} {
+      set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+      for {set start 0} {$start < [llength $column]} {incr start $limit} {
+        lappend clusters [lrange $column $start [expr {$start + $limit - 1}]]
+      }
+    }
+
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set clone [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create [block] "[$gated getName]_clone_$index"]
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+
+    # the original gate keeps the first cluster and moves to it
+    set sum_x 0
+    set sum_y 0
+    foreach sink [lindex $clusters 0] {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $clusters 0]]}] [expr {$sum_y / [llength [lindex $clusters 0]]}]
+    puts "[$gate getName]: $count registers split over [llength $clusters] gates"
+  }
+  return $clones
+}
+
+if {$level eq "sbm_top"} {
+  puts "clock gate clones: [clone_clock_gates 32]"
+  global_connect
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 # clock tree
 set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $vt_tag}]
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \

@@ -22,15 +22,6 @@ if {$level eq "sbm_slice"} {
   # its range with no capacity, and detailed routing stops at M7.
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
-
-  # The spine has no rows west of the junction, so its M2 and M3 carry no cell pins.
-  set west_slice [[ord::get_db_block] findInst u_slice0]
-  set north_slice [[ord::get_db_block] findInst u_slice3]
-  set spine [list 0 [um [[$west_slice getBBox] yMax]] [um [[$west_slice getBBox] xMax]] \
-    [um [[$north_slice getBBox] yMin]]]
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment $spine -layer $layer -adjustment 0.1
-  }
 }
 pin_access
 global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations 50

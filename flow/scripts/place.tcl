@@ -6,17 +6,16 @@ read_timing slow
 set_timing_environment
 
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {$level eq "sbm_slice"} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+} else {
+  # M8 without capacity keeps M7 open over the slices in the router's estimate (see groute.tcl).
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+}
 
 # global placement
-# The top leaves out routability mode: its estimate counts the tiles over the slices,
-# where the top has only M7, as overflowed and spends ten minutes spreading cells for them.
-# The top's channels are judged at global route instead.
-if {$level eq "sbm_slice"} {
-  global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
-} else {
-  global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
-}
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 stitch_scan_chains
 set ::scan_stitched 1
 set_timing_environment
