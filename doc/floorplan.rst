@@ -226,9 +226,13 @@ The table counts every track of the cut, and the use must stay below 75%.
      - 32%
 
 The spine is over the 75% limit.
-Its followpin rails and the top's M6 straps take a further 54 of its 740 tracks, which puts its use at 87%.
 The slice's growth does not change this cut, because the spine's height is the channel width and every ``u_slice0`` signal crosses it.
-A global route of the ``place-1`` top (M2 to M7, capacity reduced by a quarter) had not finished after 45 minutes and was stopped, so the router has not judged the spine yet.
+The spine therefore has no rows west of its junction with the first channel, so no cell pins or followpin rails take its M2 and M3 tracks, and ``u_slice0`` signals can also leave it northward on M7 over ``u_slice3`` and reach the top column through the north strip.
+
+With M7 as its top layer, OpenROAD's global router takes M7 over every slice as blocked, because the slice abstract obstructs M6 below it and the layer range ends above it.
+All vertical traffic over the slices then overflowed, which accounted for most of the 68,299 overflows of run r11.
+The top's global route therefore includes M8 with no capacity, which keeps M7 open over the slices, and detailed routing stops at M7 (run r12).
+The remaining overflow lies at the hub, where the slice buses, the gather funnel and the ``dec_`` pins meet at the notch corner, and at the east end of the spine.
 
 Power grid
 ----------

@@ -236,3 +236,11 @@ What is not covered
   The four-state check (``make four-state``, Icarus on the gate netlists) showed that with both resets at their minimum length the core left reset about 10 ns after power-up, while the APB bridge's request flip-flop was cleared only after the two ``pclk`` cycles of its synchronizer (about 25 ns).
   The register file could then act on a request that no APB master made, and ``dm_tready``, ``hc_cmd_ready`` and ``scan_out[1]`` read X.
   The register file now writes nothing while ``presetn``, synchronized into ``clk``, is asserted (specification, Resets), and the same check passes on the synthesized top with the routed slices.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 97a2931.
+The last two changes before the freeze came from the runs: the register file writes nothing while ``presetn`` is asserted (four-state check), and the ingress clock gates open on ``ready`` rather than on an accepted beat (top clock tree, run r12).
+Bench, coverage and mutants passed on the frozen RTL.
+A later RTL change needs a reason from a report, a review finding or a failing test.

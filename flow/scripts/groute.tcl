@@ -10,21 +10,32 @@ set_propagated_clock [all_clocks]
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 
 # global route
-# M2 and M3 carry the cell pins and the followpin vias, so they keep more room free.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+# M2 and M3 carry the cell pins and the followpin vias, so they keep more room free. The
+# top's cells fill a tenth of its core, and most of its wires run in channels without them.
 if {$level eq "sbm_slice"} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$top_layer 0.2
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set congestion {}
+  set iterations 50
 } else {
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$top_layer 0.1
   # The global router takes a layer that has a block's obstruction below it and the top
   # routing layer above it as blocked, which closed M7 over every slice. M8 is therefore in
   # its range with no capacity, and detailed routing stops at M7.
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
+  # The hub at the notch corner keeps some overflow, which is reported here and left to the
+  # detailed router.
+  set congestion -allow_congestion
+  set iterations 30
 }
 pin_access
-global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations 50
+global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations $iterations \
+  {*}$congestion
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
@@ -34,14 +45,15 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build congestion_repair.rpt]
+global_route -end_incremental -congestion_report_file [file join $build congestion_repair.rpt] {*}$congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build congestion_timing.rpt]
+global_route -end_incremental -congestion_report_file [file join $build congestion_timing.rpt] \
+  {*}$congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
