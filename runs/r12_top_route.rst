@@ -35,3 +35,8 @@ The clones did not bring the gates closer to their registers' latency, and with 
    Design area 98861 um^2 63% utilization.
 
 The worst paths run from ``u_translate.s2_process`` to the planner's ``written`` registers through ten hold buffers (about 300 ps).
+
+Global route
+------------
+
+The flow's global route of this database, with 30 congestion iterations and overflow allowed, had run for more than 80 minutes on one thread when this record was written, so its overflow, the detailed route, GDS and the top's sign-off run are not in this record.

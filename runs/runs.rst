@@ -217,3 +217,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - drc passed, 0 router markers
      - 6,906 um2 cells, 21,918 um2 die
      - signoff_slice.rst
+   * - r12
+     - top
+     - placement
+     - -23.9 ps
+     - -23.9 ps
+     - not measured
+     - 4,834 after five iterations (18,163 at the slice's adjustments)
+     - not run
+     - 97,324 um2 with slices and macros (62%)
+     - r12_top_route.rst
+   * - r12
+     - top
+     - clock tree
+     - -166.1 ps
+     - -88.1 ns
+     - -39.3 ps after 14,349 hold buffers
+     -
+     - not run
+     - 98,861 um2 with slices and macros (63%)
+     - r12_top_route.rst

@@ -14,22 +14,23 @@ The placed top level is in `runs/place_top.png` (run r07).
 The design is **not signed off**.
 Both levels are synthesized, placed with scan chains, and given clock trees at full size.
 The slice is routed to GDS (run r10) and has had a whole `signoff run` (its verdict is in `runs/signoff_slice.rst`).
-The top's global route did not converge (run r11): most of its overflow lies over `u_slice0` and `u_slice3`, next to the spine channel, so the top has no detailed route, GDS or sign-off run yet, and its floorplan has to change first.
+The top is rebuilt on the frozen RTL with a changed global-route setup and spine (run r12, `runs/r12_top_route.rst`); it has a clock tree and is in global route, and it has no detailed route, GDS or sign-off run yet.
 Flat timing across the hierarchy and the whole-design own checks therefore have not run.
-RTL freeze has not been declared: the four-state check found a reset fault that needs an RTL change (see Open items).
+The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload), commit ac093c8 |
-| compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move | `make bench` (test=workload), commit ac093c8 |
-| combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit ac093c8 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | `make ci-function`, commit ac093c8 |
-| line and branch coverage | 90% | 100% lines, 99.7% branches | `make ci-function`, commit ac093c8 |
+| combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload), commit 97a2931 |
+| compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move | `make bench` (test=workload), commit 97a2931 |
+| combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 97a2931 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | `signoff run --only coverage,mutants`, commit 97a2931 |
+| line and branch coverage | 90% | 100% lines, 99.8% branches | `signoff run --only coverage,mutants`, commit 97a2931 |
+| no control output unknown after reset | none | none, on the synthesized top with the routed slices | `scripts/four_state.sh`, commit 97a2931 |
 | setup at SS, slice, placed with scan | within 47 ps of 943 ps | 0.0 ps, met | r10 |
-| setup at SS, top, placed with scan | within 47 ps of 943 ps | -4.4 ps, met | r11 |
+| setup at SS, top, placed with scan | within 47 ps of 943 ps | -23.9 ps (a test output), met | r12 |
 | setup in both modes at SS and FF, slice, routed | closed | +9.6 ps (func SS), met in every mode and corner | r10 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | -2.5 ps at FF on 10 SRAM pins, missed | r10 sign-off |
-| setup and hold, top | closed | not measured: the top is not routed (-206.8 ps setup, -81.5 ps hold after its tree) | r11 |
+| setup and hold, top | closed | not measured: the top is not routed (-166.1 ps setup, -39.3 ps hold after its tree) | r12 |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD, missed; top not measured | r10 sign-off |
 | clock skew in a slice | 80 ps or less | 101.8 ps at SS, 83.4 ps at FF, missed | r10, `make own-checks` |
 | clock skew across the hierarchy | 100 ps or less | not measured: the top is not routed | |
@@ -41,23 +42,23 @@ RTL freeze has not been declared: the four-state check found a reset fault that 
 | cells, top | about 17,000 | 51,431 after synthesis | r08 |
 | cells, all levels | about 113,000 | 208,935 after synthesis | r08 |
 
-The bench, mutant and coverage figures come from commit ac093c8, whose RTL is unchanged since.
-The slice's layout and sign-off figures come from the database built by the scripts of commit 4fe9c35 (run r10), and the top's from commit 7a1c394 (run r11); each run record names its commit.
+The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit c966dfb in 13 minutes.
+The slice's layout and sign-off figures come from the database built by the scripts of commit 4fe9c35 (run r10); later script changes leave the slice's stages as they were.
+The top's figures come from run r12 (commit c966dfb); each run record names its commit.
 
 ## Open items
 
-- **Top routing.** The top's global route overflowed 68,299 times (run r11), nine in ten over `u_slice0` and `u_slice3`, fed by the spine channel between them, which carries 81% of its tracks against the 75% the floorplan allows.
-  The top's floorplan (the slices' pin edge or the place of `u_slice3`) must change before the top can be routed, signed off and timed flat with its slices.
+- **Top routing and sign-off.** With M7 opened over the slices to the global router and the spine freed of rows, the placed top overflowed 4,834 times after five iterations (run r12), mostly at the hub by the notch corner; the flow's global route with 30 iterations was still running when these figures were taken. The top has no detailed route, GDS, sign-off run, flat timing or hierarchy skew yet.
+- **Top timing after the tree** (run r12): -166.1 ps setup and -39.3 ps hold, after 14,349 hold buffers. The clock-gate clones added to the tree's skew rather than bringing the gates down to their registers' latency.
+- **ECO stage.** A script that patches hold misses and unbuffered inputs on the routed database was tried on the slice: its detailed route reran every net (over 600,000 open violations a third of the way through the first pass), so it was stopped and is not part of the flow. The slice's last hold misses stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
-  The hold misses are meant for an ECO on the routed database, which is not written yet.
 - **Clock skew.** 101.8 ps inside the slice at SS against 80 ps, because the tree builder balances the gated branches against the free ones only coarsely; the clock gates also sit about 250 ps ahead of their registers.
 - **Hold buffers.** 10,868 in the slice, mostly on scan inputs between leaves up to 87 ps apart, which takes the routed slice to 57.8%. Chains stitched by clock leaf would need far fewer.
-- **Reset fault.** With both resets at their minimum length the core leaves reset before the APB bridge's request flop is cleared, so the register file can act on a request that no master made (four-state check, `make four-state`). The RTL fix is not made yet, so RTL freeze is not declared.
 - **Size.** 208,935 cells after synthesis against about 113,000. Two attempts so far: `QUEUE_DEPTH` (run r02; 2 and 3 miss the move-rate goal) and the two-word move buffer (run r08, from 259,500). The rest is the combining queues, the reorder window and a two-cell hold multiplexer on every stored bit, since ASAP7 has no enable flop or multiplexer cell and `CG_OPEN` must keep state.
 - **The locked `cells` figures** (48,000 for the slice and 34,000 for the top) are twice the requirements' estimates of 24,000 and 17,000.
   The size check therefore allows three times the estimate; it is recorded here as a misstatement of the requirements and is not relied on.
-- **Test ports at the top.** `scan_in[3]` to `scan_in[10]` fail functional setup into the slices by up to 207 ps after the tree, because the slice views carry shift arcs while the functional SDC gives these ports a functional budget.
-- **Mutants.** 28 of 30 drawn and 15 of 20 in control logic are caught at the top (bars 26 and 14); the survivors and why they survive are in `doc/verification.rst`.
+- **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows; the channel width is held at the requirements' 12 um.
+- **Mutants.** The survivors and why they survive are in `doc/verification.rst`.
 - Every figure above names its run; `signoff/pending` holds each miss with its figure.
 
 ## Layout of the repository
