@@ -40,3 +40,5 @@ Global route
 ------------
 
 The flow's global route of this database, with 30 congestion iterations and overflow allowed, had run for more than 80 minutes on one thread when this record was written, so its overflow, the detailed route, GDS and the top's sign-off run are not in this record.
+
+The placed top is in ``place_top.png``: the spine between ``u_slice0`` and ``u_slice3`` is empty, and the top logic fills the column, the north strip and the strip under the notch.
