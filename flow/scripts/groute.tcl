@@ -31,7 +31,16 @@ if {$level eq "sbm_slice"} {
   # The hub at the notch corner keeps some overflow, which is reported here and left to the
   # detailed router.
   set congestion -allow_congestion
-  set iterations 30
+  set iterations 5
+}
+# The tree's root nets carry a non-default rule, and the router restarts its overflow
+# iterations each time it drops one to relieve congestion, which never ends at the top.
+if {$level eq "sbm_top"} {
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
 pin_access
 global_route -congestion_report_file [file join $build congestion.rpt] -congestion_iterations $iterations \
