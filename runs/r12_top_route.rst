@@ -39,6 +39,17 @@ The worst paths run from ``u_translate.s2_process`` to the planner's ``written``
 Global route
 ------------
 
-The flow's global route of this database, with 30 congestion iterations and overflow allowed, had run for more than 80 minutes on one thread when this record was written, so its overflow, the detailed route, GDS and the top's sign-off run are not in this record.
+The flow's global route of this database, with 30 congestion iterations and overflow allowed, ran for more than two hours on one thread and was stopped.
+Its log showed why: each time the router dropped a clock net's non-default rule to relieve congestion, it began its overflow iterations again, and the gate clones had added about 250 such root nets.
+With the tree's non-default rules taken off before routing and five iterations, the same database routed globally in about ten minutes:
+
+::
+
+   8,188 overflows in 5,708 congestion cells (two-dimensional report)
+   worst slack max -224.34
+   worst slack min -68.80
+
+The slacks are from global-route parasitics before repair.
+Repair, detailed route, GDS and the top's sign-off run were not reached in run r12.
 
 The placed top is in ``place_top.png``: the spine between ``u_slice0`` and ``u_slice3`` is empty, and the top logic fills the column, the north strip and the strip under the notch.

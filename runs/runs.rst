@@ -237,3 +237,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      - 98,861 um2 with slices and macros (63%)
      - r12_top_route.rst
+   * - r12
+     - top
+     - global route, before repair
+     - -224.3 ps
+     -
+     - -68.8 ps
+     - 8,188 after five iterations
+     - not run
+     -
+     - r12_top_route.rst

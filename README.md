@@ -14,7 +14,7 @@ The placed top level of run r12 is in `runs/place_top.png`: the spine between `u
 The design is **not signed off**.
 Both levels are synthesized, placed with scan chains, and given clock trees at full size.
 The slice is routed to GDS (run r10) and has had a whole `signoff run` (its verdict is in `runs/signoff_slice.rst`).
-The top is rebuilt on the frozen RTL with a changed global-route setup and spine (run r12, `runs/r12_top_route.rst`); it has a clock tree and is in global route, and it has no detailed route, GDS or sign-off run yet.
+The top is rebuilt on the frozen RTL with a changed global-route setup and spine (run r12, `runs/r12_top_route.rst`); it has a clock tree and a global route with 8,188 overflows left, and it has no detailed route, GDS or sign-off run yet.
 Flat timing across the hierarchy and the whole-design own checks therefore have not run.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 
@@ -48,7 +48,7 @@ The top's figures come from run r12 (commit c966dfb); each run record names its 
 
 ## Open items
 
-- **Top routing and sign-off.** With M7 opened over the slices to the global router and the spine freed of rows, the placed top overflowed 4,834 times after five iterations (run r12), mostly at the hub by the notch corner; the flow's global route with 30 iterations was still running when these figures were taken. The top has no detailed route, GDS, sign-off run, flat timing or hierarchy skew yet.
+- **Top routing and sign-off.** With M7 opened over the slices to the global router and the spine freed of rows, the placed top overflowed 4,834 times after five iterations, and the top after its tree 8,188 times (run r12), mostly at the hub by the notch corner. The top has no detailed route, GDS, sign-off run, flat timing or hierarchy skew yet.
 - **Top timing after the tree** (run r12): -166.1 ps setup and -39.3 ps hold, after 14,349 hold buffers. The clock-gate clones added to the tree's skew rather than bringing the gates down to their registers' latency.
 - **ECO stage.** A script that patches hold misses and unbuffered inputs on the routed database was tried on the slice: its detailed route reran every net (over 600,000 open violations a third of the way through the first pass), so it was stopped and is not part of the flow. The slice's last hold misses stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
