@@ -50,6 +50,13 @@ With the tree's non-default rules taken off before routing and five iterations, 
    worst slack min -68.80
 
 The slacks are from global-route parasitics before repair.
-Repair, detailed route, GDS and the top's sign-off run were not reached in run r12.
+Setup repair on that route reached -170.3 ps, with 2,528 endpoints still failing, the worst at the translation gate's enable.
+Hold repair had not finished 20 minutes later, so the global-route database was not written, and detailed route, GDS and the top's sign-off run were not reached in run r12.
+
+What failed, and what comes next:
+
+* The clones did not help. The next top run should drop them, or place each clone where the tree builder puts its subtree's root, and bring the gates' enables under the registers' latency by other means.
+* About half of the hold buffers after the tree sit on paths whose start points also feed setup-critical logic. Repair at the fast corner with setup in view, or less skew, is needed before the top can close.
+* The hub still overflows. The buses of the four slices meet at the notch corner, and the channels keep their 12 um.
 
 The placed top is in ``place_top.png``: the spine between ``u_slice0`` and ``u_slice3`` is empty, and the top logic fills the column, the north strip and the strip under the notch.
