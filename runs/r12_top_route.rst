@@ -55,8 +55,8 @@ Hold repair had not finished 20 minutes later, so the global-route database was 
 
 What failed, and what comes next:
 
-* The clones did not help. The next top run should drop them, or place each clone where the tree builder puts its subtree's root, and bring the gates' enables under the registers' latency by other means.
-* About half of the hold buffers after the tree sit on paths whose start points also feed setup-critical logic. Repair at the fast corner with setup in view, or less skew, is needed before the top can close.
+* The clones did not help. The next top run should drop them and bring the gates' enables under the registers' latency by other means.
+* Hold buffers after the tree sit on start points that also feed setup-critical logic (ten in a row on the worst path). Less skew in the tree is needed before the top can close.
 * The hub still overflows. The buses of the four slices meet at the notch corner, and the channels keep their 12 um.
 
 The placed top is in ``place_top.png``: the spine between ``u_slice0`` and ``u_slice3`` is empty, and the top logic fills the column, the north strip and the strip under the notch.
