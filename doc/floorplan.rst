@@ -4,7 +4,7 @@ Floorplan
 The block is an L of four hardened slices and the top logic around them.
 Both levels are built by the scripts in ``flow/scripts``: ``floorplan.tcl`` sizes the outline and places macros and pins, ``pdn.tcl`` builds the power grid, ``place.tcl`` places and repairs the cells, and ``abstract.tcl`` writes the slice's LEF abstract and its Liberty views for the top.
 Every object is found in the netlist by its master or port name, and every size below is derived from the synthesized netlist when the floorplan is built.
-Figures in this document come from the first placement of the complete netlists (run ``place-1``: the floorplan, grid, placement and abstract stages of both levels, ``QUEUE_DEPTH`` 4).
+Each table names the run that gave its figures; ``place-1`` is the first placement of the complete netlists (the floorplan, grid, placement and abstract stages of both levels, ``QUEUE_DEPTH`` 4).
 
 Slice
 -----
@@ -89,11 +89,14 @@ Views written from the placed slice have ideal clocks and estimated wires, and e
 Top
 ---
 
-The top's outline follows from the slice size with a fixed structure: three slices along the south edge, one above the first, channels of at most 12 um, a 36 um north strip, and a notch that takes the quadrant northeast of the centre of the bounding rectangle.
+The top's outline follows from the slice size with a fixed structure: three slices along the south edge, one above the first, channels of at most 12 um, a north strip, and a notch that takes the quadrant northeast of the centre of the bounding rectangle.
+The notch stands at half the height, so the north strip also sets the height of the strip under the notch.
+That strip carries the buses of ``u_slice1`` and ``u_slice2`` and the ``dec_`` wires west to the hub.
+With a 36 um north strip it was 24 um high and overflowed 1,343 times at global route (run r12), so the north strip is 60 um (``TOP_NORTH_STRIP_UM``), which leaves 35.9 um under the notch.
 OpenROAD takes the L as a polygon die (``initialize_floorplan -die_area`` with six vertices), creates rows only inside it, and needs no blockage over the notch.
 The slices reach the die edges outside the core, so they are placed through the database rather than with ``place_macro``, on the 0.432 um grid in x and on rows in y.
 
-.. list-table:: Top floorplan (``place-1``)
+.. list-table:: Top floorplan (run r13)
    :header-rows: 1
 
    * - object
@@ -104,56 +107,56 @@ The slices reach the die edges outside the core, so they are placed through the 
    * - bounding rectangle
      - 0
      - 0
-     - 390.096 x 392.040
+     - 405.648 x 416.070
      -
    * - notch (not part of the block)
-     - 194.832
-     - 196.020
-     - 195.264 x 196.020
+     - 202.608
+     - 207.900
+     - 203.040 x 208.170
      -
    * - ``u_slice0``
      - 0
      - 0
-     - 122.256 x 171.990
+     - 127.440 x 171.990
      - R0
    * - ``u_slice1``
-     - 133.920
+     - 139.104
      - 0
-     - 122.256 x 171.990
+     - 127.440 x 171.990
      - R0
    * - ``u_slice2``
-     - 267.840
+     - 278.208
      - 0
-     - 122.256 x 171.990
+     - 127.440 x 171.990
      - R0
    * - ``u_slice3``
      - 0
      - 183.870
-     - 122.256 x 171.990
+     - 127.440 x 171.990
      - R0
    * - top column
-     - 133.920
+     - 127.440
      - 183.870
-     - 60.912 x 208.170
+     - 75.168 x 232.200
      -
    * - north strip
      - 0
      - 355.860
-     - 133.920 x 36.180
+     - 127.440 x 60.210
      -
    * - strip under the notch
-     - 194.832
+     - 127.440
      - 171.990
-     - 195.264 x 24.030
+     - 278.208 x 35.910
      -
    * - page map (``fakeram_256x128``)
-     - 178.092
-     - 306.720
+     - 185.868
+     - 330.480
      - 16.720 x 84.000
      - R0
    * - owner table (``fakeram7_256x32``)
-     - 186.462
-     - 259.200
+     - 194.238
+     - 282.960
      - 8.360 x 42.000
      - R0
 
@@ -170,23 +173,23 @@ Every macro and slice has the same 2.16 um keep-out as the banks, which leaves 7
      - layers
    * - ``dm_`` (276)
      - west
-     - y 356.4 to 391.5
+     - y 356.5 to 415.4
      - M4, M6
    * - ``dec_`` (first 138)
      - south edge of the notch
-     - x 195.3 to 234.8
+     - x 203.1 to 242.4
      - M5, M3, M7
    * - ``dec_`` (other 138)
      - west edge of the notch
-     - y 196.5 to 246.0
+     - y 208.4 to 257.7
      - M4, M6
    * - ``hc_cmd_``, ``hc_rsp_``, ``apb_``, clocks, resets, scan and test (241)
      - south
-     - x 122.6 to 133.6, under the channel between ``u_slice0`` and ``u_slice1``
+     - x 127.8 to 138.8, under the channel between ``u_slice0`` and ``u_slice1``
      - M3, M5, M7
 
-In ``place-1`` the gather and distribution logic lies around (180, 216), next to the notch corner, the ingress registers around (41, 373) beside the ``dm_`` pins, translation further east in the north strip, and the allocator, planner, drain tracker and tables in the top column.
-The top column is full from the spine to the north strip, and the control logic spills into the junction of the channels at its south-west corner.
+In run r13 the top logic fills the top column from the spine to the north strip and the west half of the strip under the notch, and the ingress registers stand in the north strip beside the ``dm_`` pins.
+The east half of the strip under the notch holds little more than repeaters.
 
 Channels and tracks
 -------------------
@@ -196,7 +199,7 @@ These give 25.9, 20.8 and 15.6 tracks per um of height, and M3, M5 and M7 give 2
 A slice has 598 signal pins and its clock.
 The table counts every track of the cut, and the use must stay below 75%.
 
-.. list-table:: Busiest cuts (``place-1``)
+.. list-table:: Busiest cuts (run r13 floorplan)
    :header-rows: 1
 
    * - cut
@@ -204,22 +207,22 @@ The table counts every track of the cut, and the use must stay below 75%.
      - wires
      - tracks
      - use
-   * - spine at x 122.256 (y 171.99 to 183.87)
+   * - spine at x 127.44 (y 171.99 to 183.87)
      - ``u_slice0``
      - 598
      - 740
      - 81%
-   * - north strip at x 122.256 (y 355.86 to 392.04)
+   * - north strip at x 127.44 (y 355.86 to 416.07)
      - ``u_slice3``, ``dm_``
      - 874
-     - 2,256
-     - 39%
-   * - strip under the notch at x 267.84 (y 171.99 to 196.02)
+     - 3,751
+     - 23%
+   * - strip under the notch at x 278.21 (y 171.99 to 207.90)
      - ``u_slice2``
      - 598
-     - 1,498
-     - 40%
-   * - channel between ``u_slice0`` and ``u_slice1`` at y 86 (x 122.26 to 133.92)
+     - 2,237
+     - 27%
+   * - channel between ``u_slice0`` and ``u_slice1`` at y 86 (x 127.44 to 139.10)
      - south-edge pins
      - 241
      - 749
@@ -310,9 +313,9 @@ Bumps stand on a 50 um lattice from the block origin.
 VDD bumps are on even columns (x 0, 100, 200, 300) and VSS bumps on odd ones (x 50, 150, 250, 350), and the 48 bumps whose centres lie on the L belong to the block.
 Each bump feeds the M9 straps of its net under a 16 um pad, at three points along each strap (the bump's y and 6 um either side).
 ``pdn.tcl`` writes these points to ``build/sbm_top/power_sources.toml`` as ``[power.sources]`` (layer, x and y in um), for the top's sign-off configuration to include.
-``place-1`` gave 148 VDD and 192 VSS feed points.
+The run r13 outline gives 234 VDD and 222 VSS feed points.
 
-.. list-table:: Slice offsets to the bump lattice (``place-1``)
+.. list-table:: Slice offsets to the bump lattice (run r13)
    :header-rows: 1
 
    * - slice
@@ -322,14 +325,14 @@ Each bump feeds the M9 straps of its net under a 16 um pad, at three points alon
      - 0
      - 0
    * - ``u_slice1``
-     - 33.92
+     - 39.104
      - 0
    * - ``u_slice2``
-     - 17.84
+     - 78.208
      - 0
    * - ``u_slice3``
      - 0
-     - 33.87
+     - 33.870
 
 The offsets differ from the plan's first figures (x 0, 16 and 32 um, y 0 and 34 um) because the slice is wider.
 The supply pattern repeats every 100 um, so the slice grid must hold at any offset within one period.
@@ -339,8 +342,8 @@ Placement
 ---------
 
 Global placement is timing-driven from the functional SDC, with a target density of 0.55.
-The slice's placement is also routability-driven.
-The top's is not, because its estimate counts every tile over the slices, where the top has only M7, as overflowed, and spends ten minutes spreading cells for them.
+Both levels are also placed routability-driven.
+The top's placement uses the global router's setting of the top (M8 in range with no capacity, see Channels and tracks), because without it the estimate counted every tile over the slices as overflowed.
 ``repair_design`` then fixes slew, capacitance and long wires, and the cells are legalised and mirrored.
 Timing is reported at SS (0.63 V, 100 C) with the LVT and RVT libraries and the typical-only SRAM views derated by 10%, with the SDC's uncertainty and 5% OCV, and with ideal clocks.
 The figures in the table below come from the first placement, before scan and the two-word move buffer; later runs are in the run table.

@@ -194,11 +194,15 @@ if {$level eq "sbm_slice"} {
 
   # outline from the slice
   # The structure is fixed and the sizes follow the hardened slice: three slices along the
-  # south edge and one above the first, 12 um channels, a 36 um north strip, and the
-  # notch taking the quarter northeast of the centre of the bounding rectangle.
+  # south edge and one above the first, 12 um channels, the north strip, and the notch
+  # taking the quarter northeast of the centre of the bounding rectangle. The notch stands
+  # at half the height, so the north strip also sets the strip under the notch, which
+  # carries the buses of u_slice1 and u_slice2 and the dec_ wires west to the hub: a 36 um
+  # north strip left it 24 um, where the top's global route overflowed 1,343 times (run
+  # r12), and 60 um leave it 36 um.
   lassign [master_size sbm_slice] slice_width slice_height
   set channel 12.0
-  set north_strip 36.0
+  set north_strip $::env(TOP_NORTH_STRIP_UM)
   set pitch_x [snap_down [expr {$slice_width + $channel}] $block_grid]
   set pitch_y [snap_down [expr {$slice_height + $channel}] $row_height]
   set die_width [expr {2 * $pitch_x + $slice_width}]
