@@ -20,18 +20,18 @@ if {$level eq "sbm_slice"} {
   set congestion {}
   set iterations 50
 } else {
+  # M4 to M7 keep no reserve, because the 12 um spine carries every u_slice0 wire: with 10%
+  # held back it overflowed after 50 iterations, and with none the placed top routed clean.
   set_global_routing_layer_adjustment M2 0.3
   set_global_routing_layer_adjustment M3 0.2
-  set_global_routing_layer_adjustment M4-$top_layer 0.1
+  set_global_routing_layer_adjustment M4-$top_layer 0.0
   # The global router takes a layer that has a block's obstruction below it and the top
   # routing layer above it as blocked, which closed M7 over every slice. M8 is therefore in
   # its range with no capacity, and detailed routing stops at M7.
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
-  # The hub at the notch corner keeps some overflow, which is reported here and left to the
-  # detailed router.
   set congestion -allow_congestion
-  set iterations 5
+  set iterations 50
 }
 # The tree's root nets carry a non-default rule, and the router restarts its overflow
 # iterations each time it drops one to relieve congestion, which never ends at the top.
