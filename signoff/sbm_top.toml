@@ -1,6 +1,6 @@
 include = ["signoff/sbm_top.limits.toml", "signoff/sbm_top.sources.toml"]
 design = "designs/sbm_top.json"
-# The top holds four slices and 80,000 cells of its own, so every tool gets three times its
+# The top holds four slices besides its own logic, so every tool gets three times its
 # usual time.
 patience = 3
 
