@@ -92,7 +92,7 @@ Top
 The top's outline follows from the slice size with a fixed structure: three slices along the south edge, one above the first, channels of at most 12 um, a north strip, and a notch that takes the quadrant northeast of the centre of the bounding rectangle.
 The notch stands at half the height, so the north strip also sets the height of the strip under the notch.
 That strip carries the buses of ``u_slice1`` and ``u_slice2`` and the ``dec_`` wires west to the hub.
-With a 36 um north strip it was 24 um high and overflowed 1,343 times at global route (run r12), so the north strip is 60 um (``TOP_NORTH_STRIP_UM``), which leaves 35.9 um under the notch.
+With a 36 um north strip it was 24 um high and held 2,704 of the 8,392 global-route overflows of run r12, so the north strip is 60 um (``TOP_NORTH_STRIP_UM``), which leaves 35.9 um under the notch.
 OpenROAD takes the L as a polygon die (``initialize_floorplan -die_area`` with six vertices), creates rows only inside it, and needs no blockage over the notch.
 The slices reach the die edges outside the core, so they are placed through the database rather than with ``place_macro``, on the 0.432 um grid in x and on rows in y.
 

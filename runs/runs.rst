@@ -247,3 +247,33 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      -
      - r12_top_route.rst
+   * - r13
+     - top
+     - placement
+     - -5.7 ps
+     - -5.7 ps
+     - not measured
+     - 1,400 after ten iterations, 42 after fifty, none with no reserve on M4 to M7
+     - not run
+     - 97,291 um2 with slices and macros (58%)
+     - r13_top_route.rst
+   * - r13
+     - top
+     - clock tree
+     - -80.3 ps
+     - -2.06 ns
+     - +9.8 ps after 12,851 hold buffers
+     -
+     - not run
+     - 98,397 um2 with slices and macros (59%)
+     - r13_top_route.rst
+   * - r13
+     - top
+     - global route, after repair
+     - -18.0 ps
+     - -0.62 ns
+     - +4.9 ps
+     - none
+     - not run
+     - 98,476 um2 with slices and macros (59%)
+     - r13_top_route.rst

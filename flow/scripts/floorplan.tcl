@@ -198,7 +198,7 @@ if {$level eq "sbm_slice"} {
   # taking the quarter northeast of the centre of the bounding rectangle. The notch stands
   # at half the height, so the north strip also sets the strip under the notch, which
   # carries the buses of u_slice1 and u_slice2 and the dec_ wires west to the hub: a 36 um
-  # north strip left it 24 um, where the top's global route overflowed 1,343 times (run
+  # north strip left it 24 um, where a third of the top's global-route overflow lay (run
   # r12), and 60 um leave it 36 um.
   lassign [master_size sbm_slice] slice_width slice_height
   set channel 12.0

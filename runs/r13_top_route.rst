@@ -1,0 +1,95 @@
+Top with a taller north strip
+=============================
+
+Run r13 took the top from a new floorplan to detailed route with the frozen RTL (commit 97a2931), the scripts of commit e7edae1, and the routed slice's views (run r10).
+
+Strip under the notch
+---------------------
+
+In run r12 the strip under the notch was 24 um high, because the notch stands at half the height and the north strip was 36 um.
+It carries the buses of ``u_slice1`` and ``u_slice2`` and the ``dec_`` wires west to the hub, and most of its global-route overflow lay there.
+Nets that found no room there took shortcuts over the slices, where the top has no horizontal layer, and through the notch, which is not part of the block.
+
+The north strip is now 60 um, which makes the bounding rectangle 405.6 x 416.1 um and the strip under the notch 35.9 um.
+The table sums the overflow of each region over the cells of each run's congestion report (M2 0.3, M3 0.2, M4 to M7 0.1).
+Run r12's report is from its database after the tree, with five iterations, and run r13's from the placed top, with ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - run r12 (24 um strip)
+     - run r13 (35.9 um strip)
+   * - strip under the notch
+     - 2,704
+     - 0
+   * - over the slices and in the notch
+     - 5,370
+     - 967
+   * - spine
+     - 305
+     - 433
+   * - all
+     - 8,392
+     - 1,400
+
+What was left in run r13 lay at the east end of the spine, where every ``u_slice0`` wire turns north into the top column, and on the edges of ``u_slice0`` and ``u_slice3`` beside it.
+
+Reserve on M4 to M7
+-------------------
+
+The spine has no rows and carries every ``u_slice0`` wire, so its capacity is the whole of M2, M4 and M6 over 11.9 um.
+Two further global routes of the placed top, 50 iterations each:
+
+::
+
+   10% reserve on M4 to M7    Total  6772776  1285200  18.98%  1 / 0 / 42    runtime 00:30:51
+   no reserve on M4 to M7     Total  7667304  1213349  15.82%  0 / 0 / 0     runtime 00:05:42
+
+The top's global route now keeps no reserve on M4 to M7 and runs 50 iterations.
+The global route after the tree and after each repair wrote no congestion report, which the router writes only when overflow remains.
+
+Clock tree without clones
+-------------------------
+
+The clock-gate clones of run r12 are gone.
+The tree balances the top's registers against the slices' own insertion delay, which the slice view gives as 241 to 360 ps at SS (``min_clock_tree_path`` and ``max_clock_tree_path``), so the top's registers see 700 to 800 ps of latency at SS.
+Before repair, the worst setup path ran into the distribution gate of ``u_slice2`` (-309.3 ps), and the worst hold path missed by 138.5 ps.
+Setup repair reached -18.6 ps, and hold repair then put in 12,851 buffers, which took setup back to -80.3 ps.
+
+::
+
+   wns max -80.28
+   tns max -2059.61
+   worst slack min 9.84
+   Design area 98397 um^2 59% utilization.
+
+Hold at FF between top registers is missed where launch and capture sit on leaves up to 130 ps apart (for example 431 and 564 ps on a pair of gather registers, which are neighbours in a scan chain).
+The scan chains are stitched by location before the tree, so each shift path crosses leaves at random.
+
+Global route
+------------
+
+Pin access took 7 minutes and the whole stage 39 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup WNS
+     - setup TNS
+     - hold
+   * - after the tree
+     - -80.3 ps
+     - -2.06 ns
+     - +9.8 ps
+   * - global route, before repair
+     - -104.0 ps
+     -
+     - -27.1 ps
+   * - global route, after repair
+     - -18.0 ps
+     - -0.62 ns
+     - +4.9 ps
+
+The worst path after repair starts at ``hc_rsp_ready``, whose 470 ps input delay counts from the registers' mean latency, and passes three hold buffers.
