@@ -183,6 +183,21 @@ signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/fina
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
+# slice IR drop fed only where the top's M7 straps cross its M6 pins, at each slice x
+# position (u_slice0 and u_slice3, u_slice1, u_slice2) and at four more points of the 10.8 um
+# M7 pitch
+SLICE_POSITIONS ?= 0 139.104 278.208 2.592 4.320 6.480 9.936
+
+slice-ir-positions: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef
+	@status=0; \
+	for x in $(SLICE_POSITIONS); do \
+	  dir=$(B)/slice_ir/x$$x; mkdir -p $$dir; \
+	  $(PYTHON) scripts/slice_feed_points.py $$x 0 --lef $(B)/sbm_slice/sbm_slice.lef --output $$dir/sources.toml || status=1; \
+	  printf 'include = ["signoff/sbm_slice.toml", "%s/sources.toml"]\nname = "sbm_slice-feed"\n' $$dir > $$dir/ir.toml; \
+	  signoff run $$dir/ir.toml --only ir -j $(THREADS) --out $$dir/signoff || status=1; \
+	done; \
+	exit $$status
+
 # own layout checks
 OWN_CHECKS = REPORTS=$(B)/own_checks SLICE_DB=$(B)/sbm_slice/final.odb TOP_DB=$(B)/sbm_top/final.odb
 
