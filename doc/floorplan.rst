@@ -235,7 +235,9 @@ The spine therefore has no rows west of its junction with the first channel, so 
 With M7 as its top layer, OpenROAD's global router takes M7 over every slice as blocked, because the slice abstract obstructs M6 below it and the layer range ends above it.
 All vertical traffic over the slices then overflowed, which accounted for most of the 68,299 overflows of run r11.
 The top's global route therefore includes M8 with no capacity, which keeps M7 open over the slices, and detailed routing stops at M7 (run r12).
-The remaining overflow lies at the hub, where the slice buses, the gather funnel and the ``dec_`` pins meet at the notch corner, and at the east end of the spine.
+In run r12 the rest of the overflow lay in the strip under the notch, then 24 um high, and at the east end of the spine.
+With the strip at 35.9 um it lay only at the east end of the spine, where every ``u_slice0`` wire turns north into the top column (run r13).
+The spine has no cells, so the top's global route keeps no reserve on M4 to M7, and the top then routes globally with no overflow.
 
 Power grid
 ----------
