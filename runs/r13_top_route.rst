@@ -65,7 +65,7 @@ Setup repair reached -18.6 ps, and hold repair then put in 12,851 buffers, which
    Design area 98397 um^2 59% utilization.
 
 Hold at FF between top registers is missed where launch and capture sit on leaves up to 130 ps apart (for example 431 and 564 ps on a pair of gather registers, which are neighbours in a scan chain).
-The scan chains are stitched by location before the tree, so each shift path crosses leaves at random.
+The scan chains are stitched by location before the tree, without regard to the leaves.
 
 Global route
 ------------

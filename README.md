@@ -7,15 +7,15 @@ The block is four hardened slice partitions (`sbm_slice`, four banks and a combi
 ![routed slice](runs/route_slice.png)
 
 The picture is the routed slice of run r10, with its routing and supply layers: the four banks in two columns under their M5 and M6 grid, and the logic column between them with its pins on the north edge.
-The placed top level of run r12 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice3` has no rows, and the top logic fills the column and the strip under the notch.
+The placed top level of run r13 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice3` has no rows, and the top logic fills the column and the west half of the strip under the notch.
 
 ## Status
 
 The design is **not signed off**.
 Both levels are synthesized, placed with scan chains, and given clock trees at full size.
 The slice is routed to GDS (run r10) and has had a whole `signoff run` (its verdict is in `runs/signoff_slice.rst`).
-The top is rebuilt on the frozen RTL with a changed global-route setup and spine (run r12, `runs/r12_top_route.rst`); it has a clock tree and a global route with 8,188 overflows left, and it has no detailed route, GDS or sign-off run yet.
-Flat timing across the hierarchy and the whole-design own checks therefore have not run.
+The top (run r13, `runs/r13_top_route.rst`) has a taller north strip, so that the strip under the notch is 35.9 um high; it is placed, has its clock tree, and routes globally with no overflow at -18.0 ps setup and +4.9 ps hold after repair.
+Its detailed route has not completed, so it has no GDS or sign-off run yet, and flat timing across the hierarchy and the whole-design own checks have not run.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 
 | target | specification | measured | run |
@@ -27,10 +27,10 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 | line and branch coverage | 90% | 100% lines, 99.8% branches | `signoff run --only coverage,mutants`, commit 97a2931 |
 | no control output unknown after reset | none | none, on the synthesized top with the routed slices | `scripts/four_state.sh`, commit 97a2931 |
 | setup at SS, slice, placed with scan | within 47 ps of 943 ps | 0.0 ps, met | r10 |
-| setup at SS, top, placed with scan | within 47 ps of 943 ps | -23.9 ps (a test output), met | r12 |
+| setup at SS, top, placed with scan | within 47 ps of 943 ps | -5.7 ps, met | r13 |
 | setup in both modes at SS and FF, slice, routed | closed | +9.6 ps (func SS), met in every mode and corner | r10 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | -2.5 ps at FF on 10 SRAM pins, missed | r10 sign-off |
-| setup and hold, top | closed | not measured: the top is not routed (-166.1 ps setup, -39.3 ps hold after its tree) | r12 |
+| setup and hold, top | closed | not measured: the top is not routed (-18.0 ps setup, +4.9 ps hold at global route) | r13 |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD, missed; top not measured | r10 sign-off |
 | clock skew in a slice | 80 ps or less | 101.8 ps at SS, 83.4 ps at FF, missed | r10, `make own-checks` |
 | clock skew across the hierarchy | 100 ps or less | not measured: the top is not routed | |
@@ -44,12 +44,12 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 
 The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit c966dfb in 13 minutes.
 The slice's layout and sign-off figures come from the database built by the scripts of commit 4fe9c35 (run r10); later script changes leave the slice's stages as they were.
-The top's figures come from run r12 (commit c966dfb); each run record names its commit.
+The top's figures come from run r13 (scripts of commit e7edae1); each run record names its commit.
 
 ## Open items
 
-- **Top routing and sign-off.** With M7 opened over the slices to the global router and the spine freed of rows, the placed top overflowed 4,834 times after five iterations, and the top after its tree 8,188 times (run r12), mostly at the hub by the notch corner. The top has no detailed route, GDS, sign-off run, flat timing or hierarchy skew yet.
-- **Top timing after the tree** (run r12): -166.1 ps setup and -39.3 ps hold, after 14,349 hold buffers. The clock-gate clones added to the tree's skew rather than bringing the gates down to their registers' latency.
+- **Top routing and sign-off.** With the strip under the notch at 35.9 um and no global-route reserve on M4 to M7, the top routes globally with no overflow (run r13). Its detailed route had 1,494 violations left after six passes and had not completed, so the top has no GDS, sign-off run, flat timing or hierarchy skew yet.
+- **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
 - **ECO stage.** A script that patches hold misses and unbuffered inputs on the routed database was tried on the slice: its detailed route reran every net (over 600,000 open violations a third of the way through the first pass), so it was stopped and is not part of the flow. The slice's last hold misses stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
 - **Clock skew.** 101.8 ps inside the slice at SS against 80 ps, because the tree builder balances the gated branches against the free ones only coarsely; the clock gates also sit about 250 ps ahead of their registers.
