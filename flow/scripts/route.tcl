@@ -11,7 +11,11 @@ if {![grt::have_routes]} {
 
 # detailed route
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The top's detailed route stalled at about 1,400 violations from its sixth pass on, at
+# eight to ten minutes a pass (run r13), so it stops after six passes and what is left is
+# reported.
+set passes [expr {$level eq "sbm_slice" ? 64 : 6}]
 detailed_route -output_drc [file join $build route_drc.rpt] -output_maze [file join $build maze.log] \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $passes -verbose 1
 
 write_db [file join $build route.odb]
