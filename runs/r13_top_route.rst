@@ -93,3 +93,23 @@ Pin access took 7 minutes and the whole stage 39 minutes.
      - +4.9 ps
 
 The worst path after repair starts at ``hc_rsp_ready``, whose 470 ps input delay counts from the registers' mean latency, and passes three hold buffers.
+
+Detailed route
+--------------
+
+The first detailed route of the top ran on 12 threads with up to 64 passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23969.    first pass, 25 minutes
+   [INFO DRT-0199]   Number of violations = 4506.
+   [INFO DRT-0199]   Number of violations = 4041.
+   ...
+   [INFO DRT-0199]   Number of violations = 1555.     fifth pass
+   [INFO DRT-0199]   Number of violations = 1494.
+   ...
+   [INFO DRT-0199]   Number of violations = 1440.     eighth pass
+   [INFO DRT-0199]   Number of violations = 1380.     ninth pass
+
+From the fifth pass on each pass took eight to ten minutes and removed a few dozen violations, so the run was stopped in its tenth pass, two hours in, without a database.
+The top's detailed route now stops after six passes and reports what is left, so that the top reaches GDS and sign-off with its routing violations counted.
