@@ -102,6 +102,16 @@ $(B)/%/route.sha256: $(B)/%/groute.odb flow/scripts/route.tcl flow/scripts/commo
 $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 	$(call OPENROAD,$*,route)
 
+# ECO on the routed database: hold below 8 ps at FF and input ports that meet logic. It
+# writes eco.odb beside route.odb and does not feed the fill stage yet.
+eco-%: $(B)/%/eco.odb ;
+
+$(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS))
+
+$(B)/%/eco.odb: $(B)/%/eco.sha256 | libs
+	$(call OPENROAD,$*,eco)
+
 $(B)/%/finish.sha256: $(B)/%/route.odb flow/scripts/finish.tcl flow/scripts/common.tcl FORCE
 	$(call digest,$(SLOW_LIBS))
 

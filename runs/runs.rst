@@ -277,3 +277,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      - 98,476 um2 with slices and macros (59%)
      - r13_top_route.rst
+   * - r14
+     - slice
+     - ECO on the routed database, stopped in detailed route (DRT-1231)
+     - +9.6 ps (estimate before routing)
+     -
+     - +6.0 ps at FF (estimate before routing)
+     -
+     - 321 after the second pass
+     - 251 cells added
+     - r14_slice_eco.rst

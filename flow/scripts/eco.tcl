@@ -1,0 +1,215 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage route
+
+# parasitics of the routed wires
+# extract_parasitics rewrites every wire of the database that it runs on and drops the
+# detailed router's patch shapes (about 80,000 on the slice), which the router would then
+# repair all over the block. The routed database is therefore extracted in a session of its own.
+set spef [file join $build route.spef]
+exec openroad -no_init -exit -threads $::env(THREADS) -log [file join $build eco_extract.log] << "
+  read_db [file join $build route.odb]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+" >@ stdout 2>@ stderr
+
+read_corners
+set ::clock_tree_built 1
+set ::scan_stitched 1
+set_timing_environment
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# The global router records the edits only while the incremental session is open, so it
+# is opened before the first buffer goes in. Otherwise new nets get no guides.
+set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
+if {$level eq "sbm_slice"} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+} else {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+}
+global_route -start_incremental
+
+# input port buffers
+# Only the loads that are not buffers get the new buffer, so paths that already start
+# at a buffer keep their timing.
+set port_buffer BUFx2_ASAP7_75t_L
+set count 0
+foreach term [[block] getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  if {[llength $loads] == 0 || [llength [get_ports -quiet [$term getName]]] == 0} {
+    continue
+  }
+  set box [$term getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_port_$count -net_name eco_port_net_$count
+  puts "eco: eco_port_$count after input port [$term getName], [llength $loads] loads"
+  incr count
+}
+
+# hold
+# Flat timing reads hold inside the block up to 6 ps worse than the block alone, so the
+# fast corner is repaired to 8 ps. A delay buffer goes in front of each short endpoint
+# whose setup at the slow corner keeps room for it; the loads of one net share a buffer.
+# The HB delay cells are barred with every *xp* cell, so the slowest allowed buffer,
+# the regular threshold BUFx2, does the work.
+set hold_margin 8.0
+set setup_room 30.0
+set hold_buffer BUFx2_ASAP7_75t_R
+
+proc short_endpoints {hold_margin setup_room} {
+  set short [dict create]
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || $hold >= $hold_margin} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_room} {
+      puts "eco: no room at $name, hold [format %.1f $hold] setup [format %.1f $setup]"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend short [$net getName] $pin
+  }
+  return $short
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set short [short_endpoints $hold_margin $setup_room]
+  if {[dict size $short] == 0} {
+    break
+  }
+  puts "eco: round $round, [dict size $short] nets with endpoints below $hold_margin ps"
+  dict for {net_name pins} $short {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pins \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# legalize the new cells only
+set locked {}
+set added {}
+foreach inst [[block] getInsts] {
+  if {[string match eco_* [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# reroute the touched nets
+set changed_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets $net
+    }
+  }
+}
+
+# A cell beside a new one can get other pin access, and the detailed router then stops on
+# its old wire with DRT-1231 (a pin without access point). The nets of the cells in the
+# same and the adjacent rows that a new cell touches are therefore routed again as well.
+set rows [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set row_pitch [dbu $row_height]
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_pitch}] [$box yMin] [expr {[$box yMin] + $row_pitch}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max < [$box xMin] || $x_min > [$box xMax] || [string match eco_* [$other getName]]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend changed_nets $net
+        }
+      }
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $added] cells added, [llength $changed_nets] nets rerouted"
+if {$level eq "sbm_slice"} {
+  global_route -end_incremental
+} else {
+  global_route -end_incremental -allow_congestion
+}
+
+# Only the touched nets keep their guides, so that the track assigner and the router take
+# those alone. With the whole block's guides, track assignment laid out every net again.
+foreach net $changed_nets {
+  set keep_guides($net) 1
+}
+foreach net [[block] getNets] {
+  if {![info exists keep_guides($net)]} {
+    $net clearGuides
+  }
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc [file join $build eco_drc.rpt] -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+write_db [file join $build eco.odb]
+
+# timing after the patch
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $build eco.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set report [file join $build eco_timing.rpt]
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_worst_slack -max
+report_worst_slack -min
+if {$violations > 0} {
+  error "$violations routing violations remain after the patch"
+}
