@@ -50,7 +50,7 @@ The top's figures come from run r13 (scripts of commit e7edae1); each run record
 
 - **Top routing and sign-off.** With the strip under the notch at 35.9 um and no global-route reserve on M4 to M7, the top routes globally with no overflow (run r13). Its detailed route had 1,494 violations left after six passes and had not completed, so the top has no GDS, sign-off run, flat timing or hierarchy skew yet.
 - **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
-- **ECO stage.** A script that patches hold misses and unbuffered inputs on the routed database was tried on the slice: its detailed route reran every net (over 600,000 open violations a third of the way through the first pass), so it was stopped and is not part of the flow. The slice's last hold misses stay open.
+- **ECO stage.** `flow/scripts/eco.tcl` (`make eco-LEVEL`) buffers input ports that meet logic and repairs hold at FF on the routed database, rerouting only the touched nets. On the slice its detailed route stopped with DRT-1231 on an untouched pin in its third pass (run r14, `runs/r14_slice_eco.rst`), so it does not feed the fill stage, and the slice's last hold misses and unbuffered ports stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
 - **Clock skew.** 101.8 ps inside the slice at SS against 80 ps, because the tree builder balances the gated branches against the free ones only coarsely; the clock gates also sit about 250 ps ahead of their registers.
 - **Hold buffers.** 10,868 in the slice, mostly on scan inputs between leaves up to 87 ps apart, which takes the routed slice to 57.8%. Chains stitched by clock leaf would need far fewer.
