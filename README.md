@@ -86,6 +86,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
+| `make eco-LEVEL` | the ECO on the routed database (hold at FF, input port buffers), written to `eco.odb`; not yet part of the fill stage |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
 | `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at each slice position and four more points of the M7 pitch (about 15 minutes a position) |
 | `make signoff` | both levels to GDS, `signoff run` of the slice and then the top, the own checks, the scan shift simulation and the four-state check (hours) |
