@@ -12,7 +12,10 @@ view.load_layer_props(layer_file)
 view.max_hier()
 
 # routing and power layers only, so the wires show over the cells
+# At the top the M8 and M9 straps cover a third of the block, so its picture leaves them out.
 shown = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+if len(sys.argv) > 5:
+    shown = {int(layer) for layer in sys.argv[5].split(",")}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
