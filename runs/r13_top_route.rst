@@ -113,3 +113,32 @@ The first detailed route of the top ran on 12 threads with up to 64 passes:
 
 From the fifth pass on each pass took eight to ten minutes and removed a few dozen violations, so the run was stopped in its tenth pass, two hours in, without a database.
 The top's detailed route now stops after six passes and reports what is left, so that the top reaches GDS and sign-off with its routing violations counted.
+
+The second detailed route, with six passes, ended with 1,470 violations in 1 hour 50 minutes, on 12 threads beside other runs:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23969.
+   ...
+   [INFO DRT-0199]   Number of violations = 1470.
+
+.. list-table:: Violations left after six passes
+   :header-rows: 1
+
+   * - place
+     - violations
+   * - x 120 to 140, y 160 to 200: the junction of the spine, the first channel and the strip under the notch
+     - 1,427
+   * - rest of the strip under the notch and the channels
+     - 19
+   * - top column and north strip
+     - 18
+   * - over the slices
+     - 6
+
+The most common are end-of-line keep-out on M2 to M5 (587) and shorts on M2 to M5 (418).
+At the junction every ``u_slice0`` wire turns north out of the spine, the south-edge pins' wires come up the first channel, and the junction also holds rows of top cells (the spine loses its rows only west of the junction).
+Next steps: keep cells out of the junction as out of the spine, and take the hub's cells further into the top column.
+
+The fill stage, the netlist, the extraction and the GDS merge then took under two minutes (``build/sbm_top/final.gds``: 159 cells, 0 errors).
+The routed top is in ``route_top.png`` (M2 to M7).
