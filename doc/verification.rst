@@ -244,3 +244,15 @@ The RTL is frozen at commit 97a2931.
 The last two changes before the freeze came from the runs: the register file writes nothing while ``presetn`` is asserted (four-state check), and the ingress clock gates open on ``ready`` rather than on an accepted beat (top clock tree, run r12).
 Bench, coverage and mutants passed on the frozen RTL.
 A later RTL change needs a reason from a report, a review finding or a failing test.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - effect on the netlists
+   * - the overrun and empty-pop assertions of ``sbm_shift_queue`` start at the first reset, as those of ``sbm_move_table`` already did
+     - the top's gate-level simulations failed at time 0 from random start states, with ``queue overrun`` in a slice's combining queue (sign-off of run r13, ``gatesim``)
+     - none, the assertions are simulation-only

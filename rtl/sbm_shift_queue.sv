@@ -48,8 +48,21 @@ module sbm_shift_queue #(
   end
 
   // synthesis translate_off
+  // the checks start at the first reset, since a random start state breaks them before it
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && !pop && used[DEPTH-1])) else $error("queue overrun");
       assert (!(pop && !used[0])) else $error("pop of an empty queue");
     end
