@@ -93,10 +93,10 @@ from = ["apb_ack_rdata*", "apb_ack_error*"]
 modes = ["func"]
 reason = "read data and error flag are loaded before the acknowledge and held until the request falls, and the bridge loads them only on the synchronized acknowledge"
 
-# In shift the synchronizer flops are chain cells loaded through their scan inputs, so the
-# functional schemes above are judged in func only.
+# scan inputs into the slices
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "apb_req$*", "apb_ack$*", "apb_req_addr*", "apb_req_wdata*", "apb_req_write*", "apb_ack_rdata*", "apb_ack_error*"]
-modes = ["shift"]
-reason = "scan shift loads every flop from its scan input, and the crossings keep their functional synchronizers and bounds"
+from = ["scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]"]
+to = ["u_slice*.scan_in*"]
+modes = ["func"]
+reason = "each drives only a slice's scan_in, which reaches nothing but scan-flop SI pins, and scan_en holds every slice flop on its functional input in this mode; its setup is false here for that reason"
