@@ -20,8 +20,8 @@ The router then saw damage over the whole block:
 The stage now extracts ``route.odb`` in a separate OpenROAD session.
 The fill stage is not affected, because it writes its database and DEF before it extracts.
 
-With the guides of every net kept, track assignment laid out the whole block again (232,838 wires).
-Only the touched nets keep their guides now (2,608 guides, 1,190 wires).
+With the guides of every net kept, track assignment laid out the whole block again (232,838 wires), and with only the touched nets' guides it laid out 1,190 wires.
+Both were tried (below), and the stage keeps the guides of every net.
 The incremental global route is opened before the first buffer goes in, since the router records edits only while it is open.
 
 Patch
@@ -55,7 +55,7 @@ The figures after the patch have no wire parasitics on the new nets.
 Detailed route
 --------------
 
-Both routed attempts stopped in the router's third pass, the second with these lines:
+Three routed attempts stopped in the router's third pass, the second with these lines:
 
 ::
 
@@ -64,7 +64,14 @@ Both routed attempts stopped in the router's third pass, the second with these l
    [ERROR DRT-1231] Pin g_port\[1\].u_port.u_llr_queue.entry\[373\]$_DFFE_PP_/SE does not have access point
 
 The first attempt rerouted the 485 touched nets (647 and 252 violations after its first two passes) and the second also the nets of every cell in the rows beside a new cell (1,383 nets).
-The pin's net was touched by neither, and the cause has not been found.
+The pin's net was touched by neither, and no new cell lies within 5 um of its flop.
+The third attempt kept the guides of every net and stopped the same way on another scan-enable pin, after 1,906 and 330 violations:
+
+::
+
+   [ERROR DRT-1231] Pin g_port\[2\].u_port.u_move_table.words\[19\]$_DFFE_PP_/SE does not have access point
+
+Every pin that the router gave up on was the SE pin of a scan flop whose net was not touched, and the cause has not been found.
 Pin access took 8 to 11 minutes and each of the first two passes about half an hour on four threads, so a clean ECO route of the slice would take over an hour at this rate.
 
 What was not done: no ``eco.odb`` was written, so the hold, setup and port figures after routing, the router's final count and the slice's sign-off on a patched database are missing.

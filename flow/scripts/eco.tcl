@@ -179,17 +179,6 @@ if {$level eq "sbm_slice"} {
   global_route -end_incremental -allow_congestion
 }
 
-# Only the touched nets keep their guides, so that the track assigner and the router take
-# those alone. With the whole block's guides, track assignment laid out every net again.
-foreach net $changed_nets {
-  set keep_guides($net) 1
-}
-foreach net [[block] getNets] {
-  if {![info exists keep_guides($net)]} {
-    $net clearGuides
-  }
-}
-
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc [file join $build eco_drc.rpt] -droute_end_iter 64 -verbose 1
