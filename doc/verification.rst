@@ -253,6 +253,6 @@ Changes after the freeze:
    * - change
      - reason
      - effect on the netlists
-   * - the overrun and empty-pop assertions of ``sbm_shift_queue`` start at the first reset, as those of ``sbm_move_table`` already did
-     - the top's gate-level simulations failed at time 0 from random start states, with ``queue overrun`` in a slice's combining queue (sign-off of run r13, ``gatesim``)
-     - none, the assertions are simulation-only
+   * - the assertions of ``sbm_shift_queue`` and ``sbm_move_table`` start once ``rst`` has been high for four cycles
+     - the top's gate-level simulations failed from random start states, at time 0 with ``queue overrun`` in a slice's combining queue, and at 2 ns in a move table after a one-cycle pulse of the synchronized reset (sign-off of run r13, ``gatesim``)
+     - none, the assertions are simulation-only; the top's ``bench`` and ``gatesim`` then passed (22 of 22 runs)

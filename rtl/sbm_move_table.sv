@@ -223,15 +223,24 @@ module sbm_move_table
   end
 
   // synthesis translate_off
-  // the checks start at the first reset, since a random start state breaks them before it
+  // The checks start once rst has been high for four cycles. A random start state breaks
+  // them before the first reset, and can also give the synchronized reset a pulse of one or
+  // two cycles ahead of the real one, which lasts at least eight.
+  logic [2:0] reset_cycles;
   logic reset_seen;
 
   initial begin
+    reset_cycles = 3'd0;
     reset_seen = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end
