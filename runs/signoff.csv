@@ -14,3 +14,19 @@ sbm_slice,setup_slack_ns,0.009576
 sbm_slice,synth_cells,39855
 sbm_slice,timed_endpoints,32924
 sbm_slice,wire_length_um,350543
+sbm_top,bench_combine_latency,10
+sbm_top,bench_cycles_per_move,2.78
+sbm_top,bench_llr_per_cycle,32
+sbm_top,cell_area_um2,8861.01
+sbm_top,core_area_um2,167892
+sbm_top,die_area_um2,168778
+sbm_top,excepted_endpoints,1444
+sbm_top,exceptions,29
+sbm_top,hold_slack_ns,-0.019124
+sbm_top,max_delays_ns,0.943
+sbm_top,period_ns,0.943
+sbm_top,power_mw,268.529
+sbm_top,setup_slack_ns,-0.064383
+sbm_top,synth_cells,52373
+sbm_top,timed_endpoints,43850
+sbm_top,wire_length_um,731856
