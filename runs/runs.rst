@@ -287,3 +287,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 321 after the second pass
      - 251 cells added
      - r14_slice_eco.rst
+   * - r13
+     - top
+     - detailed route (six passes), GDS, sign-off
+     - -64.4 ps (sign-off, func SS)
+     - -3.0 ns
+     - -18.2 ps (FF, 444 endpoints)
+     -
+     - 1,470 router violations, 56 shorts
+     - 8,861 um2 cells, 168,780 um2 die
+     - r13_top_route.rst, signoff_top.rst

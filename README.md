@@ -14,9 +14,10 @@ The placed top level of run r13 is in `runs/place_top.png`: the spine between `u
 The design is **not signed off**.
 Both levels are synthesized, placed with scan chains, and given clock trees at full size.
 The slice is routed to GDS (run r10) and has had a whole `signoff run` (its verdict is in `runs/signoff_slice.rst`).
-The top (run r13, `runs/r13_top_route.rst`) has a taller north strip, so that the strip under the notch is 35.9 um high; it is placed, has its clock tree, and routes globally with no overflow at -18.0 ps setup and +4.9 ps hold after repair.
-Its detailed route has not completed, so it has no GDS or sign-off run yet, and flat timing across the hierarchy and the whole-design own checks have not run.
-The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
+The top (run r13, `runs/r13_top_route.rst`) has a taller north strip, so that the strip under the notch is 35.9 um high, and routes globally with no overflow.
+Its detailed route stops after six passes with 1,470 violations, nearly all at the junction of the spine and the first channel, and it is streamed to GDS.
+Its whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`); the own checks, flat timing, scan shift and four-state checks have run on the final netlists of both levels.
+The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); the only change since is to simulation-only assertions.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,30 +26,32 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze).
 | combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 97a2931 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | `signoff run --only coverage,mutants`, commit 97a2931 |
 | line and branch coverage | 90% | 100% lines, 99.8% branches | `signoff run --only coverage,mutants`, commit 97a2931 |
-| no control output unknown after reset | none | none, on the synthesized top with the routed slices | `scripts/four_state.sh`, commit 97a2931 |
+| no control output unknown after reset | none | none, on the final netlists of both levels | `make four-state`, r13 |
 | setup at SS, slice, placed with scan | within 47 ps of 943 ps | 0.0 ps, met | r10 |
 | setup at SS, top, placed with scan | within 47 ps of 943 ps | -5.7 ps, met | r13 |
 | setup in both modes at SS and FF, slice, routed | closed | +9.6 ps (func SS), met in every mode and corner | r10 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | -2.5 ps at FF on 10 SRAM pins, missed | r10 sign-off |
-| setup and hold, top | closed | not measured: the top is not routed (-18.0 ps setup, +4.9 ps hold at global route) | r13 |
-| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD, missed; top not measured | r10 sign-off |
+| setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed | r13 sign-off |
+| flat timing across the hierarchy | closed | setup -115.5 ps (func SS), hold -16.4 ps (FF), missed | r13, `make own-checks` |
+| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD (0.828% fed at the top's M7 straps), top 1.94%, missed | r10 and r13 sign-off, `make slice-ir-positions` |
 | clock skew in a slice | 80 ps or less | 101.8 ps at SS, 83.4 ps at FF, missed | r10, `make own-checks` |
-| clock skew across the hierarchy | 100 ps or less | not measured: the top is not routed | |
+| clock skew across the hierarchy | 100 ps or less | 167.6 ps at SS, 107.1 ps at FF, missed | r13, `make own-checks` |
 | port-register skew (sign-off) | 47 ps of the mean | 71 ps, missed | r10 sign-off |
-| SLVT share | 25% of cells or less | 0.0% in the slice; top not measured on a final database | r10, `make own-checks` |
+| SLVT share | 25% of cells or less | 0.0% of 272,994 cells in the whole design | r13, `make own-checks` |
 | slice utilization | 53% | 53% placed, 57.8% routed (hold buffers) | r10 |
 | DRC and LVS, slice | clean | pass | r10 sign-off |
+| DRC and LVS, top | clean | 1,470 router violations, 56 shorts, markers in 12 rules, missed | r13 sign-off |
 | cells, slice | about 24,000 | 39,376 after synthesis (51,221 placed after the tree and hold repair) | r08, r10 |
 | cells, top | about 17,000 | 51,431 after synthesis | r08 |
 | cells, all levels | about 113,000 | 208,935 after synthesis | r08 |
 
-The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit c966dfb in 13 minutes.
+The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit 216aaa2.
 The slice's layout and sign-off figures come from the database built by the scripts of commit 4fe9c35 (run r10); later script changes leave the slice's stages as they were.
-The top's figures come from run r13 (scripts of commit e7edae1); each run record names its commit.
+The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed route on); each run record names its commit.
 
 ## Open items
 
-- **Top routing and sign-off.** With the strip under the notch at 35.9 um and no global-route reserve on M4 to M7, the top routes globally with no overflow (run r13). Its detailed route had 1,494 violations left after six passes and had not completed, so the top has no GDS, sign-off run, flat timing or hierarchy skew yet.
+- **Top routing and sign-off** (run r13, `runs/signoff_top.rst`): the detailed route stops after six passes with 1,470 violations at the junction of the spine and the first channel, which also give the top's LVS shorts and DRC markers. Next: keep cells out of the junction as out of the spine. The top's other sign-off misses (setup, hold, IR 1.94%, slew, structure lists) are in `signoff/pending`.
 - **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
 - **ECO stage.** `flow/scripts/eco.tcl` (`make eco-LEVEL`) buffers input ports that meet logic and repairs hold at FF on the routed database, rerouting only the touched nets. On the slice its detailed route stopped with DRT-1231 on an untouched pin in its third pass (run r14, `runs/r14_slice_eco.rst`), so it does not feed the fill stage, and the slice's last hold misses and unbuffered ports stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
