@@ -142,3 +142,33 @@ Next steps: keep cells out of the junction as out of the spine, and take the hub
 
 The fill stage, the netlist, the extraction and the GDS merge then took under two minutes (``build/sbm_top/final.gds``: 159 cells, 0 errors).
 The routed top is in ``route_top.png`` (M2 to M7).
+
+Sign-off and what comes next
+----------------------------
+
+The routed top went through a whole sign-off run and the own checks (``signoff_top.rst``): SIGNOFF FAIL with 18 groups passed, setup -64.4 ps and hold -18.2 ps, IR 1.94% against 1.7%, and the router's violations at the junction, which also give the LVS shorts and most DRC markers.
+Flat timing reads -115.5 ps setup and -16.4 ps hold, and the skew over the hierarchy is 167.6 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - run r12
+     - run r13
+   * - global-route overflow after the tree
+     - 8,392 (five iterations)
+     - none
+   * - hold buffers after the tree
+     - 14,349
+     - 12,851
+   * - setup after repair at global route
+     - -170.3 ps (hold repair unfinished)
+     - -18.0 ps
+   * - detailed route
+     - not reached
+     - 1,470 violations after six passes
+   * - sign-off
+     - not reached
+     - SIGNOFF FAIL, 18 groups passed
+
+Next steps, in order: keep cells out of the junction of the spine and the first channel, as out of the spine; stitch the top's scan chains by clock leaf and narrow the spread of its tree, which sets both the hold buffers and the hierarchy skew; then the top's IR at the owner table.
