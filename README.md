@@ -45,7 +45,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); the on
 | cells, top | about 17,000 | 51,431 after synthesis | r08 |
 | cells, all levels | about 113,000 | 208,935 after synthesis | r08 |
 
-The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit acc25d7 in 16 minutes.
+The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit acc25d7 in 14 minutes.
 The slice's layout and sign-off figures come from the database built by the scripts of commit 4fe9c35 (run r10); later script changes leave the slice's stages as they were.
 The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed route on); each run record names its commit.
 
