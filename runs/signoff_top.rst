@@ -151,7 +151,7 @@ The rest stands in ``signoff/pending``:
      - not studied yet
    * - structure
      - 9 constant outputs and 52 unread inputs not listed
-     - to be listed with their reasons
+     - listed since under ``[[allow]]`` with the interface specification's reasons (reserved read-data bits, byte-address bits 1:0, write-data bits above 16, ignored ``hc_cmd_data`` bits); ``signoff run signoff/sbm_top.toml --only structure`` on the same netlist then passed 7 of 7 items
 
 ``--record`` wrote the top's 16 figures to ``runs/signoff.csv``.
 

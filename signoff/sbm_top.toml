@@ -37,6 +37,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top chains are stitched after placement, and until then the RTL ties scan_out low"
 
+# Ports that the interface specification leaves without function (Interface, sections
+# Registers and Grants): APB addresses are byte addresses with bits 1:0 ignored, no register
+# field lies above bit 16, hc_cmd_data bits 15:13 and 63:32 are ignored, and no register
+# reads a 1 in the read-data bits below, which only ID could set and whose value has them 0.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address and the registers are words: bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 16 (REGION bits 16:8 are the widest), so these write-data bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["hc_cmd_data[13]", "hc_cmd_data[14]", "hc_cmd_data[15]", "hc_cmd_data[32]", "hc_cmd_data[33]", "hc_cmd_data[34]", "hc_cmd_data[35]", "hc_cmd_data[36]", "hc_cmd_data[37]", "hc_cmd_data[38]", "hc_cmd_data[39]", "hc_cmd_data[40]", "hc_cmd_data[41]", "hc_cmd_data[42]", "hc_cmd_data[43]", "hc_cmd_data[44]", "hc_cmd_data[45]", "hc_cmd_data[46]", "hc_cmd_data[47]", "hc_cmd_data[48]", "hc_cmd_data[49]", "hc_cmd_data[50]", "hc_cmd_data[51]", "hc_cmd_data[52]", "hc_cmd_data[53]", "hc_cmd_data[54]", "hc_cmd_data[55]", "hc_cmd_data[56]", "hc_cmd_data[57]", "hc_cmd_data[58]", "hc_cmd_data[59]", "hc_cmd_data[60]", "hc_cmd_data[61]", "hc_cmd_data[62]", "hc_cmd_data[63]"]
+reason = "hc_cmd_data bits 15:13 and 63:32 are ignored by the grant format"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in these read-data bits, and the ID value 0x5342_4D01 has them 0"
+
 # Test ports carry no functional budget, and in shift the tester drives and strobes every port
 # at 40% of the period.
 [[timing.port]]

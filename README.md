@@ -51,7 +51,7 @@ The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed
 
 ## Open items
 
-- **Top routing and sign-off** (run r13, `runs/signoff_top.rst`): the detailed route stops after six passes with 1,470 violations at the junction of the spine and the first channel, which also give the top's LVS shorts and DRC markers. Next: keep cells out of the junction as out of the spine. The top's other sign-off misses (setup, hold, IR 1.94%, slew, structure lists) are in `signoff/pending`.
+- **Top routing and sign-off** (run r13, `runs/signoff_top.rst`): the detailed route stops after six passes with 1,470 violations at the junction of the spine and the first channel, which also give the top's LVS shorts and DRC markers. Next: keep cells out of the junction as out of the spine. The top's other sign-off misses (setup, hold, IR 1.94%, slew) are in `signoff/pending`; the structure lists now pass with the ports that the interface specification leaves without function listed under `[[allow]]`.
 - **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
 - **ECO stage.** `flow/scripts/eco.tcl` (`make eco-LEVEL`) buffers input ports that meet logic and repairs hold at FF on the routed database, rerouting only the touched nets. On the slice its detailed route stopped with DRT-1231 on an untouched pin in its third pass (run r14, `runs/r14_slice_eco.rst`), so it does not feed the fill stage, and the slice's last hold misses and unbuffered ports stay open.
 - **Slice sign-off misses** (run r10, `runs/signoff_slice.rst`): hold -2.5 ps at FF on ten SRAM pins, port-register skew 71 ps against 47 ps, IR drop 0.717% against 0.7%, and nine unbuffered input ports. Its figures are recorded in `runs/signoff.csv`, and with the pending list its verdict is SIGNOFF OPEN.
