@@ -43,6 +43,7 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
 # SRAM then sees about the registers' latency, with a sharp edge, rather than a late edge at
 # the end of a loaded leaf, which cost about 90 ps of hold on every data pin.
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_tag]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_tag]
 set index 0
 foreach memory $memories {
   lassign $memory inst registers
@@ -71,16 +72,39 @@ foreach memory $memories {
   }
   set feed_net [[$leaf_driver findITerm A] getNet]
 
+  # The feed net is a branch of the register tree. Its driver gets a buffer of its own
+  # for the memory beside it, so that the wire across the slice to the memory loads that
+  # buffer and not the branch. Hung on the branch directly, the two top memories' wires
+  # (44 fF) held the three leaves below it 55 ps behind the mean at SS, and those leaves
+  # clock most of the port registers (run r10: port skew 71 ps against 47 ps).
+  set feed_driver ""
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_driver [$iterm getInst]
+    }
+  }
+  if {$feed_driver eq ""} {
+    error "clock net [$feed_net getName] has no driving cell"
+  }
+  lassign [$feed_driver getLocation] feed_x feed_y
+  set feed_buffer [odb::dbInst_create [block] $feed_master memory_feed_buffer_$index]
+  set feed [odb::dbNet_create [block] memory_feed_$index]
+  $feed setSigType CLOCK
+  [$feed_buffer findITerm A] connect $feed_net
+  [$feed_buffer findITerm Y] connect $feed
+  $feed_buffer setLocation $feed_x $feed_y
+  $feed_buffer setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create [block] $memory_buffer memory_clock_buffer_$index]
   set net [odb::dbNet_create [block] memory_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clock from %s through %s, next to %s" [$inst getName] [$feed_net getName] \
-    [$buffer getName] [$best getName]]
+  puts [format "%s clock from %s through %s and %s, next to %s" [$inst getName] \
+    [$feed_net getName] [$feed_buffer getName] [$buffer getName] [$best getName]]
   incr index
 }
 global_connect

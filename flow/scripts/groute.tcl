@@ -58,7 +58,9 @@ global_route -end_incremental -congestion_report_file [file join $build congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+# Hold is repaired with 10 ps in hand: the slice's SRAM data pins lost 7 ps from here to
+# the extracted route (run r10: +4.7 ps after global route, -2.5 ps at sign-off).
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build congestion_timing.rpt] \

@@ -20,6 +20,12 @@ stitch_scan_chains
 set ::scan_stitched 1
 set_timing_environment
 
+# port buffers
+# Each data port gets a buffer of its own, which sign-off asks for at every port that
+# switches; repair_design alone left 9 slice inputs on logic (run r10). The clock port
+# is left to the tree.
+buffer_ports -inputs -outputs
+
 # electrical repair and legalisation
 estimate_parasitics -placement
 repair_design
