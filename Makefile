@@ -193,10 +193,13 @@ signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/fina
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
-# slice IR drop fed only where the top's M7 straps cross its M6 pins, at each slice x
-# position (u_slice0 and u_slice3, u_slice1, u_slice2) and at four more points of the 10.8 um
-# M7 pitch
-SLICE_POSITIONS ?= 0 139.104 278.208 2.592 4.320 6.480 9.936
+# slice IR drop fed only where the top's M7 straps cross its M6 pins, at each of the 25
+# alignments of the 0.432 um placement grid to the 10.8 um M7 pitch. 139.104 (u_slice1) and
+# 278.208 (u_slice2) stand for 9.504 and 8.208 and give the same feed points; 0 stands for
+# u_slice0 and u_slice3. SLICE_IR_JOBS positions run at once, two threads each.
+SLICE_POSITIONS ?= 0 0.432 0.864 1.296 1.728 2.160 2.592 3.024 3.456 3.888 4.320 4.752 5.184 \
+  5.616 6.048 6.480 6.912 7.344 7.776 278.208 8.640 9.072 139.104 9.936 10.368
+SLICE_IR_JOBS ?= 5
 
 slice-ir-positions: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef
 	@status=0; \
@@ -204,8 +207,11 @@ slice-ir-positions: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef
 	  dir=$(B)/slice_ir/x$$x; mkdir -p $$dir; \
 	  $(PYTHON) scripts/slice_feed_points.py $$x 0 --lef $(B)/sbm_slice/sbm_slice.lef --output $$dir/sources.toml || status=1; \
 	  printf 'include = ["signoff/sbm_slice.toml", "%s/sources.toml"]\nname = "sbm_slice-feed"\n' $$dir > $$dir/ir.toml; \
-	  signoff run $$dir/ir.toml --only ir -j $(THREADS) --out $$dir/signoff || status=1; \
 	done; \
+	printf '%s\n' $(SLICE_POSITIONS) | xargs -P $(SLICE_IR_JOBS) -I@ \
+	  sh -c 'signoff run $(B)/slice_ir/x@/ir.toml --only ir -j 2 --out $(B)/slice_ir/x@/signoff > $(B)/slice_ir/x@/signoff.log 2>&1' \
+	  || status=1; \
+	$(PYTHON) scripts/slice_ir_summary.py --folder $(B)/slice_ir $(SLICE_POSITIONS) || status=1; \
 	exit $$status
 
 # own layout checks

@@ -344,16 +344,17 @@ IR drop at each slice position
 
 At the top a slice draws its supply only where an M7 strap crosses one of its M6 pins of the same net.
 The M7 straps run the full height of the block and the M6 pins the full width of the slice, so these crossings depend only on the slice's x position against the 10.8 um M7 pitch, and not on its y position or on the bumps.
-Slices are placed on the 0.432 um grid, so a slice can meet the M7 straps in 25 ways, and one 100 um period of the bumps holds all of them.
+Slices are placed on the 0.432 um grid, so a slice can meet the M7 straps in 25 ways (10.8 / 0.432), and one 100 um period of the bumps holds all of them.
 The slices of the present top stand at x 0, 139.104, 278.208 and 0 (``u_slice3`` at y 183.87), which is 0, 9.504, 8.208 and 0 um into the M7 pitch (their offsets to the bumps are in the table above).
 
 ``scripts/slice_feed_points.py`` takes a slice origin, reads the M6 supply pins from the slice abstract and writes a feed point at the centre of each crossing, as ``[power.sources]`` for a sign-off configuration of the slice.
 At the four slice positions its points are exactly the M6 to M7 vias of the top's grid.
-``make slice-ir-positions`` runs sign-off's IR check of the routed slice with these points, one configuration a position, at the three x positions of the slices and at four more points of the pitch; the figures below come from the routed slice of run r10.
-The other 18 alignments were not run.
+``make slice-ir-positions`` runs sign-off's IR check of the routed slice with these points, one configuration a position, at all 25 alignments (0 to 10.368 um into the pitch, five at a time), and ``scripts/slice_ir_summary.py`` collects the results; it fails if a position has no report or a line it cannot read, as it did with three positions still running.
+The slice positions of the top stand for three of them: x 139.104 and 278.208 give the same feed points as 9.504 and 8.208.
+The figures below come from the routed slice of run r10.
 The power is the virus workload's 54.2 mW, in which the banks count only with their Liberty power and the 5 mW each of the limits, so the figures are estimates.
 
-.. list-table:: IR drop of the slice fed from the top's M7 straps
+.. list-table:: IR drop of the run r10 slice fed from the top's M7 straps, at the 25 alignments
    :header-rows: 1
 
    * - slice origin x (um)
@@ -363,73 +364,189 @@ The power is the virus workload's 54.2 mW, in which the banks count only with th
      - VDD drop
      - VSS drop
    * - 0
-     - 0
+     - 0.000
      - ``u_slice0``, ``u_slice3``
-     - 384, 384
-     - 0.814% (5.70 mV)
-     - 0.517% (3.62 mV)
+     - 384, 
+     - 384 (0.814% mV)
+     - fail (0.517% mV)
+   * - 0.432
+     - 0.432
+     -
+     - 384, 
+     - 384 (0.802% mV)
+     - fail (0.511% mV)
+   * - 0.864
+     - 0.864
+     -
+     - 384, 
+     - 384 (0.780% mV)
+     - fail (0.505% mV)
+   * - 1.296
+     - 1.296
+     -
+     - 384, 
+     - 384 (0.773% mV)
+     - fail (0.493% mV)
+   * - 1.728
+     - 1.728
+     -
+     - 384, 
+     - 384 (0.736% mV)
+     - fail (0.483% mV)
+   * - 2.160
+     - 2.160
+     -
+     - 384, 
+     - 384 (0.736% mV)
+     - fail (0.464% mV)
    * - 2.592
      - 2.592
      -
-     - 384, 352
-     - 0.759% (5.31 mV)
-     - 0.484% (3.39 mV)
+     - 384, 
+     - 352 (0.759% mV)
+     - fail (0.484% mV)
+   * - 3.024
+     - 3.024
+     -
+     - 384, 
+     - 352 (0.775% mV)
+     - fail (0.507% mV)
+   * - 3.456
+     - 3.456
+     -
+     - 384, 
+     - 352 (0.790% mV)
+     - fail (0.511% mV)
+   * - 3.888
+     - 3.888
+     -
+     - 384, 
+     - 352 (0.796% mV)
+     - fail (0.525% mV)
    * - 4.320
      - 4.320
      -
-     - 384, 352
-     - 0.804% (5.63 mV)
-     - 0.536% (3.75 mV)
+     - 384, 
+     - 352 (0.804% mV)
+     - fail (0.536% mV)
+   * - 4.752
+     - 4.752
+     -
+     - 384, 
+     - 384 (0.811% mV)
+     - fail (0.537% mV)
+   * - 5.184
+     - 5.184
+     -
+     - 384, 
+     - 384 (0.812% mV)
+     - fail (0.542% mV)
+   * - 5.616
+     - 5.616
+     -
+     - 384, 
+     - 384 (0.814% mV)
+     - fail (0.543% mV)
+   * - 6.048
+     - 6.048
+     -
+     - 384, 
+     - 384 (0.812% mV)
+     - fail (0.540% mV)
    * - 6.480
      - 6.480
      -
-     - 384, 384
-     - 0.810% (5.67 mV)
-     - 0.536% (3.75 mV)
+     - 384, 
+     - 384 (0.810% mV)
+     - fail (0.536% mV)
+   * - 6.912
+     - 6.912
+     -
+     - 384, 
+     - 384 (0.804% mV)
+     - fail (0.525% mV)
+   * - 7.344
+     - 7.344
+     -
+     - 384, 
+     - 384 (0.793% mV)
+     - fail (0.517% mV)
+   * - 7.776
+     - 7.776
+     -
+     - 384, 
+     - 384 (0.804% mV)
+     - fail (0.507% mV)
    * - 278.208
      - 8.208
      - ``u_slice2``
-     - 352, 384
-     - 0.813% (5.69 mV)
-     - 0.517% (3.62 mV)
+     - 352, 
+     - 384 (0.813% mV)
+     - fail (0.517% mV)
+   * - 8.640
+     - 8.640
+     -
+     - 352, 
+     - 384 (0.824% mV)
+     - fail (0.520% mV)
+   * - 9.072
+     - 9.072
+     -
+     - 352, 
+     - 384 (0.822% mV)
+     - fail (0.523% mV)
    * - 139.104
      - 9.504
      - ``u_slice1``
-     - 352, 384
-     - 0.828% (5.79 mV)
-     - 0.525% (3.68 mV)
+     - 352, 
+     - 384 (0.828% mV)
+     - fail (0.525% mV)
    * - 9.936
      - 9.936
      -
-     - 352, 384
-     - 0.827% (5.79 mV)
-     - 0.524% (3.67 mV)
-   * - 139.104, M7 pitch 5.4 um
-     - 4.104
+     - 352, 
+     - 384 (0.827% mV)
+     - fail (0.524% mV)
+   * - 10.368
+     - 10.368
      -
+     - 384, 
+     - 384 (0.815% mV)
+     - fail (0.522% mV)
+
+Two more cases of the same slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - VDD and VSS feed points
+     - VDD drop
+     - VSS drop
+   * - x 139.104 with an M7 pitch of 5.4 um
      - 768, 736
      - 0.741% (5.19 mV)
      - 0.489% (3.42 mV)
-   * - every M6 pin held over its length (run r10)
-     -
-     -
+   * - every M6 pin held over its length
      -
      - 0.717% (5.02 mV)
      - 0.447% (3.13 mV)
 
-VDD misses the slice's 0.7% share at every position, by 0.06 to 0.13 points, and VSS holds it with at least 0.16 points to spare.
+VDD misses the slice's 0.7% share at all 25 alignments, by 0.036 to 0.128 points (0.736% to 0.828%), and VSS holds it at all 25 with at least 0.157 points to spare (0.464% to 0.543%).
 The worst point is ``memory_clock_buffer_3`` at (108.108, 170.37) in every run, with ``memory_clock_buffer_2`` at (108.108, 85.59) next, 0.3 to 0.5 mV lower.
+At x 139.104 the next worst cell outside the two buffers is ``hold5704`` at 0.547%; the other positions were not searched for it.
 Both buffers sit at the east end of the logic column's rails, which stop at x 108.54 at the keep-out of the east banks.
 The nearest VDD M5 strap is at x 103.03, because the one that would stand 5.4 um further east at x 108.43 is missing, so the buffers draw their current through 5 um of M1 and M2 rail.
 That stretch of rail alone takes about 2.8 mV in each run examined for it.
-The feed from the M7 straps adds 0.04 to 0.11 points to the drop with the pins held over their length.
-It adds least where a VDD strap lands 0.5 um from the M5 strap at x 103 (slice origin x 2.592), and the positions where only 11 VDD straps cross the slice give 0.813% to 0.828%.
+The strap is missing because the memory grid's keep-out of 2.16 um at the banks' west edge (x 110.7) reaches x 108.54, 12 nm inside the strap's east edge (108.552); with a keep-out of 2.0 um the strap is built (run r15's power grid), so pdngen drops a core strap that enters the keep-out.
+The feed from the M7 straps adds 0.02 to 0.11 points to the drop with the pins held over their length.
+It adds least where a VDD strap lands near the M5 strap at x 103 (origins 1.728 to 2.592), and most where only 11 VDD straps cross the slice (8.208 to 9.936).
 
 Closer M7 straps at the top cannot meet the share by themselves.
 Feeding a grid at more points never raises a drop, and even with every M6 pin held over its length the drop is 0.717%, so no position and no M7 pitch passes.
 Halving the M7 pitch at the worst position gave 0.741%.
-The fix belongs in the slice, as a VDD M5 strap over the east end of the logic column's rails or with the memory clock buffers moved next to the strap at x 103.
-Either removes most of the 2.8 mV, but neither has been built or checked yet.
+The fix belongs in the slice: run r15 sets the memory grid's keep-out to 2.0 um at the banks' sides, and its grid has the VDD M5 strap at x 108.43 (read from its power-grid database).
+The IR drop of the run r15 slice is given in the run table once its sign-off has run.
 
 Placement
 ---------

@@ -33,7 +33,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); the on
 | hold in both modes at SS and FF, slice, routed | closed | -2.5 ps at FF on 10 SRAM pins, missed | r10 sign-off |
 | setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed | r13 sign-off |
 | flat timing across the hierarchy | closed | setup -115.5 ps (func SS), hold -16.4 ps (FF), missed | r13, `make own-checks` |
-| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD (0.828% fed at the top's M7 straps), top 1.94%, missed | r10 and r13 sign-off, `make slice-ir-positions` |
+| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.717% of VDD (0.736% to 0.828% fed at the top's M7 straps, all 25 alignments), top 1.94%, missed | r10 and r13 sign-off, `make slice-ir-positions` |
 | clock skew in a slice | 80 ps or less | 101.8 ps at SS, 83.4 ps at FF, missed | r10, `make own-checks` |
 | clock skew across the hierarchy | 100 ps or less | 167.6 ps at SS, 107.1 ps at FF, missed | r13, `make own-checks` |
 | port-register skew (sign-off) | 47 ps of the mean | 71 ps, missed | r10 sign-off |
@@ -91,7 +91,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
 | `make eco-LEVEL` | the ECO on the routed database (hold at FF, input port buffers), written to `eco.odb`; not yet part of the fill stage |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
-| `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at each slice position and four more points of the M7 pitch (about 15 minutes a position) |
+| `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at all 25 alignments of the slice to the M7 pitch, five at a time (about 15 minutes a position, 65 in all), with a summary from `scripts/slice_ir_summary.py` |
 | `make signoff` | both levels to GDS, `signoff run` of the slice and then the top, the own checks, the scan shift simulation and the four-state check (hours) |
 | `DEPTHS="2 3 6" tb/run_depths.sh` | the workload at other queue depths |
 
