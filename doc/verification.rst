@@ -198,6 +198,10 @@ No coverage exclusion is used.
 The two branches not reached are the clamp of ``MOVE_INTERVAL`` in ``sbm_planner``, whose input is already clamped to 2 or more by the register file, and the arm of ``sbm_translate`` that takes the process-valid bit from a page-map write meeting the read of the same process in stage 2 (see the timing of case 2 under What is not covered).
 
 Every mutant that survives is listed here with the reason.
+The slice has a sign-off of its own (``signoff run signoff/sbm_slice.toml --only lock,design,bench,mutants``), which draws its mutants from the slice RTL and runs this testbench with the mutant in all four slices.
+It caught 26 of 30 over all modules and 16 of 20 in control logic, with one more in each draw proved equivalent and replaced.
+Its eight survivors are the rows marked slice sign-off.
+Local bank ``n`` below is ``g_port[n]`` of every slice.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +221,20 @@ Every mutant that survives is listed here with the reason.
      - The planner then switches the page map without waiting for bank 15. A beat could only read the stale destination if bank 15 were still to read the source when the beat arrived, after the map read and write and stages 3 to 6. A temporary probe (not part of the testbench) saw bank 15 at most 6 cycles behind the other banks over about 1,700 moves of ``contention``, and no run holds it back for longer.
    * - the owner-write term stuck at 0 in the planner's stale-candidate test (``sbm_planner``)
      - The term marks a candidate stale when the owner entry of its row is written in the cycle in which the entry is captured. That happens only when the planner's own switch writes the owner of a destination in the cycle after the scan read it, and it shows only if the old entry names a process of a carrier whose region excludes the row. No run arranges that coincidence.
+   * - ``sram_ce`` of local bank 3 stuck at 1 (``sbm_bank_port``), and ``ce`` stuck at 1 in the macro enable of local bank 1 (``sbm_sram_256x128``), slice sign-off
+     - Only power changes. The macro then also reads in idle cycles, while writes still follow ``we``. Read data is used only in the cycle after a combining read (stage 7) or a move read (capture in ``READ``), and the mutant reads the same row in those cycles. At other times the new data can reach only the sum and result registers while ``res_valid`` is low, and the gather ignores a result that is not marked valid.
+   * - bit 0 of the registered request tag stuck at 0 (``sbm_slice``), slice sign-off
+     - The two low bits of a tag are the number of the slice that carries it, and the gather takes the output slot from bits 3 and 2 alone. The wrong bit on ``res_tag`` of slices 1 and 3 therefore reaches no port of the block, and in slices 0 and 2 the bit is 0 anyway.
+   * - the value outside reset of ``maint_credit`` bit 0 stuck at 1, so local bank 0 returns a maintenance credit in every cycle (``sbm_slice``), slice sign-off
+     - Not reached, and not proved equivalent. The planner's counts for banks 0 to 3 then wrap and stop holding maintenance back, which shows only if one of those banks falls more than its three queue entries behind the other twelve banks. Their credits still pace the bus at three operations per round trip of about 6.4 cycles, and a bank under the heaviest combining load (a beat every four cycles) still serves maintenance in two of every four cycles. No move is issued during a grant, and a grant zero-fills only after its drain slot has waited for the requests already at the bank. A temporary probe (not part of the testbench) on a copy of the RTL with this mutant kept beats to words 0 to 3 of one process waiting at the input while two carriers moved at ``MOVE_INTERVAL`` 2 and new-block grants of a third carrier zero-filled between the moves. It saw at most three entries in those queues, so no overrun happened and every run still passed.
+   * - the registered copy of ``cg_open`` stuck at 1 (``sbm_slice``), slice sign-off
+     - Equivalent in function. Every clock gate of the slice is then open, as with ``CTRL.CG_OPEN`` set. Each register behind a gate either loads under its own condition or holds data that is used only while marked valid (specification, Clock gating), so only ``res_tag`` and ``res_llr`` change, and only while ``res_valid`` is low. The ``workload`` run shows the slices with every gate open.
+   * - the term of a read sent to ``d`` stuck at 0 in the move check's read wait of local bank 1 (``sbm_move_table``), slice sign-off
+     - Only the latency under contention changes. The term holds a read of ``s`` that the check sends to ``d`` while any move of the bank is in ``READ`` or ``HELD``, which matters only if ``d`` is the source or destination of that other move. The planner takes no row as a move source while it is the source or destination of an open move, and a destination is always a free row (Models, Counterexamples). The read of ``d`` therefore finds the word of the finished move, as it would after the wait.
+   * - the open-entry test stuck at 0 in the row preload of local bank 3's move table (``sbm_move_table``), slice sign-off
+     - Equivalent under the planner's ordering. The mutant loads an entry's rows whenever the port-queue head is a move with that index, even while the entry is open. The planner fills and retires its table in order and reuses an index only after that entry's ``MAINT_CLOSE``, which frees the slice's entry before any later move on the bus arrives, so a queued move never names an open entry. The move table's assertion against a move into an open entry holds in every run.
+   * - ``issue_kind == KIND_COMBINE`` inverted in ``read_blocked`` of local bank 1 (``sbm_bank_port``), slice sign-off
+     - Only the latency under contention changes. Combining reads then ignore the move check, and first transmissions and requests without a page wait on it instead, although they make no read. A combining request is not raised while an entry is in ``HELD``, so the check can hold it only in a cycle in which a move is in ``READ``. A read of that move's ``s`` then returns the word that the move has just read, and its write-back is replaced or sent to ``d`` as in the design (specification, Move check). Requests reach a move's ``d`` only after the map switch, when every bank has written it, so no read meets ``d`` of a move in ``READ``, and a read sent to ``d`` meets no other open move, as in the row above.
 
 What is not covered
 -------------------

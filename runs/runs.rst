@@ -297,3 +297,43 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 1,470 router violations, 56 shorts
      - 8,861 um2 cells, 168,780 um2 die
      - r13_top_route.rst, signoff_top.rst
+   * - r15
+     - slice
+     - placement
+     - 0.0 ps (worst +7.0 ps)
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 11,665 um2 cells (54%)
+     - r15_slice_rebuild.rst
+   * - r15
+     - slice
+     - clock tree
+     - 0.0 ps (worst +10.2 ps)
+     - 0
+     - +9.8 ps after 10,386 hold buffers
+     - not run
+     - not run
+     - 12,567 um2 cells (58%)
+     - r15_slice_rebuild.rst
+   * - r15
+     - slice
+     - global route
+     - 0.0 ps (worst +5.2 ps)
+     - 0
+     - +10.0 ps
+     - none
+     - not run
+     - 12,585 um2 cells (58%)
+     - r15_slice_rebuild.rst
+   * - r15
+     - slice
+     - detailed route, GDS, sign-off
+     - +12.0 ps (sign-off, func SS)
+     - 0
+     - +4.1 ps (FF)
+     -
+     - drc passed, 0 router markers
+     - 6,903 um2 cells, 21,918 um2 die
+     - r15_slice_rebuild.rst

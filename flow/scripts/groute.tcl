@@ -51,7 +51,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# Slew and capacitance are repaired with a fifth in hand: the routed slice of run r15 had
+# two pins at 0.327 and 0.334 ns against the 0.32 ns limit at SS, on a 130 um net of an
+# OA21x2 that the estimate from the global route had left within the limit.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build congestion_repair.rpt] {*}$congestion
