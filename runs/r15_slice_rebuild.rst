@@ -91,3 +91,14 @@ Run r16 repairs slew and capacitance with a margin of 20% at global route and re
 
 The IR check at the 25 alignments to the M7 pitch was started on this slice and stopped after six positions (0.432 to 3.024 um), when run r16 replaced it.
 The own checks (skew, utilization) were not run on this slice.
+
+Run r16
+-------
+
+Run r16 started again from global route, with ``repair_design -slew_margin 20 -cap_margin 20`` (commit ab71c59).
+The margin found 16 nets and put 31 buffers in them, and hold repair then added 227 buffers; setup stood at +5.2 ps and hold at +10.0 ps after repair, at 58% utilization.
+The detailed route took 50 minutes and ended with no violation.
+
+The whole sign-off passed (``runs/signoff_slice.rst``): setup +6.1 ps at SS, hold +5.1 ps at FF, worst data slew 0.313 ns against 0.32 ns, port skew 29.0 ps, VDD drop 0.462%.
+The own checks gave a clock skew of 59.3 ps at SS and 48.3 ps at FF (target 80 ps), against 101.8 and 83.4 ps in run r10, because the late leaves were those behind the loaded branch.
+The slice's utilization stays at 57.8%, with 10,613 hold buffers.

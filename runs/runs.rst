@@ -337,3 +337,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - drc passed, 0 router markers
      - 6,903 um2 cells, 21,918 um2 die
      - r15_slice_rebuild.rst
+   * - r16
+     - slice
+     - global route (from the r15 tree)
+     - 0.0 ps (worst +5.2 ps)
+     - 0
+     - +10.0 ps
+     - none
+     - not run
+     - 12,590 um2 cells (58%)
+     - r15_slice_rebuild.rst
+   * - r16
+     - slice
+     - detailed route, GDS, sign-off (SIGNOFF PASS)
+     - +6.1 ps (sign-off, func SS)
+     - 0
+     - +5.1 ps (FF)
+     -
+     - drc passed on 47 of 234 windows, 0 router markers
+     - 6,908 um2 cells, 21,918 um2 die
+     - r15_slice_rebuild.rst, signoff_slice.rst
