@@ -262,9 +262,10 @@ if {$level eq "sbm_slice"} {
 
   # spine
   # Every u_slice0 signal runs east through the spine, which has fewer horizontal tracks than
-  # wires. It therefore gets no rows west of the junction with the first channel, so no cell
-  # pins or followpin rails take its M2 tracks.
-  set spine_east [expr {$slice_width + $macro_halo}]
+  # wires. It therefore gets no rows as far east as the first channel's east edge, so no cell
+  # pins or followpin rails take its M2 tracks. Rows left in the junction with the first
+  # channel held 1,427 of the 1,470 routing violations of run r13.
+  set spine_east $pitch_x
   set spine_bottom [dbu $slice_height]
   set spine_top [dbu $pitch_y]
   foreach row [[block] getRows] {
