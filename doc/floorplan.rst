@@ -230,7 +230,8 @@ The table counts every track of the cut, and the use must stay below 75%.
 
 The spine is over the 75% limit.
 The slice's growth does not change this cut, because the spine's height is the channel width and every ``u_slice0`` signal crosses it.
-The spine therefore has no rows west of its junction with the first channel, so no cell pins or followpin rails take its M2 and M3 tracks, and ``u_slice0`` signals can also leave it northward on M7 over ``u_slice3`` and reach the top column through the north strip.
+The spine therefore has no rows as far east as the east edge of the first channel (x 139.10), its junction with that channel included, so no cell pins or followpin rails take its M2 and M3 tracks, and ``u_slice0`` signals can also leave it northward on M7 over ``u_slice3`` and reach the top column through the north strip.
+Up to run r13 the junction kept its rows, and its cells held 1,427 of the top's 1,470 routing violations. Run r17 is the first without them.
 
 With M7 as its top layer, OpenROAD's global router takes M7 over every slice as blocked, because the slice abstract obstructs M6 below it and the layer range ends above it.
 All vertical traffic over the slices then overflowed, which accounted for most of the 68,299 overflows of run r11.
