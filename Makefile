@@ -204,7 +204,7 @@ SLICE_IR_JOBS ?= 5
 slice-ir-positions: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef
 	@status=0; \
 	for x in $(SLICE_POSITIONS); do \
-	  dir=$(B)/slice_ir/x$$x; mkdir -p $$dir; \
+	  dir=$(B)/slice_ir/x$$x; rm -rf $$dir; mkdir -p $$dir; \
 	  $(PYTHON) scripts/slice_feed_points.py $$x 0 --lef $(B)/sbm_slice/sbm_slice.lef --output $$dir/sources.toml || status=1; \
 	  printf 'include = ["signoff/sbm_slice.toml", "%s/sources.toml"]\nname = "sbm_slice-feed"\n' $$dir > $$dir/ir.toml; \
 	done; \
