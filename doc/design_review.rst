@@ -76,7 +76,7 @@ First review
      - The mirrored ``u_slice3`` met the bump array at an offset the plan did not list, with the rails swapped.
      - minor
      - All slices R0, and the slice grid must hold at every offset within one period of the bump pattern.
-     - ``make slice-ir-positions``, the slice's IR check fed at the top's M7 straps at all 25 alignments to the M7 pitch (run r10 slice: fails on VDD at all 25, 0.736% to 0.828% against 0.7%)
+     - ``make slice-ir-positions``, the slice's IR check fed at the top's M7 straps at all 25 alignments to the M7 pitch (run r16 slice: passes at all 25, VDD 0.479% to 0.562% against 0.7%; the run r10 slice failed at all 25)
    * - m4
      - Three owner-table accesses per move saturated that port at one move every three cycles, below the rate the virus needs.
      - minor

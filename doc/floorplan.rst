@@ -546,8 +546,169 @@ It adds least where a VDD strap lands near the M5 strap at x 103 (origins 1.728 
 Closer M7 straps at the top cannot meet the share by themselves.
 Feeding a grid at more points never raises a drop, and even with every M6 pin held over its length the drop is 0.717%, so no position and no M7 pitch passes.
 Halving the M7 pitch at the worst position gave 0.741%.
-The fix belongs in the slice: run r15 sets the memory grid's keep-out to 2.0 um at the banks' sides, and its grid has the VDD M5 strap at x 108.43 (read from its power-grid database).
-The IR drop of the run r15 slice is given in the run table once its sign-off has run.
+The fix belongs in the slice: from run r15 the memory grid's keep-out is 2.0 um at the banks' sides, and the grid has the VDD M5 strap at x 108.43 (read from its power-grid database).
+The routed slice of run r16 then holds the share at all 25 alignments, with VDD at 0.479% to 0.562% and VSS at 0.466% to 0.547%, and its worst point is now ``hold7917`` at (19.41, 170.37), a hold buffer beside ``memory_clock_buffer_1``.
+With every M6 pin held its VDD drop is 0.462%.
+
+.. list-table:: IR drop of the run r16 slice fed from the top's M7 straps, at the 25 alignments
+   :header-rows: 1
+
+   * - slice origin x (um)
+     - into the M7 pitch (um)
+     - slices
+     - VDD and VSS feed points
+     - VDD drop
+     - VSS drop
+   * - 0
+     - 0.000
+     - ``u_slice0``, ``u_slice3``
+     - 384, 
+     - 384 (0.561% mV)
+     - pass (0.519% mV)
+   * - 0.432
+     - 0.432
+     -
+     - 384, 
+     - 384 (0.561% mV)
+     - pass (0.513% mV)
+   * - 0.864
+     - 0.864
+     -
+     - 384, 
+     - 384 (0.555% mV)
+     - pass (0.508% mV)
+   * - 1.296
+     - 1.296
+     -
+     - 384, 
+     - 384 (0.550% mV)
+     - pass (0.495% mV)
+   * - 1.728
+     - 1.728
+     -
+     - 384, 
+     - 384 (0.541% mV)
+     - pass (0.485% mV)
+   * - 2.160
+     - 2.160
+     -
+     - 384, 
+     - 384 (0.523% mV)
+     - pass (0.466% mV)
+   * - 2.592
+     - 2.592
+     -
+     - 384, 
+     - 352 (0.532% mV)
+     - pass (0.486% mV)
+   * - 3.024
+     - 3.024
+     -
+     - 384, 
+     - 352 (0.534% mV)
+     - pass (0.510% mV)
+   * - 3.456
+     - 3.456
+     -
+     - 384, 
+     - 352 (0.539% mV)
+     - pass (0.513% mV)
+   * - 3.888
+     - 3.888
+     -
+     - 384, 
+     - 352 (0.539% mV)
+     - pass (0.527% mV)
+   * - 4.320
+     - 4.320
+     -
+     - 384, 
+     - 352 (0.539% mV)
+     - pass (0.539% mV)
+   * - 4.752
+     - 4.752
+     -
+     - 384, 
+     - 384 (0.537% mV)
+     - pass (0.541% mV)
+   * - 5.184
+     - 5.184
+     -
+     - 384, 
+     - 384 (0.532% mV)
+     - pass (0.546% mV)
+   * - 5.616
+     - 5.616
+     -
+     - 384, 
+     - 384 (0.528% mV)
+     - pass (0.547% mV)
+   * - 6.048
+     - 6.048
+     -
+     - 384, 
+     - 384 (0.519% mV)
+     - pass (0.544% mV)
+   * - 6.480
+     - 6.480
+     -
+     - 384, 
+     - 384 (0.510% mV)
+     - pass (0.541% mV)
+   * - 6.912
+     - 6.912
+     -
+     - 384, 
+     - 384 (0.500% mV)
+     - pass (0.530% mV)
+   * - 7.344
+     - 7.344
+     -
+     - 384, 
+     - 384 (0.479% mV)
+     - pass (0.522% mV)
+   * - 7.776
+     - 7.776
+     -
+     - 384, 
+     - 384 (0.495% mV)
+     - pass (0.511% mV)
+   * - 278.208
+     - 8.208
+     - ``u_slice2``
+     - 352, 
+     - 384 (0.512% mV)
+     - pass (0.522% mV)
+   * - 8.640
+     - 8.640
+     -
+     - 352, 
+     - 384 (0.529% mV)
+     - pass (0.524% mV)
+   * - 9.072
+     - 9.072
+     -
+     - 352, 
+     - 384 (0.546% mV)
+     - pass (0.527% mV)
+   * - 139.104
+     - 9.504
+     - ``u_slice1``
+     - 352, 
+     - 384 (0.548% mV)
+     - pass (0.529% mV)
+   * - 9.936
+     - 9.936
+     -
+     - 352, 
+     - 384 (0.556% mV)
+     - pass (0.527% mV)
+   * - 10.368
+     - 10.368
+     -
+     - 384, 
+     - 384 (0.562% mV)
+     - pass (0.525% mV)
 
 Placement
 ---------

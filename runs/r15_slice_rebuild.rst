@@ -102,3 +102,7 @@ The detailed route took 50 minutes and ended with no violation.
 The whole sign-off passed (``runs/signoff_slice.rst``): setup +6.1 ps at SS, hold +5.1 ps at FF, worst data slew 0.313 ns against 0.32 ns, port skew 29.0 ps, VDD drop 0.462%.
 The own checks gave a clock skew of 59.3 ps at SS and 48.3 ps at FF (target 80 ps), against 101.8 and 83.4 ps in run r10, because the late leaves were those behind the loaded branch.
 The slice's utilization stays at 57.8%, with 10,613 hold buffers.
+
+``make slice-ir-positions`` on the run r16 slice passed at all 25 alignments to the M7 pitch, VDD at 0.479% to 0.562% and VSS at 0.466% to 0.547% (floorplan document, IR drop at each slice position).
+Its first pass read seven stale reports: the folders of those positions held reports copied from the run r10 slice, sign-off refused to write there, and the summary took the old reports.
+The target now clears each folder before its run, and the seven positions were run again.

@@ -34,7 +34,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); the on
 | hold in both modes at SS and FF, slice, routed | closed | +5.1 ps (FF), met | r16 sign-off |
 | setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed | r13 sign-off |
 | flat timing across the hierarchy | closed | setup -115.5 ps (func SS), hold -16.4 ps (FF), missed | r13, `make own-checks` |
-| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.462% of VDD, met (run r10: 0.717%, and 0.736% to 0.828% fed at the top's M7 straps at all 25 alignments); top 1.94%, missed | r16 and r13 sign-off, `make slice-ir-positions` on r10 |
+| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.462% of VDD, and 0.479% to 0.562% fed at the top's M7 straps at all 25 alignments, met (run r10: 0.717% and 0.736% to 0.828%); top 1.94%, missed | r16 and r13 sign-off, `make slice-ir-positions` on r16 |
 | clock skew in a slice | 80 ps or less | 59.3 ps at SS, 48.3 ps at FF, met | r16, `clock_skew.tcl` (slice scope) |
 | clock skew across the hierarchy | 100 ps or less | 167.6 ps at SS, 107.1 ps at FF, missed | r13, `make own-checks` |
 | port-register skew (sign-off) | 47 ps of the mean | 29.0 ps, met | r16 sign-off |
@@ -56,7 +56,6 @@ The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed
 - **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
 - **Top on the new slice.** The slice of run r16 changes the views that the top reads (clock insertion, port timing and the memory clock buffers), so the top's figures of run r13 belong to the slice of run r10, and the top's `levels` check cannot count the slice's pass until the top is rebuilt. The same rebuild takes the top's junction fix and the slew margin at global route.
 - **ECO stage.** `flow/scripts/eco.tcl` (`make eco-LEVEL`) buffers input ports that meet logic and repairs hold at FF on the routed database, rerouting only the touched nets. On the slice its detailed route stopped with DRT-1231 on an untouched pin in its third pass (run r14, `runs/r14_slice_eco.rst`), so it does not feed the fill stage. The slice no longer needs it.
-- **Slice IR at the 25 alignments.** The figures in the floorplan document are those of the run r10 slice, which missed at every alignment. The run r16 slice passes with every pin held (0.462%), and its run at the 25 alignments is recorded in the run table once done.
 - **Hold buffers.** 10,613 in the slice, mostly on scan inputs of chain neighbours on different leaves, which takes the routed slice to 57.8% against 53%. Chains stitched by clock leaf would need far fewer.
 - **Size.** 208,935 cells after synthesis against about 113,000. Two attempts so far: `QUEUE_DEPTH` (run r02; 2 and 3 miss the move-rate goal) and the two-word move buffer (run r08, from 259,500). The rest is the combining queues, the reorder window and a two-cell hold multiplexer on every stored bit, since ASAP7 has no enable flop or multiplexer cell and `CG_OPEN` must keep state.
 - **The locked `cells` figures** (48,000 for the slice and 34,000 for the top) are twice the requirements' estimates of 24,000 and 17,000.
