@@ -357,3 +357,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - drc passed on 47 of 234 windows, 0 router markers
      - 6,908 um2 cells, 21,918 um2 die
      - r15_slice_rebuild.rst, signoff_slice.rst
+   * - r17
+     - top
+     - placement (on the run r16 slice)
+     - -171.7 ps
+     - -0.35 ns
+     - not measured
+     - not run
+     - not run
+     - 97,274 um2 with slices and macros (58%)
+     - r17_top_on_new_slice.rst
+   * - r17
+     - top
+     - clock tree
+     - -116.3 ps
+     - -2.46 ns
+     - +9.7 ps after 11,879 hold buffers
+     - not run
+     - not run
+     - 98,306 um2 with slices and macros (59%)
+     - r17_top_on_new_slice.rst
