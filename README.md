@@ -46,7 +46,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); the on
 | cells, top | about 17,000 | 51,431 after synthesis | r08 |
 | cells, all levels | about 113,000 | 208,935 after synthesis | r08 |
 
-The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit acc25d7 in 14 minutes.
+The bench figures come from commit 97a2931, and CI (bench, coverage and mutants included) passed on a fresh clone of commit 4465c36 in 14 minutes.
 The slice's layout and sign-off figures come from run r16, built by the scripts of commit ab71c59 from the netlist and floorplan of run r10 (commit 4fe9c35).
 The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed route on); each run record names its commit.
 
