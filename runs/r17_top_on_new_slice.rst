@@ -42,5 +42,7 @@ Global route
 ------------
 
 Before repair, global route read -87.6 ps of setup and -36.1 ps of hold.
-The slew margin found 302 slew and 2 capacitance violations and put 259 buffers into 184 nets; setup repair then reached -32.3 ps (``scan_out[7]``).
-The stage's hold repair was still running when this record was written, and detailed routing, sign-off and the own checks have not been run on this top.
+The slew margin found 302 slew and 2 capacitance violations and put 259 buffers into 184 nets; setup repair then reached -32.3 ps, with ``scan_out[7]`` the only endpoint still short.
+Hold repair then found 36.1 ps of hold missed (415.7 ps in all, worst at ``req_tag[14]`` SI) and printed no iteration after its first line in 86 minutes, at one and a half cores, so the stage was stopped and wrote no database.
+In run r13 the whole stage took 39 minutes.
+Why the hold repair does not converge here has not been examined; detailed routing, sign-off and the own checks have not been run on this top.

@@ -377,3 +377,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not run
      - 98,306 um2 with slices and macros (59%)
      - r17_top_on_new_slice.rst
+   * - r17
+     - top
+     - global route, stopped in hold repair
+     - -32.3 ps after setup repair (-87.6 ps before)
+     -
+     - -36.1 ps before hold repair
+     - none reported
+     - not run
+     -
+     - r17_top_on_new_slice.rst

@@ -54,7 +54,7 @@ The top's figures come from run r13 (scripts of commit 66bfce8 from the detailed
 
 - **Top routing and sign-off** (run r13, `runs/signoff_top.rst`): the detailed route stops after six passes with 1,470 violations at the junction of the spine and the first channel, which also give the top's LVS shorts and DRC markers. Next: keep cells out of the junction as out of the spine. The top's other sign-off misses (setup, hold, IR 1.94%, slew) are in `signoff/pending`; the structure lists now pass with the ports that the interface specification leaves without function listed under `[[allow]]`.
 - **Top clock tree** (run r13): the top's registers sit at 700 to 800 ps of latency at SS, balanced against the slices' own insertion, and registers on leaves up to 130 ps apart at FF took 12,851 hold buffers.
-- **Top on the new slice.** The slice of run r16 changes the views that the top reads (clock insertion, port timing and the memory clock buffers), so the top's figures of run r13 belong to the slice of run r10, and the top's `levels` check cannot count the slice's pass until the top is rebuilt. Run r17 (`runs/r17_top_on_new_slice.rst`) rebuilds it with no rows in the junction, buffered ports and the slew margin at global route; it has reached global route, with setup at -116.3 ps after the tree on paths from the slices' scan-chain ends to the top's `scan_out` ports, which the top's chains should end near.
+- **Top on the new slice.** The slice of run r16 changes the views that the top reads (clock insertion, port timing and the memory clock buffers), so the top's figures of run r13 belong to the slice of run r10, and the top's `levels` check cannot count the slice's pass until the top is rebuilt. Run r17 (`runs/r17_top_on_new_slice.rst`) rebuilds it with no rows in the junction, buffered ports and the slew margin at global route; its global route stopped in hold repair, which had not finished its first iteration after 86 minutes; setup was -116.3 ps after the tree on paths from the slices' scan-chain ends to the top's `scan_out` ports, which the top's chains should end near.
 - **ECO stage.** `flow/scripts/eco.tcl` (`make eco-LEVEL`) buffers input ports that meet logic and repairs hold at FF on the routed database, rerouting only the touched nets. On the slice its detailed route stopped with DRT-1231 on an untouched pin in its third pass (run r14, `runs/r14_slice_eco.rst`), so it does not feed the fill stage. The slice no longer needs it.
 - **Hold buffers.** 10,613 in the slice, mostly on scan inputs of chain neighbours on different leaves, which takes the routed slice to 57.8% against 53%. Chains stitched by clock leaf would need far fewer.
 - **Size.** 208,935 cells after synthesis against about 113,000. Two attempts so far: `QUEUE_DEPTH` (run r02; 2 and 3 miss the move-rate goal) and the two-word move buffer (run r08, from 259,500). The rest is the combining queues, the reorder window and a two-cell hold multiplexer on every stored bit, since ASAP7 has no enable flop or multiplexer cell and `CG_OPEN` must keep state.
