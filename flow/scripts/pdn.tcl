@@ -60,6 +60,116 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# pins clear of the straps
+# The floorplan puts the top's pins on tracks evenly along their edges, and some land on
+# or beside a strap of their own layer (run r21: shorts and spacing markers at the
+# west-edge dm_ pins on M6 and at the south-edge pins on M5 and M7). Such a pin moves to
+# the nearest track with two free tracks between it and any strap or other pin of its
+# layer, over the pin and the first 3 um of its track.
+proc strap_boxes {layer_name} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_window {rect vertical position clearance} {
+  lassign $rect x0 y0 x1 y1
+  set reach [dbu 3.0]
+  if {$vertical} {
+    set half [expr {($x1 - $x0) / 2 + $clearance}]
+    return [list [expr {$position - $half}] [expr {$y0 - $reach}] [expr {$position + $half}] [expr {$y1 + $reach}]]
+  }
+  set half [expr {($y1 - $y0) / 2 + $clearance}]
+  return [list [expr {$x0 - $reach}] [expr {$position - $half}] [expr {$x1 + $reach}] [expr {$position + $half}]]
+}
+
+proc overlaps_any {window boxes} {
+  lassign $window ax0 ay0 ax1 ay1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$level eq "sbm_top"} {
+  set pins {}
+  set taken [dict create]
+  foreach term [[block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer_name [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pins [list [$term getName] $layer_name $rect]
+        dict lappend taken $layer_name $rect
+      }
+    }
+  }
+  set moved 0
+  set straps_of [dict create]
+  foreach pin $pins {
+    lassign $pin name layer_name rect
+    if {![dict exists $straps_of $layer_name]} {
+      dict set straps_of $layer_name [strap_boxes $layer_name]
+    }
+    set straps [dict get $straps_of $layer_name]
+    if {[llength $straps] == 0} {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set clearance [expr {2 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+    lassign $rect x0 y0 x1 y1
+    set centre [expr {$vertical ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    if {![overlaps_any [pin_window $rect $vertical $centre $clearance] $straps]} {
+      continue
+    }
+
+    set others [lsearch -all -inline -not -exact [dict get $taken $layer_name] $rect]
+    set candidates [lsort -real -index 0 [lmap track $tracks {list [expr {abs($track - $centre)}] $track}]]
+    set best ""
+    foreach candidate $candidates {
+      set track [lindex $candidate 1]
+      if {![overlaps_any [pin_window $rect $vertical $track $clearance] [concat $straps $others]]} {
+        set best $track
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "pin $name finds no track clear of the $layer_name straps"
+    }
+    if {$vertical} {
+      set new_rect [list [expr {$x0 + $best - $centre}] $y0 [expr {$x1 + $best - $centre}] $y1]
+      set location [list [um $best] [um [expr {($y0 + $y1) / 2}]]]
+    } else {
+      set new_rect [list $x0 [expr {$y0 + $best - $centre}] $x1 [expr {$y1 + $best - $centre}]]
+      set location [list [um [expr {($x0 + $x1) / 2}]] [um $best]]
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location \
+      -pin_size [list [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]] -placed_status
+    dict set taken $layer_name [concat $others [list $new_rect]]
+    puts [format "pdn: %s moved %.3f um along its edge, clear of the %s straps" \
+      $name [um [expr {$best - $centre}]] $layer_name]
+    incr moved
+  }
+  puts "pdn: $moved pins moved clear of the straps"
+}
+
 # bump array
 # Bumps sit on a square lattice from the block origin, VDD on even columns and VSS on
 # odd ones, and those over the die belong to the block. Each feeds the M9 straps of its
