@@ -132,12 +132,104 @@ foreach iterm $loads {
   }
 }
 
-# The trunk and the slice branches are routed at twice the width and spacing.
+# The trunk and the slice branches are routed at twice the spacing. At twice the width as
+# well, their wires met the narrower pins and vias in shapes that are not rectangles, which
+# the rule deck flags (run r21: 48 Rect_Only markers on M2 to M5).
 lappend trunk_nets $root_net
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# far registers of a clock gate
+# Registers more than 60 um from their clock gate get a copy of the gate at their centre,
+# one copy for each cluster of them within 40 um. In run r21 two registers 150 um from the
+# other 268 of their gate hung on a leaf behind a 182 um net, with 195 ps of slew at its
+# buffer, and set the latest end of the hierarchy's skew (108.6 ps at SS).
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [um [expr {round($x / [llength $iterms])}]] [um [expr {round($y / [llength $iterms])}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set gate_reach 60.0
+set cluster_reach 40.0
+set copies 0
+foreach gate [[block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_place [centre_of [list [$gate findITerm GCLK]]]
+  set near 0
+  set far {}
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[distance [centre_of [list $iterm]] $gate_place] > $gate_reach} {
+      lappend far $iterm
+    } else {
+      incr near
+    }
+  }
+  set clusters {}
+  while {[llength $far] > 0} {
+    set seed [centre_of [list [lindex $far 0]]]
+    set cluster {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance [centre_of [list $iterm]] $seed] <= $cluster_reach} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend clusters $cluster
+    set far $rest
+  }
+
+  # A gate left with no register of its own moves to its largest cluster.
+  if {$near == 0 && [llength $clusters] > 0} {
+    set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+    set own [lindex $clusters 0]
+    place_cell $gate {*}[nearest_site {*}[centre_of $own]]
+    puts [format "clock: %s moves %.0f um to its %d registers" [$gate getName] \
+      [distance [centre_of $own] $gate_place] [llength $own]]
+    set clusters [lrange $clusters 1 end]
+  }
+
+  foreach cluster $clusters {
+    set copy [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_far_$copies"]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    set net [odb::dbNet_create [block] "[$gate getName]_far_$copies"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_cell $copy {*}[nearest_site {*}[centre_of $cluster]]
+    puts [format "clock: %s takes %d registers of %s, %.0f um from it" [$copy getName] \
+      [llength $cluster] [$gate getName] [distance [centre_of $cluster] $gate_place]]
+    incr copies
+  }
+}
+puts "clock: $copies clock gate copies for far registers"
 
 # tree below the root
 # Every net behind a clock gate must be listed, or it gets no tree.
@@ -423,6 +515,19 @@ proc balance_top_clock {} {
   dict for {entry latency} $latencies {
     set size [expr {[dict exists $groups $entry] ? [llength [dict get $groups $entry]] : [[dict get $slices $entry] getName]}]
     puts [format "clock: %-60s %7.1f ps (%s)" [entry_name $entry] $latency $size]
+  }
+
+  # registers furthest from the target
+  set arrivals {}
+  dict for {entry flops} $groups {
+    foreach flop $flops {
+      lappend arrivals [list [get_property [get_pins [$flop getName]/CLK] arrival_max_rise] [$flop getName]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  foreach arrival [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    puts [format "clock: register %-60s %7.1f ps, %+.1f ps from the target" [lindex $arrival 1] \
+      [lindex $arrival 0] [expr {[lindex $arrival 0] - $target}]]
   }
 }
 
