@@ -108,7 +108,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 eco-%: $(B)/%/eco.odb ;
 $(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco.odb
 
-$(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
+$(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS))
 
 $(B)/%/eco.odb: $(B)/%/eco.sha256 | libs

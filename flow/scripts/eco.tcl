@@ -42,6 +42,10 @@ if {$level eq "sbm_slice"} {
   set_global_routing_layer_adjustment M8 1.0
 }
 global_route -start_incremental
+set original [dict create]
+foreach inst [[block] getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 # input port buffers
 # Only the loads that are not buffers get the new buffer, so paths that already start
@@ -71,25 +75,20 @@ foreach term [[block] getBTerms] {
   incr count
 }
 
+# slew and capacitance
+# The routed wires of run r21 left 99 pins over the slew limit at SS, nearly all at the
+# inputs of the long-wire buffers that repair put in at global route. Repair here works
+# on the extracted wires of the nets that it does not change.
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max
+
 # setup
 # Cells on paths short of setup at the slow corner are sized up or moved to the faster
 # threshold; no buffer goes in or out, so the routed database changes only where a cell
 # grows. In run r21 the worst path (-28.7 ps) ended in two BUFx5 that drove 35 fF each
-# across the top. The sized cells are legalized and their nets routed again with the new ones.
-set masters [dict create]
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# across the top.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_last_gasp
-set resized [dict create]
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set resized $name $inst
-  }
-}
-puts "eco: [dict size $resized] cells sized for setup"
 report_worst_slack -max
 
 # hold
@@ -172,15 +171,31 @@ report_worst_slack -max
 report_worst_slack -min
 
 # legalize the new and the sized cells only
+# A new cell keeps a site free on either side. Legalized against an untouched register,
+# a new cell took the access points of its scan input, and the router stopped there with
+# DRT-1231 in run r21's ECO.
 set locked {}
 set added {}
+set added_names [dict create]
+set sized 0
 foreach inst [[block] getInsts] {
-  if {[string match eco_* [$inst getName]] || [dict exists $resized [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $original $name] || [dict get $original $name] ne [[$inst getMaster] getName]} {
     lappend added $inst
+    dict set added_names $name 1
+    if {[dict exists $original $name]} {
+      incr sized
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+puts "eco: [expr {[llength $added] - $sized}] cells added, $sized sized"
+# get_cells misses the escaped names of the gather's registers, so the padding is set on
+# the database's instances.
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
@@ -189,30 +204,11 @@ foreach inst $locked {
 check_placement
 
 # reroute the touched nets
-set changed_nets {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend changed_nets $net
-    }
-  }
-}
-
 # A cell beside a new one can get other pin access, and the detailed router then stops on
 # its old wire with DRT-1231 (a pin without access point). The nets of the cells within two
 # rows and 2 um of a new cell are therefore routed again as well, and so are the other nets
-# of every cell on a net that is routed again. With the same and the adjacent rows only,
-# run r21's ECO stopped in its third pass on a scan input of such a cell.
-set rows [dict create]
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set row_pitch [dbu $row_height]
-set margin [dbu 2.0]
+# of every cell on such a net. With the same and the adjacent rows only, run r21's ECO
+# stopped in its third pass on a scan input of such a cell.
 proc signal_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -223,32 +219,50 @@ proc signal_nets {inst} {
   }
   return $nets
 }
-foreach inst $added {
+
+set rows [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+proc nearby_nets {inst} {
+  global rows row_height added_names
   set box [$inst getBBox]
+  set margin [dbu 2.0]
+  set nets [signal_nets $inst]
   foreach step {-2 -1 0 1 2} {
-    set y [expr {[$box yMin] + $step * $row_pitch}]
+    set y [expr {[$box yMin] + $step * [dbu $row_height]}]
     if {![dict exists $rows $y]} {
       continue
     }
     foreach entry [dict get $rows $y] {
       lassign $entry x_min x_max other
       if {$x_max < [$box xMin] - $margin || $x_min > [$box xMax] + $margin ||
-          [string match eco_* [$other getName]]} {
+          [dict exists $added_names [$other getName]]} {
         continue
       }
-      lappend changed_nets {*}[signal_nets $other]
+      lappend nets {*}[signal_nets $other]
     }
   }
+  # Nets of more than 16 pins (buffer trees of resets and enables) spread no further.
+  set spread $nets
+  foreach net [lsort -unique $nets] {
+    if {[llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend spread {*}[signal_nets [$iterm getInst]]
+    }
+  }
+  return [lsort -unique $spread]
 }
-# Nets of more than 16 pins (buffer trees of resets and enables) spread no further.
-set first_nets [lsort -unique $changed_nets]
-foreach net $first_nets {
-  if {[llength [$net getITerms]] > 16} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    lappend changed_nets {*}[signal_nets [$iterm getInst]]
-  }
+
+set changed_nets {}
+foreach inst $added {
+  lappend changed_nets {*}[nearby_nets $inst]
 }
 set changed_nets [lsort -unique $changed_nets]
 foreach net $changed_nets {
@@ -256,44 +270,96 @@ foreach net $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $added] cells added, [llength $changed_nets] nets rerouted"
+puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
 if {$level eq "sbm_slice"} {
   global_route -end_incremental
 } else {
   global_route -end_incremental -allow_congestion
 }
-
-set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The top's route stops after six passes (route.tcl), and the patch's route carries on
-# from there for at most twenty more; what is left goes to sign-off's routing check.
-set passes [expr {$level eq "sbm_top" ? 20 : 64}]
-detailed_route -output_drc [file join $build eco_drc.rpt] -droute_end_iter $passes -verbose 1
-set violations [detailed_route_num_drvs]
-write_db [file join $build eco.odb]
-
-# timing after the patch
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file join $build eco.spef]
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-set report [file join $build eco_timing.rpt]
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-set file [open $report a]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sbm_slice"] -filter "name == clk"] {
-  puts $file "slice clock pin [get_full_name $pin]: slew [format %.1f [get_property $pin slew_max]] ps at SS"
-}
-close $file
-report_tns >> $report
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
-report_worst_slack -max
-report_worst_slack -min
-if {$violations > 0} {
-  puts "eco: $violations routing violations remain after the patch"
-  if {$level eq "sbm_slice"} {
-    error "$violations routing violations remain after the patch"
+set unguided 0
+foreach net $changed_nets {
+  if {[llength [$net getGuides]] == 0} {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    puts "eco: [$net getName] has no route guides, $pins pins"
+    if {$pins > 1} {
+      incr unguided
+    }
   }
+}
+if {$unguided > 0} {
+  error "$unguided rerouted nets have no route guides"
+}
+write_db [file join $build eco_place.odb]
+
+proc move_one_site {inst} {
+  global rows
+  set box [$inst getBBox]
+  set step [dbu $::site_width]
+  foreach shift [list $step [expr {-$step}]] {
+    set x_min [expr {[$box xMin] + $shift}]
+    set x_max [expr {[$box xMax] + $shift}]
+    set free 1
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry other_min other_max other
+      if {$other ne $inst && $other_min < $x_max && $other_max > $x_min} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      write_db [file join $::build eco_place.odb]
+      puts "eco: [$inst getName] moved [um $shift] um"
+      return
+    }
+  }
+  error "[$inst getName] has no free site beside it"
+}
+
+# detailed route
+# Each attempt runs in a session of its own on the legalized database (eco_route.tcl).
+# Where the router stops on a pin without access point, that cell's nets and its
+# neighbours' are rerouted as well in the next attempt, since the router settles the
+# access of a pin only for the nets that it routes anew.
+set retry_file [file join $build eco_retry_nets.txt]
+file delete -force $retry_file
+set retry_nets {}
+set stops [dict create]
+set route_script [file join [file dirname [info script]] eco_route.tcl]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set log [file join $build eco_route_$attempt.log]
+  set failed [catch {
+    exec openroad -exit -no_init -threads $::env(ROUTE_THREADS) -log $log $route_script >@ stdout 2>@ stderr
+  } message]
+  if {!$failed} {
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {[llength $pins] == 0} {
+    error "the detailed route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "the detailed route stopped on $pin, which is not in the database"
+    }
+    puts "eco: attempt $attempt stopped on $pin"
+    lappend retry_nets {*}[lmap net [nearby_nets $inst] {$net getName}]
+    # A pin that stops the router again with all its nets routed anew moves one site
+    # with its cell, which then gets its access points from another pattern.
+    dict incr stops $pin
+    if {[dict get $stops $pin] > 1} {
+      move_one_site $inst
+    }
+  }
+  set retry_nets [lsort -unique $retry_nets]
+  set file [open $retry_file w]
+  puts $file [join $retry_nets "\n"]
+  close $file
+}
+if {$failed} {
+  error "the detailed route stopped in each of three attempts"
 }
