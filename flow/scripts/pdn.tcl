@@ -64,8 +64,10 @@ check_power_grid -net VSS
 # The floorplan puts the top's pins on tracks evenly along their edges, and some land on
 # or beside a strap of their own layer (run r21: shorts and spacing markers at the
 # west-edge dm_ pins on M6 and at the south-edge pins on M5 and M7). Such a pin moves to
-# the nearest track with two free tracks between it and any strap or other pin of its
-# layer, over the pin and the first 3 um of its track.
+# the nearest track within 5 um with two free tracks between it and any strap or block and
+# one between it and any other pin of its layer, over the pin and the first 3 um of its
+# track. The south channel holds 240 pins in 11.7 um, and a pin there that finds no such
+# track stays and is listed.
 proc strap_boxes {layer_name} {
   set boxes {}
   foreach net_name {VDD VSS} {
@@ -118,7 +120,17 @@ if {$level eq "sbm_top"} {
       }
     }
   }
+  # A pin moved along the south edge must stay in its channel, clear of the slices.
+  set blocks {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reach [dbu 5.0]
   set moved 0
+  set stayed 0
   set straps_of [dict create]
   foreach pin $pins {
     lassign $pin name layer_name rect
@@ -141,17 +153,26 @@ if {$level eq "sbm_top"} {
     }
 
     set others [lsearch -all -inline -not -exact [dict get $taken $layer_name] $rect]
-    set candidates [lsort -real -index 0 [lmap track $tracks {list [expr {abs($track - $centre)}] $track}]]
+    set candidates {}
+    foreach track $tracks {
+      if {abs($track - $centre) <= $reach} {
+        lappend candidates [list [expr {abs($track - $centre)}] $track]
+      }
+    }
+    set candidates [lsort -real -index 0 $candidates]
     set best ""
     foreach candidate $candidates {
       set track [lindex $candidate 1]
-      if {![overlaps_any [pin_window $rect $vertical $track $clearance] [concat $straps $others]]} {
+      if {![overlaps_any [pin_window $rect $vertical $track $clearance] [concat $straps $blocks]] &&
+          ![overlaps_any [pin_window $rect $vertical $track [expr {$clearance / 2}]] $others]} {
         set best $track
         break
       }
     }
     if {$best eq ""} {
-      error "pin $name finds no track clear of the $layer_name straps"
+      puts "pdn: $name finds no clear $layer_name track within 5 um and stays"
+      incr stayed
+      continue
     }
     if {$vertical} {
       set new_rect [list [expr {$x0 + $best - $centre}] $y0 [expr {$x1 + $best - $centre}] $y1]
@@ -167,7 +188,7 @@ if {$level eq "sbm_top"} {
       $name [um [expr {$best - $centre}]] $layer_name]
     incr moved
   }
-  puts "pdn: $moved pins moved clear of the straps"
+  puts "pdn: $moved pins moved clear of the straps, $stayed left beside them"
 }
 
 # bump array
