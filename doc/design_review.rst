@@ -149,7 +149,7 @@ Its layout was then reviewed against the targets, and each finding below names t
    * - L1
      - The top's tree was the tree builder's own, from the south-edge ``clk`` port with default clustering. The top's registers sat at 700 to 800 ps of latency at SS and 100 ps apart, and the skew across the hierarchy was 167.6 ps against 100 ps.
      - serious
-     - ``flow/scripts/clock_top.tcl``: a trunk from ``clk`` up the spine with a non-default rule, a root buffer in the top column beside the junction, a branch of its own to each slice pin, the tree builder's tree for the top's own sinks, and delay buffers ahead of each clock gate, the register tree and each branch end, so that every group meets the latest one.
+     - ``flow/scripts/clock_top.tcl``: a trunk from ``clk`` up the spine with a non-default rule, a root buffer in the top column beside the junction, a branch of its own to each slice pin, the tree builder's tree for the top's own sinks, and delay buffers ahead of each clock gate, the register tree and each branch end, so that every group meets the latest one. Registers more than 60 um from their clock gate hang on a copy of it at their centre (run r22).
      - runs r19 to r21 (``runs/r19_top_tree.rst``, ``runs/r21_top_retimed.rst``); run r21 also places leaf buffers among their registers and buffers far clock pins. on run r21's routed database the hierarchy skew is 108.6 ps at SS and 101.1 ps at FF (``scripts/clock_skew.tcl``), still over 100 ps
    * - L2
      - Chains stitched by placement before the tree put neighbours on different leaves. Hold repair added 10,613 buffers to the slice and about 12,000 to the top, and the top's hold repair at global route did not finish.
@@ -175,12 +175,12 @@ Its layout was then reviewed against the targets, and each finding below names t
      - The detailed route left 1,470 violations, nearly all where the spine meets the first channel, which also gave the top's shorts and DRC markers.
      - serious
      - The spine's rows end at the east edge of the first channel, so no cell stands in the junction.
-     - runs r20 and r21 ended their detailed routes with 106 and 78 violations, against 1,470 in run r13; sign-off (routing, lvs, drc) not run yet
+     - runs r20, r21 and r22 ended their detailed routes with 106, 78 and 23 violations, against 1,470 in run r13, none at the junction; sign-off (routing, lvs, drc) not run yet on an ECO database
    * - L7
      - The ECO stage stopped with DRT-1231 on the slice and did not feed the fill.
      - minor
-     - The top's fill stage reads the ECO's database, and the ECO reroutes the nets of the cells beside each new one. It also sizes cells on setup-short paths and puts a hold buffer on the short branch where an endpoint has no setup room.
-     - run r21 (``runs/r21_top_retimed.rst``, ECO)
+     - The top's fill stage reads the ECO's database, and the ECO reroutes the nets of the cells beside each new one. It also repairs slew on the extracted wires, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and runs each detailed-route attempt in a session of its own, routing the nets at a pin that stopped the router anew in the next.
+     - run r21 (``runs/r21_top_retimed.rst``, three ECO attempts, each stopped with DRT-1231 on the same scan input), run r22 (``runs/r22_top_pins.rst``)
    * - L8
      - The requirements' size of 113,000 cells was far below the synthesized design, and the locked ``cells`` settings were read as a misstatement.
      - minor

@@ -203,3 +203,36 @@ With the reroute reach widened (commit e8a7e4b: two rows and 2 um, and one hop a
 
 It stopped on the same pin in the same pass, so wires left in place are not the cause: the pin itself has lost every access point, most likely to a new cell legalized against it.
 The next attempt legalizes the new cells with a site of padding on each side (``set_placement_padding``), and reports the cells within a row of that pin before the route.
+
+Third ECO attempt
+-----------------
+
+The third attempt (commit 4977381) ran ``repair_design`` on the extracted wires before the setup sizing, legalized the new and sized cells with a free site on each side, and ran each detailed-route attempt in a session of its own on the legalized database:
+
+::
+
+   [INFO RSZ-0034] Found 158 slew violations.
+   [INFO RSZ-0038] Inserted 107 buffers in 128 nets.
+   [INFO RSZ-0051] Resized 31 instances: 4 up, 0 up match, 0 down, 27 VT
+   worst slack max 6.66
+   eco: round 1, 896 nets with endpoints below 8.0 ps
+   eco: round 4, 10 nets with endpoints below 8.0 ps
+   worst slack min 8.00
+   eco: 1491 cells added, 61 sized
+   eco: 1552 cells legalized, 28428 nets rerouted
+
+   attempt 1
+   [INFO DRT-0199]   Number of violations = 27539.     first pass, 35 minutes
+   [INFO DRT-0199]   Number of violations = 2000.      second pass
+   [ERROR DRT-1231] Pin u_gather.g_slice\[1\].g_slot\[1\].llr_q\[229\]$_DFFE_PN_/SI does not have access point
+   eco: attempt 1 stopped on u_gather.g_slice\[1\].g_slot\[1\].llr_q\[229\]$_DFFE_PN_/SI
+   attempt 2
+   eco: 46 more nets rerouted after an earlier attempt
+   [INFO DRT-0199]   Number of violations = 27600.     first pass
+
+The router stopped a third time on the same scan input.
+The padding changed nothing there: the legalized database has the same neighbours around that register as the routed one, and the net at its SI pin still had its routed wire, so the pin lost its access although no cell near it moved.
+The second attempt routed that register's nets and its neighbours' anew (762 nets, 46 of them still wired), the remedy that the sign-off command's notes give for this stop (``signoff help closing``, asap7).
+It was stopped by hand in its second pass (7,466 violations at 80%) to give the machine to run r22, which rebuilds the top with the same ECO and supersedes this database; whether the fresh route of that pin's net clears the stop was not seen.
+The ECO now moves a cell one site when its pin stops the router twice, and its reroute reach is back to the adjacent rows without the hop along nets (commit a62b6c0), since the hop took the first pass from 29 to 35 minutes and did not reach the pin.
+No ECO database of run r21 exists.

@@ -497,3 +497,63 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not reached
      -
      - r21_top_retimed.rst
+   * - r21
+     - top
+     - ECO a third time, with slew repair (107 buffers), padded legalization and route attempts of their own (28,428 nets); stopped with DRT-1231 on the same pin in the third pass (27,539 and 2,000 violations), and its second attempt stopped by hand
+     - +6.7 ps before the reroute
+     -
+     - +8.0 ps before the reroute
+     -
+     - not reached
+     -
+     - r21_top_retimed.rst
+   * - r22
+     - top
+     - placement (pins clear of the straps)
+     - -67.1 ps
+     - -0.36 ns
+     -
+     -
+     -
+     - 97,318 um2 with slices and macros (58%)
+     - r22_top_pins.rst
+   * - r22
+     - top
+     - clock tree (45 copies of clock gates for far registers, trunk at double spacing)
+     - -33.7 ps
+     - -0.05 ns
+     - +9.5 ps after 2,509 hold buffers
+     -
+     -
+     - 97,805 um2 with slices and macros (58%)
+     - r22_top_pins.rst
+   * - r22
+     - top
+     - global route (hold left to the ECO)
+     - +5.3 ps
+     - 0
+     - -3.3 ps before the ECO
+     - none reported
+     -
+     -
+     - r22_top_pins.rst
+   * - r22
+     - top
+     - detailed route of seven passes (routed wires extracted, before the ECO)
+     - -19.4 ps
+     -
+     - -30.2 ps
+     -
+     - 23 router violations
+     -
+     - r22_top_pins.rst
+   * - r22
+     - top
+     - ECO: 98 slew buffers, 9 cells sized, hold buffers in five rounds (2,042 cells added, 14,622 nets rerouted); route running at this commit
+     - +9.1 ps before the reroute
+     -
+     - +8.0 ps before the reroute
+     -
+     - 20,781 after the first pass
+     -
+     - r22_top_pins.rst

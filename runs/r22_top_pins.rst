@@ -1,0 +1,132 @@
+Top with pins clear of the straps and copies of far clock gates
+===============================================================
+
+Run r22 builds the top again from its floorplan on the slice of run r18, with the synthesis of run r21, and three changes against run r21 (``runs/r21_top_retimed.rst``):
+
+- a top pin within two tracks of a strap of its layer moves to the nearest clear track after the power grid is built (commit b333595);
+- registers more than 60 um from their clock gate hang on a copy of the gate at their centre, and the trunk's non-default rule keeps the double spacing without the double width (commit d2754a4);
+- the ECO repairs slew on the extracted wires, legalizes with a free site beside each new cell, and runs each detailed-route attempt in a session of its own, routing the nets at a pin that stopped the router anew in the next (commits 4977381 and a62b6c0).
+
+Its scripts are those of commit a62b6c0.
+The slice's power grid stage was run again with the new script and wrote the same database, byte for byte, so nothing of the slice was rebuilt.
+
+Cause
+-----
+
+Run r21's partial sign-off found 27 shorts and spacing markers at edge pins that stand on or beside a supply strap of their own layer:
+
+::
+
+   Short/M6: VDD and dm_tdata[31] at 0.258 363.099 um
+   Metal Spacing/M6: VDD and dm_tdata[207] at 0.258 400.878 um
+   Metal Spacing/M5: VSS and apb_prdata[30] at 135.804 0.492 um
+   Short/M7: VSS and hc_rsp_data[23] at 131.870 0.348 um
+
+The M6 straps run to the die's edge, and the floorplan spreads the ``dm_`` pins evenly over M4 and M6 tracks without looking at them.
+The same sign-off gave 48 rectangle-only markers on M2 to M5, all on the clock nets with the double-width rule, where the wide wire meets a narrower pin or via.
+
+The skew across the hierarchy (108.6 ps at SS) had both ends behind one clock gate, ``u_distribute.g_slice[2].u_gate.u_icg``, whose 270 registers spanned the whole of it.
+The tree builder hung two of them, 150 um from the other 268, on a leaf behind a 182 um net with 195 ps of slew at the leaf's input, and the balance, which aligns the groups' mean latencies, never saw the spread inside the group.
+The same gate stood 328 um from 190 of its registers on run r21's placement, and the test of the new step on that placement found 41 such clusters.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run r21
+     - run r22
+   * - pins moved clear of the straps
+     - none
+     - 75 (24 ``dm_`` on M6, 25 ``dec_``, 26 on the south edge), at most 3.1 um
+   * - setup WNS placed (SS, ideal clocks)
+     - -48.8 ps
+     - -67.1 ps
+   * - copies of clock gates, gates moved
+     - none
+     - 45, 2 (144 um and 302 um, to their registers)
+   * - delay buffers of the balance, target (SS, estimate)
+     - 466, 681.2 ps
+     - 795, 695.0 ps
+   * - top registers around the target after the balance (SS, estimate)
+     - not reported
+     - -20.2 to +56.8 ps
+   * - top registers' clock arrival, late (SS, placement estimate)
+     - 645.4 to 736.5 ps (91.1 ps)
+     - 676.1 to 749.7 ps (73.6 ps)
+   * - top registers' clock arrival, late (SS, global-route estimate)
+     - 667.0 to 758.0 ps (91.0 ps)
+     - 695.0 to 778.3 ps (83.3 ps)
+   * - ``u_slice0/clk`` slew (SS, global-route estimate)
+     - 91.8 ps
+     - 148.1 ps
+   * - setup WNS after the tree, before repair
+     - -380.2 ps
+     - -783.4 ps (enable of a copied gate)
+   * - setup WNS after the tree and repair
+     - -62.7 ps
+     - -33.7 ps
+   * - hold buffers at the tree
+     - 2,464
+     - 2,509
+   * - setup WNS at global route, after repair
+     - +4.0 ps
+     - +5.3 ps
+   * - hold WNS at global route (FF, estimate)
+     - -12.5 ps
+     - -3.3 ps
+
+The arrivals above are OpenROAD's late arrivals at the top's 9,999 registers of ``clk`` (``set_propagated_clock``, 5% derate), from a probe script on the stage databases; the own skew check takes the mean of early and late and adds the slices' registers.
+The placed setup figure is worse than run r21's, but at placement the slices' insertion counts against the top's ideal clock, and after the tree and at global route run r22 is the better of the two.
+The first clock tree of this run also sent the slew repair to buffer inputs; it put buffers in series on long leaf nets, a gate that had lost all its registers to copies kept no delay ahead of it (-822 ps at its enable), and the balance's target rose to 861.7 ps with 1,748 delay buffers.
+That tree was discarded, the slew repair went back to register and gate pins, and a gate with no register left now moves to its largest cluster.
+
+The branch to ``u_slice0`` ends 64 um from the slice's pin across the rowless spine, and without the double width its wire reads 148 ps of slew at global route against 92 ps in run r21.
+Sign-off does not count the slices' clock pins, but the slice's insertion grows with that slew; the fix stays the slice's clock pin near its northeast corner.
+
+Detailed route
+--------------
+
+Seven passes on ten threads, part of the time beside run r21's third ECO:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22758.     first pass (run r21: 23,970)
+   [INFO DRT-0199]   Number of violations = 3324.
+   [INFO DRT-0199]   Number of violations = 2110.
+   [INFO DRT-0199]   Number of violations = 112.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 23.       seventh and last pass (run r21: 78)
+
+   Viol/Layer          M2     M4     M5     M6
+   Metal Spacing        1      1      5      5
+   Short                0      0      0     11
+
+No violation is left at the west-edge ``dm_`` pins or on the clock nets.
+Eleven spacing markers stand at six south-edge pins (``scan_in[2]``, ``test_mode``, ``apb_pwdata[1]``, ``apb_pwdata[4]``, ``hc_cmd_ready``, ``hc_rsp_data[23]``) that the strap check had moved up to 4.4 um, to the edge of ``u_slice0`` or under the corner of ``u_slice1``.
+The channel between those slices holds about 240 pins in 11.7 um, on M3, M5 and M7 in turn, so the M5 and M7 pins sit about two tracks apart and the straps leave little room to move them.
+The strap check now keeps a moved pin clear of the slices and within 5 um (commit bffc13b); on this floorplan 10 pins of that channel then find no clear track and stay beside their strap, which needs the south pins spread over a second channel.
+The eleven M6 shorts lie on the spine side of ``u_slice3``'s east edge (x = 127.2 to 127.44 um), where top nets on M6 touch the slice's M6 supply pins and obstruction; run r21 left markers of the same kind there.
+
+Timed on the routed wires (the ECO's extraction, both corners), the top reads -19.4 ps of setup at SS and -30.2 ps of hold at FF (run r21: -28.7 ps and -30.7 ps).
+
+ECO
+---
+
+::
+
+   worst slack max -19.40
+   worst slack min -30.15
+   [INFO RSZ-0034] Found 161 slew violations.
+   [INFO RSZ-0038] Inserted 98 buffers in 129 nets.
+   [INFO RSZ-0051] Resized 9 instances: 0 up, 0 up match, 0 down, 9 VT
+   worst slack max 9.14
+   eco: round 1, 1337 nets with endpoints below 8.0 ps
+   eco: round 5, 1 nets with endpoints below 8.0 ps
+   worst slack min 8.00
+   eco: 2042 cells added, 41 sized
+   eco: 2083 cells legalized, 14622 nets rerouted
+   [INFO DRT-0199]   Number of violations = 20781.     first pass, 31 minutes

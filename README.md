@@ -14,8 +14,9 @@ The routed top of run r21, before its ECO, is in `runs/route_top.png` (M2 to M7,
 The design is **not signed off** as a whole: the slice passes its sign-off, and the top does not yet.
 The slice of run r18 (`runs/r18_slice_restitch.rst`), whose scan chains are stitched by clock leaf after the tree, is routed to GDS, and its whole `signoff run` ends **SIGNOFF PASS** with 29 groups (`runs/signoff_slice.rst`).
 The top is rebuilt on that slice in run r21 (`runs/r21_top_retimed.rst`): the allocator now registers the slices' `zero_written` bits before it counts them (the one RTL change since the freeze, with run r20's -67.4 ps as its reason), the top's clock tree has its own trunk, root and branches with leaf buffers among their registers, and the ECO sizes cells on setup-short paths and puts hold buffers on short branches.
-Run r21 reads +4.0 ps of setup at global route, 78 router violations after its detailed route (run r13: 1,470), -28.7 ps of setup and -30.7 ps of hold on its extracted routed wires, and +6.7 ps and +8.0 ps after the ECO's sizing and hold rounds, before the ECO's reroute.
-The ECO's detailed route stopped with DRT-1231 in its third pass, and again on the same pin with a wider reroute reach; a partial sign-off of run r21's routed database without the ECO (`runs/r21_top_retimed.rst`) passes IR (1.64% of VDD against 1.7%) and clock slew (50.9 ps at TT against 60 ps) and shows what the ECO must still do: setup -28.7 ps, hold -36.0 ps, 99 slew pins at long-wire buffers, and 27 shorts at edge pins. No ECO database of run r21 exists yet, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
+Run r21's ECO stopped three times with DRT-1231 on the same scan input, so run r21 has no ECO database; a partial sign-off of its routed database without the ECO passes IR (1.64% of VDD against 1.7%) and clock slew (50.9 ps at TT against 60 ps) and showed 99 slew pins, 27 shorts at edge pins and rectangle-only markers on the clock trunk.
+Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute.
+Run r22's ECO route and its sign-off were still running when these figures were committed, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
 Release 1.0 has not been made, because the top is not signed off.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
 
@@ -29,17 +30,17 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since 
 | no control output unknown after reset | none | none, on the final netlists of both levels | `make four-state`, r13 |
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off |
-| setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed; run r21 +6.7 ps and +8.0 ps after the ECO's repair, before its reroute (OpenROAD, extracted wires) | r13 sign-off; r21 ECO |
+| setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed; run r22 -19.4 ps and -30.2 ps on its routed wires, +9.1 ps and +8.0 ps after the ECO's repair, before its reroute (OpenROAD, extracted wires) | r13 sign-off; r22 ECO |
 | flat timing across the hierarchy | closed | setup -28.7 ps (func SS, -15.5 ps across the boundary), hold -34.5 ps (FF), missed before the ECO; flat and view-based timing agree within 2 ps (run r13: -115.5 ps across the boundary, hidden by its views) | r21 before its ECO, `scripts/flat_timing.tcl`; `runs/views_vs_flat.rst` |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.94% in run r13, missed, and 1.64% of VDD and 1.68% of VSS in run r21 before its ECO (partial sign-off), within 1.7% | r18 and r13 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r21 partial sign-off |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
-| clock skew across the hierarchy | 100 ps or less | 108.6 ps at SS, 101.1 ps at FF, missed (run r13: 167.6 and 107.1) | r21 before its ECO, `scripts/clock_skew.tcl` |
+| clock skew across the hierarchy | 100 ps or less | 108.6 ps at SS, 101.1 ps at FF, missed (run r13: 167.6 and 107.1); not yet measured on run r22 | r21 before its ECO, `scripts/clock_skew.tcl` |
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 37.1 ps, met before its ECO | r18 sign-off; r21 partial sign-off |
 | SLVT share | 25% of cells or less | 0.0% of 272,994 cells in the whole design | r13, `make own-checks` |
 | slice utilization | 53% within 2 points | 54% placed, 56.1% routed, missed (57.8% in r16) | r18, `utilization.tcl` |
 | hold cells in the slice | hundreds | 5,585 (10,613 in r16) | r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
-| DRC and LVS, top | clean | 1,470 router violations, 56 shorts, markers in 12 rules, missed; run r21 78 router violations after its detailed route, before the ECO | r13 sign-off; r21 |
+| DRC and LVS, top | clean | 1,470 router violations, 56 shorts, markers in 12 rules, missed; run r22 23 router violations after its detailed route, before the ECO (run r21: 78) | r13 sign-off; r22 |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r18 sign-off |
 | cells, top | about 51,400 (first estimate about 17,000) | 52,258 after synthesis | r21 synthesis |
 | cells, all levels | about 209,000 (requirements about 113,000) | 211,793 after synthesis, 1.3% over the plan | r18 and r13 sign-off |
@@ -49,14 +50,14 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 67dc084 in 14 minutes, with place-and-route runs sharing the machine.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit a62b6c0 in 14 minutes, with place-and-route runs sharing the machine.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
-The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the detailed route on), and its run r21 figures from the scripts of commits fc08927 (to the detailed route) and 3f52130 (ECO); each run record names its commit.
+The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the detailed route on), its run r21 figures from the scripts of commits fc08927 (to the detailed route) and 3f52130 (ECO), and its run r22 figures from the scripts of commit a62b6c0; each run record names its commit.
 
 ## Open items
 
-- **Top closure** (runs r19 to r21, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`): the top on the run r18 slice, with its own tree, restitched chains, measured slice views and the retimed `zero_written` count, is routed (78 router violations), and its ECO stopped twice with DRT-1231 in the third pass of its route, on the same scan input, the second time with a wider reroute reach; the next attempt pads the new cells in legalization. Its sign-off misses of run r13 for setup, hold, slew, routing, shorts and DRC stay in `signoff/pending` until it is signed off; the partial sign-off of run r21 before its ECO cleared the rows for IR, clock slew and port buffers. The ECO still lacks a slew repair (99 pins at long-wire buffers), and the route leaves shorts between the west-edge `dm_` pins and the M6 straps. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; OpenROAD reads 87 ps of slew at that pin on run r20's routed wire (2.0 kohm, mostly M4), which sign-off does not count as a clock pin, and an attempt to route it again on M6 and M7 in the ECO was not taken, since the incremental global route kept M4. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
-- **Hierarchy skew and flat timing**: the skew is 108.6 ps at SS and 101.1 ps at FF against 100 ps on run r21's routed database (run r13: 167.6 ps), between two of the top's own registers; the balance of the top's groups on estimated wires leaves them wider apart once routed. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
+- **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): run r21's ECO stopped three times with DRT-1231 on the scan input of one gather register whose neighbourhood it had not changed, with slew repair and padded legalization in the third attempt; the ECO now runs each route attempt in a session of its own and routes the nets at such a pin anew in the next. Run r22 on the same slice moves the top's pins clear of the straps and routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices, and 10 pins of the crowded south channel then stay beside a strap, so the south pins need a second channel) and M6 shorts on the spine side of `u_slice3`'s east edge. Its ECO and sign-off were running at this commit. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
+- **Hierarchy skew and flat timing**: the skew is 108.6 ps at SS and 101.1 ps at FF against 100 ps on run r21's routed database (run r13: 167.6 ps). Both ends were registers of one clock gate, two of them 150 um from the rest on a leaf behind a 182 um net; run r22 puts such registers behind a copy of their gate, and the top's late arrivals at global route span 83.3 ps against 91.0 ps in run r21. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). Stitching the chains by clock leaf took the hold cells from 10,613 to 5,585; of those left, 722 stand in front of SRAM pins and 4,121 further up in functional cones. Freeing the HB delay cells for hold repair reached 55% at the tree but left setup at -140.2 ps, so it was not taken. Two attempts so far.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. It closes when the top's detailed route ends clean there and the spine nets meet timing.
 - **Mutants.** The survivors of both levels and why they survive are in `doc/verification.rst`. The slice's maintenance-credit mutant is now caught by `test=contention`; the top's mutants and coverage, run again at commit 57ef311 with that test, catch 28 of 30 and 16 of 20 in control logic.
@@ -94,7 +95,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
-| `make eco-LEVEL` | the ECO on the routed database (cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), written to `eco.odb`; the top's fill stage reads it |
+| `make eco-LEVEL` | the ECO on the routed database (slew repair on the extracted wires, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), legalized into `eco_place.odb` and routed in up to three attempts of their own (`eco_route.tcl`) into `eco.odb`; the top's fill stage reads it |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
 | `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at all 25 alignments of the slice to the M7 pitch, five at a time (about 15 minutes a position, 65 in all), with a summary from `scripts/slice_ir_summary.py` |
 | `make handoff` | the hand-off files (slice LEF and views, netlists, SPEF, SDCs, merged top GDS) in `build/handoff`, checked by `scripts/check_handoff.py` |
