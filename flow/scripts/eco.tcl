@@ -308,9 +308,8 @@ proc move_one_site {inst} {
 
 # detailed route
 # Each attempt runs in a session of its own on the legalized database (eco_route.tcl).
-# Where the router stops on a pin without access point, that cell's nets and its
-# neighbours' are rerouted as well in the next attempt, since the router settles the
-# access of a pin only for the nets that it routes anew.
+# Where the router stops on a pin without access point (DRT-1231), the nets of that cell
+# and of its neighbours are rerouted as well in the next attempt.
 set retry_file [file join $build eco_retry_nets.txt]
 file delete -force $retry_file
 set retry_nets {}
@@ -337,8 +336,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
     puts "eco: attempt $attempt stopped on $pin"
     lappend retry_nets {*}[lmap net [nearby_nets $inst] {$net getName}]
-    # A pin that stops the router again with all its nets routed anew moves one site
-    # with its cell, which then gets its access points from another pattern.
+    # a pin that stops the router twice moves one site with its cell
     dict incr stops $pin
     if {[dict get $stops $pin] > 1} {
       move_one_site $inst
