@@ -171,9 +171,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # legalize the new and the sized cells only
-# A new cell keeps a site free on either side. Legalized against an untouched register,
-# a new cell took the access points of its scan input, and the router stopped there with
-# DRT-1231 in run r21's ECO.
+# A new cell keeps a site free on either side, which leaves the pins of the cells beside
+# it their access.
 set locked {}
 set added {}
 set added_names [dict create]
@@ -308,12 +307,14 @@ proc move_one_site {inst} {
 
 # detailed route
 # Each attempt runs in a session of its own on the legalized database (eco_route.tcl).
-# Where the router stops on a pin without access point (DRT-1231), the nets of that cell
-# and of its neighbours are rerouted as well in the next attempt.
+# The router stops with DRT-1231 when a pin lies across the edge of a worker's box with
+# all its access points outside it (FlexDR_init.cpp), which happened to scan inputs of gather registers in
+# the third pass of runs r21 and r22, on nets routed anew as well as on old ones. The cell
+# of such a pin moves one site, and its nets and its neighbours' are routed anew in the
+# next attempt.
 set retry_file [file join $build eco_retry_nets.txt]
 file delete -force $retry_file
 set retry_nets {}
-set stops [dict create]
 set route_script [file join [file dirname [info script]] eco_route.tcl]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set log [file join $build eco_route_$attempt.log]
@@ -336,11 +337,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
     puts "eco: attempt $attempt stopped on $pin"
     lappend retry_nets {*}[lmap net [nearby_nets $inst] {$net getName}]
-    # a pin that stops the router twice moves one site with its cell
-    dict incr stops $pin
-    if {[dict get $stops $pin] > 1} {
-      move_one_site $inst
-    }
+    move_one_site $inst
   }
   set retry_nets [lsort -unique $retry_nets]
   set file [open $retry_file w]
