@@ -130,3 +130,11 @@ ECO
    eco: 2042 cells added, 41 sized
    eco: 2083 cells legalized, 14622 nets rerouted
    [INFO DRT-0199]   Number of violations = 20781.     first pass, 31 minutes
+   [INFO DRT-0199]   Number of violations = 1471.      second pass, 42 minutes
+   [ERROR DRT-1231] Pin u_gather.g_slice\[1\].g_slot\[3\].llr_q\[209\]$_DFFE_PN_/SI does not have access point
+   eco: attempt 1 stopped on u_gather.g_slice\[1\].g_slot\[3\].llr_q\[209\]$_DFFE_PN_/SI
+
+The router stopped in its third pass on the scan input of another gather register, at x = 188.082 um like run r21's (``llr_q[229]`` of slot 1, ten rows lower).
+The router's source raises DRT-1231 when a pin lies across the edge of a worker's box and none of its access points falls inside the box (``FlexDR_init.cpp``), so the stop depends on where the register stands against the third pass's boxes, not on its wires.
+Rerouting the nets at that pin, which the script's second attempt does, leaves the geometry as it was, so that attempt was stopped after a few minutes.
+The second attempt was then run by hand on the legalized database with the register moved one site east (188.136 um), which the ECO now does itself at the first stop (commit abbd129).
