@@ -66,8 +66,7 @@ check_power_grid -net VSS
 # west-edge dm_ pins on M6 and at the south-edge pins on M5 and M7). Such a pin moves to
 # the nearest track within 5 um with two free tracks between it and any strap or block and
 # one between it and any other pin of its layer, over the pin and the first 3 um of its
-# track. The south channel holds 240 pins in 11.7 um, and a pin there that finds no such
-# track stays and is listed.
+# track. The south channel holds 240 pins in 11.7 um, where some find no such track.
 proc strap_boxes {layer_name} {
   set boxes {}
   foreach net_name {VDD VSS} {
@@ -130,7 +129,7 @@ if {$level eq "sbm_top"} {
   }
   set reach [dbu 5.0]
   set moved 0
-  set stayed 0
+  set crowded {}
   set straps_of [dict create]
   foreach pin $pins {
     lassign $pin name layer_name rect
@@ -170,8 +169,7 @@ if {$level eq "sbm_top"} {
       }
     }
     if {$best eq ""} {
-      puts "pdn: $name finds no clear $layer_name track within 5 um and stays"
-      incr stayed
+      lappend crowded [list $layer_name $vertical [expr {$vertical ? $y0 : $x0}] $centre $clearance]
       continue
     }
     if {$vertical} {
@@ -188,7 +186,78 @@ if {$level eq "sbm_top"} {
       $name [um [expr {$best - $centre}]] $layer_name]
     incr moved
   }
-  puts "pdn: $moved pins moved clear of the straps, $stayed left beside them"
+  puts "pdn: $moved pins moved clear of the straps"
+
+  # crowded channels
+  # Where a pin finds no clear track nearby, every pin of its layer between the same two
+  # blocks on that edge is spread again, in its order, over the tracks clear of the straps
+  # and the blocks.
+  set stayed 0
+  set done {}
+  foreach entry $crowded {
+    lassign $entry layer_name vertical edge centre clearance
+    set low -1
+    set high [expr {1 << 40}]
+    foreach box $blocks {
+      lassign $box bx0 by0 bx1 by1
+      set b0 [expr {$vertical ? $bx0 : $by0}]
+      set b1 [expr {$vertical ? $bx1 : $by1}]
+      if {$b1 <= $centre && $b1 > $low} {
+        set low $b1
+      }
+      if {$b0 >= $centre && $b0 < $high} {
+        set high $b0
+      }
+    }
+    if {[list $layer_name $edge $low] in $done} {
+      continue
+    }
+    lappend done [list $layer_name $edge $low]
+    set group {}
+    foreach term [[block] getBTerms] {
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          set position [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+          if {[[$box getTechLayer] getName] eq $layer_name && $position > $low && $position < $high &&
+              ($vertical ? [$box yMin] : [$box xMin]) == $edge} {
+            lappend group [list $position [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    set free {}
+    set rect [lrange [lindex $group 0] 2 5]
+    foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+      if {$track > $low && $track < $high &&
+          ![overlaps_any [pin_window $rect $vertical $track $clearance] \
+            [concat [dict get $straps_of $layer_name] $blocks]]} {
+        lappend free $track
+      }
+    }
+    set count [llength $group]
+    if {[llength $free] < $count} {
+      puts "pdn: $count $layer_name pins between [um $low] and [um $high] um have [llength $free] clear tracks and stay"
+      incr stayed $count
+      continue
+    }
+    set index 0
+    foreach pin [lsort -real -index 0 $group] {
+      lassign $pin position name x0 y0 x1 y1
+      set track [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
+      if {$vertical} {
+        set location [list [um $track] [um [expr {($y0 + $y1) / 2}]]]
+      } else {
+        set location [list [um [expr {($x0 + $x1) / 2}]] [um $track]]
+      }
+      place_pin -pin_name $name -layer $layer_name -location $location \
+        -pin_size [list [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]] -placed_status
+      incr index
+    }
+    puts "pdn: $count $layer_name pins between [um $low] and [um $high] um spread over [llength $free] clear tracks"
+  }
+  puts "pdn: $stayed pins left beside a strap"
 }
 
 # bump array
