@@ -108,7 +108,7 @@ Seven passes on ten threads, part of the time beside run r21's third ECO:
 No violation is left at the west-edge ``dm_`` pins or on the clock nets.
 Eleven spacing markers stand at six south-edge pins (``scan_in[2]``, ``test_mode``, ``apb_pwdata[1]``, ``apb_pwdata[4]``, ``hc_cmd_ready``, ``hc_rsp_data[23]``) that the strap check had moved up to 4.4 um, to the edge of ``u_slice0`` or under the corner of ``u_slice1``.
 The channel between those slices holds about 240 pins in 11.7 um, on M3, M5 and M7 in turn, so the M5 and M7 pins sit about two tracks apart and the straps leave little room to move them.
-The strap check now keeps a moved pin clear of the slices and within 5 um (commit bffc13b); on this floorplan 10 pins of that channel then find no clear track and stay beside their strap, which needs the south pins spread over a second channel.
+The strap check now keeps a moved pin clear of the slices and within 5 um (commit bffc13b), and where a pin finds no clear track nearby it spreads every pin of that layer in the channel again over the clear tracks (commit 190edcb): on this floorplan 80 M7 pins over 152 tracks and 80 M5 pins over 217, after which no top pin lies within 40 nm of a strap of its layer. That version has not been through a route yet.
 The eleven M6 shorts lie on the spine side of ``u_slice3``'s east edge (x = 127.2 to 127.44 um), where top nets on M6 touch the slice's M6 supply pins and obstruction; run r21 left markers of the same kind there.
 
 Timed on the routed wires (the ECO's extraction, both corners), the top reads -19.4 ps of setup at SS and -30.2 ps of hold at FF (run r21: -28.7 ps and -30.7 ps).

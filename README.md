@@ -56,7 +56,7 @@ The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the
 
 ## Open items
 
-- **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): run r21's ECO stopped three times with DRT-1231 on the scan input of one gather register whose neighbourhood it had not changed, with slew repair and padded legalization in the third attempt; the ECO now runs each route attempt in a session of its own and routes the nets at such a pin anew in the next. Run r22 on the same slice moves the top's pins clear of the straps and routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices, and 10 pins of the crowded south channel then stay beside a strap, so the south pins need a second channel) and M6 shorts on the spine side of `u_slice3`'s east edge. Its ECO and sign-off were running at this commit. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
+- **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): run r21's ECO stopped three times with DRT-1231 on the scan input of one gather register whose neighbourhood it had not changed, with slew repair and padded legalization in the third attempt; the ECO now runs each route attempt in a session of its own and routes the nets at such a pin anew in the next. Run r22 on the same slice moves the top's pins clear of the straps and routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices and spreads a crowded channel's pins again over the tracks clear of the straps, not yet through a route) and M6 shorts on the spine side of `u_slice3`'s east edge. Its ECO and sign-off were running at this commit. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
 - **Hierarchy skew and flat timing**: the skew is 108.6 ps at SS and 101.1 ps at FF against 100 ps on run r21's routed database (run r13: 167.6 ps). Both ends were registers of one clock gate, two of them 150 um from the rest on a leaf behind a 182 um net; run r22 puts such registers behind a copy of their gate, and the top's late arrivals at global route span 83.3 ps against 91.0 ps in run r21. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). Stitching the chains by clock leaf took the hold cells from 10,613 to 5,585; of those left, 722 stand in front of SRAM pins and 4,121 further up in functional cones. Freeing the HB delay cells for hold repair reached 55% at the tree but left setup at -140.2 ps, so it was not taken. Two attempts so far.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. It closes when the top's detailed route ends clean there and the spine nets meet timing.
