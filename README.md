@@ -50,7 +50,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit a62b6c0 in 14 minutes, with place-and-route runs sharing the machine.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 624f6d2 in 14 minutes with an empty environment (only `PATH` set), with place-and-route runs sharing the machine.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
 The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the detailed route on), its run r21 figures from the scripts of commits fc08927 (to the detailed route) and 3f52130 (ECO), and its run r22 figures from the scripts of commit a62b6c0; each run record names its commit.
 
