@@ -279,44 +279,18 @@ if {$unguided > 0} {
 }
 write_db [file join $build eco_place.odb]
 
-proc move_one_site {inst} {
-  global rows
-  set box [$inst getBBox]
-  set step [dbu $::site_width]
-  foreach shift [list $step [expr {-$step}]] {
-    set x_min [expr {[$box xMin] + $shift}]
-    set x_max [expr {[$box xMax] + $shift}]
-    set free 1
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry other_min other_max other
-      if {$other ne $inst && $other_min < $x_max && $other_max > $x_min} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $shift}] $y
-      write_db [file join $::build eco_place.odb]
-      puts "eco: [$inst getName] moved [um $shift] um"
-      return
-    }
-  }
-  error "[$inst getName] has no free site beside it"
-}
-
 # detailed route
 # Each attempt runs in a session of its own on the legalized database (eco_route.tcl).
 # The router stops with DRT-1231 when a pin lies across the edge of a worker's box with
-# all its access points outside it (FlexDR_init.cpp), which happened to scan inputs of gather registers in
-# the third pass of runs r21 and r22, on nets routed anew as well as on old ones. The cell
-# of such a pin moves one site, and its nets and its neighbours' are routed anew in the
-# next attempt.
+# all its access points outside it (FlexDR_init.cpp). In the ECO's third pass this hit
+# the scan inputs of three registers in runs r21 and r22, on nets routed anew as well as
+# on old ones and again after the cell was moved one site, while the full routes of both
+# runs never stopped so. After such a stop the next attempt takes out every signal wire
+# and routes the whole block again on the global route's guides.
 set retry_file [file join $build eco_retry_nets.txt]
 file delete -force $retry_file
-set retry_nets {}
 set route_script [file join [file dirname [info script]] eco_route.tcl]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
   set log [file join $build eco_route_$attempt.log]
   set failed [catch {
     exec openroad -exit -no_init -threads $::env(ROUTE_THREADS) -log $log $route_script >@ stdout 2>@ stderr
@@ -330,20 +304,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {[llength $pins] == 0} {
     error "the detailed route stopped: $message"
   }
-  foreach {line pin} $pins {
-    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "the detailed route stopped on $pin, which is not in the database"
-    }
-    puts "eco: attempt $attempt stopped on $pin"
-    lappend retry_nets {*}[lmap net [nearby_nets $inst] {$net getName}]
-    move_one_site $inst
-  }
-  set retry_nets [lsort -unique $retry_nets]
+  puts "eco: attempt $attempt stopped on [lindex $pins 1]"
   set file [open $retry_file w]
-  puts $file [join $retry_nets "\n"]
+  puts $file "*"
   close $file
 }
 if {$failed} {
-  error "the detailed route stopped in each of three attempts"
+  error "the detailed route stopped in both attempts"
 }

@@ -3,24 +3,17 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage eco_place
 source [file join [file dirname [info script]] net_names.tcl]
 
-# nets of the cells where an earlier attempt stopped
+# every signal wire, after an earlier attempt stopped
 set retry_file [file join $build eco_retry_nets.txt]
 if {[file exists $retry_file]} {
-  set file [open $retry_file]
-  set names [split [string trim [read $file]] "\n"]
-  close $file
   set count 0
-  foreach name $names {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-      error "net $name of the retry list is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  puts "eco: $count more nets rerouted after an earlier attempt"
+  puts "eco: $count nets routed again from their guides after an earlier attempt"
 }
 
 # detailed route
