@@ -179,8 +179,8 @@ Its layout was then reviewed against the targets, and each finding below names t
    * - L7
      - The ECO stage stopped with DRT-1231 on the slice and did not feed the fill.
      - minor
-     - The top's fill stage reads the ECO's database, and the ECO reroutes the nets of the cells beside each new one. It also repairs slew on the extracted wires, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and runs each detailed-route attempt in a session of its own, routing the nets at a pin that stopped the router anew in the next.
-     - run r21 (``runs/r21_top_retimed.rst``, three ECO attempts, each stopped with DRT-1231 on the same scan input), run r22 (``runs/r22_top_pins.rst``)
+     - The top's fill stage reads the ECO's database, and the ECO reroutes the nets of the cells beside each new one. It also repairs slew on the extracted wires, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and routes in a session of its own, once more over the whole block from the guides if the router stops with DRT-1231.
+     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; open, the reroute of the whole block from its guides after such a stop has not been run
    * - L8
      - The requirements' size of 113,000 cells was far below the synthesized design, and the locked ``cells`` settings were read as a misstatement.
      - minor

@@ -138,3 +138,15 @@ The router stopped in its third pass on the scan input of another gather registe
 The router's source raises DRT-1231 when a pin lies across the edge of a worker's box and none of its access points falls inside the box (``FlexDR_init.cpp``), so the stop depends on where the register stands against the third pass's boxes, not on its wires.
 Rerouting the nets at that pin, which the script's second attempt does, leaves the geometry as it was, so that attempt was stopped after a few minutes.
 The second attempt was then run by hand on the legalized database with the register moved one site east (188.136 um), which the ECO now does itself at the first stop (commit abbd129).
+
+::
+
+   attempt 2, llr_q[209] of slot 3 moved one site
+   [INFO DRT-0199]   Number of violations = 20717.     first pass, 41 minutes
+   [INFO DRT-0199]   Number of violations = 1551.      second pass, 40 minutes
+   [ERROR DRT-1231] Pin req_llr\[935\]$_DFF_P_/SI does not have access point
+
+The second attempt stopped in its third pass as well, on the scan input of another register, so these stops follow the third pass's worker boxes over the ECO's partly routed block rather than one cell.
+The full detailed routes of runs r21 and r22 never stopped this way.
+The ECO now answers a stop by taking out every signal and clock wire of the legalized database and routing the whole block again on the global route's guides (commit cadd6d9), which has not been run yet; at seven passes that is about two hours on ten threads.
+Run r22 therefore has no ECO database, fill, GDS or sign-off, and its figures are those of its global route, its detailed route and the ECO's repair before the reroute.

@@ -549,11 +549,11 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - r22_top_pins.rst
    * - r22
      - top
-     - ECO: 98 slew buffers, 9 cells sized, hold buffers in five rounds (2,042 cells added, 14,622 nets rerouted); route running at this commit
+     - ECO: 98 slew buffers, 9 cells sized, hold buffers in five rounds (2,042 cells added, 14,622 nets rerouted); its route stopped with DRT-1231 in the third pass twice (1,471 and 1,551 violations after the second), the second time with the first stop's register moved one site
      - +9.1 ps before the reroute
      -
      - +8.0 ps before the reroute
      -
-     - 20,781 after the first pass
+     - not reached
      -
      - r22_top_pins.rst

@@ -16,7 +16,7 @@ The slice of run r18 (`runs/r18_slice_restitch.rst`), whose scan chains are stit
 The top is rebuilt on that slice in run r21 (`runs/r21_top_retimed.rst`): the allocator now registers the slices' `zero_written` bits before it counts them (the one RTL change since the freeze, with run r20's -67.4 ps as its reason), the top's clock tree has its own trunk, root and branches with leaf buffers among their registers, and the ECO sizes cells on setup-short paths and puts hold buffers on short branches.
 Run r21's ECO stopped three times with DRT-1231 on the same scan input, so run r21 has no ECO database; a partial sign-off of its routed database without the ECO passes IR (1.64% of VDD against 1.7%) and clock slew (50.9 ps at TT against 60 ps) and showed 99 slew pins, 27 shorts at edge pins and rectangle-only markers on the clock trunk.
 Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute.
-Run r22's ECO route stopped in its third pass with DRT-1231 on a gather register's scan input, which the router raises when a pin crosses the edge of a worker's box with its access points outside it; the second attempt, with that register moved one site, and the sign-off were still running when these figures were committed, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
+Run r22's ECO route stopped twice in its third pass with DRT-1231, on the scan inputs of two registers, the second time with the first one moved a site; the router raises it when a pin crosses the edge of a worker's box with its access points outside it, and the full routes of runs r21 and r22 never stopped so. The ECO now answers such a stop by routing the whole legalized block again on its guides (commit cadd6d9), which has not been run yet. Run r22 has no ECO database or sign-off, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
 Release 1.0 has not been made, because the top is not signed off.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
 
@@ -56,7 +56,7 @@ The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the
 
 ## Open items
 
-- **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): run r21's ECO stopped three times with DRT-1231 on the scan input of one gather register whose neighbourhood it had not changed, with slew repair and padded legalization in the third attempt; the ECO now runs each route attempt in a session of its own and routes the nets at such a pin anew in the next. Run r22 on the same slice moves the top's pins clear of the straps and routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices and spreads a crowded channel's pins again over the tracks clear of the straps, not yet through a route) and M6 shorts on the spine side of `u_slice3`'s east edge. Its ECO and sign-off were running at this commit. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
+- **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): the ECO's detailed route stopped with DRT-1231 in its third pass five times, three times in run r21 and twice in run r22, each time on a register's scan input (`SDFHx1` `SI`), also after routing that pin's nets anew and after moving its cell a site. The next ECO routes the whole legalized block again on its guides after such a stop (commit cadd6d9, about two hours at the top). Run r22 routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices and spreads a crowded channel's pins again over the tracks clear of the straps, not yet through a route) and M6 shorts on the spine side of `u_slice3`'s east edge. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
 - **Hierarchy skew and flat timing**: the skew is 108.6 ps at SS and 101.1 ps at FF against 100 ps on run r21's routed database (run r13: 167.6 ps). Both ends were registers of one clock gate, two of them 150 um from the rest on a leaf behind a 182 um net; run r22 puts such registers behind a copy of their gate, and the top's late arrivals at global route span 83.3 ps against 91.0 ps in run r21. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). Stitching the chains by clock leaf took the hold cells from 10,613 to 5,585; of those left, 722 stand in front of SRAM pins and 4,121 further up in functional cones. Freeing the HB delay cells for hold repair reached 55% at the tree but left setup at -140.2 ps, so it was not taken. Two attempts so far.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. It closes when the top's detailed route ends clean there and the spine nets meet timing.
@@ -95,7 +95,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
-| `make eco-LEVEL` | the ECO on the routed database (slew repair on the extracted wires, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), legalized into `eco_place.odb` and routed in up to three attempts of their own (`eco_route.tcl`) into `eco.odb`; the top's fill stage reads it |
+| `make eco-LEVEL` | the ECO on the routed database (slew repair on the extracted wires, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, once more from the guides over the whole block if the router stops with DRT-1231; the top's fill stage reads it |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
 | `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at all 25 alignments of the slice to the M7 pitch, five at a time (about 15 minutes a position, 65 in all), with a summary from `scripts/slice_ir_summary.py` |
 | `make handoff` | the hand-off files (slice LEF and views, netlists, SPEF, SDCs, merged top GDS) in `build/handoff`, checked by `scripts/check_handoff.py` |
