@@ -150,3 +150,5 @@ The second attempt stopped in its third pass as well, on the scan input of anoth
 The full detailed routes of runs r21 and r22 never stopped this way.
 The ECO now answers a stop by taking out every signal and clock wire of the legalized database and routing the whole block again on the global route's guides (commit cadd6d9), which has not been run yet; at seven passes that is about two hours on ten threads.
 Run r22 therefore has no ECO database, fill, GDS or sign-off, and its figures are those of its global route, its detailed route and the ECO's repair before the reroute.
+
+The routed top before its ECO, filled and streamed from ``route.odb`` in a scratch copy, is in ``route_top.png`` (``flow/scripts/gds_picture.py``, M2 to M7).

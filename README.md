@@ -7,7 +7,7 @@ The block is four hardened slice partitions (`sbm_slice`, four banks and a combi
 ![routed slice](runs/route_slice.png)
 
 The picture is the routed slice of run r18, with its routing and supply layers: the four banks in two columns under their M5 and M6 grid, and the logic column between them with its pins on the north edge.
-The routed top of run r21, before its ECO, is in `runs/route_top.png` (M2 to M7, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. Its clock tree is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice1` holds only a few cells, no cell stands where it meets the first channel, and the top logic fills the column and the west half of the strip under the notch.
+The routed top of run r22, before its ECO, is in `runs/route_top.png` (M2 to M7, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. Its clock tree is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice1` holds only a few cells, no cell stands where it meets the first channel, and the top logic fills the column and the west half of the strip under the notch.
 
 ## Status
 
