@@ -188,7 +188,7 @@ The skew across the hierarchy fell from 167.6 ps (run r13) to 108.6 ps at SS; bo
 Flat timing and sign-off's timing of the top with the slice views agree: setup -28.7 ps both, hold at FF -34.5 ps flat and -36.0 ps with views, and across the boundary -15.5 ps flat against -13.8 ps in OpenROAD with the views.
 The misses are the ECO's work, which this database does not have.
 
-The routed top before its ECO was drawn in ``route_top.png`` (``flow/scripts/gds_picture.py``, M2 to M7; that file now holds run r22's), and its clock tree in ``clock_top.png`` (``scripts/clock_picture.py`` on the same database): the trunk climbs the first channel from the south-edge port to the root at the junction, and the branches run to the four slice pins, the one to ``u_slice0`` along the spine.
+The routed top before its ECO was drawn in ``route_top.png`` (``flow/scripts/gds_picture.py``, M2 to M7; that file now holds run r22's), and its clock tree in ``clock_top.png`` (``scripts/clock_picture.py`` on the same database; that file now holds run r22's as well): the trunk climbs the first channel from the south-edge port to the root at the junction, and the branches run to the four slice pins, the one to ``u_slice0`` along the spine.
 
 Second ECO attempt
 ------------------
