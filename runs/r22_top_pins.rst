@@ -152,4 +152,4 @@ The ECO now answers a stop by taking out every signal and clock wire of the lega
 Run r22 therefore has no ECO database, fill, GDS or sign-off, and its figures are those of its global route, its detailed route and the ECO's repair before the reroute.
 
 The routed top before its ECO, filled and streamed from ``route.odb`` in a scratch copy, is in ``route_top.png`` (``flow/scripts/gds_picture.py``, M2 to M7).
-Its clock tree, from ``route.odb``, is in ``clock_top.png`` (``scripts/clock_picture.py``); the long strokes from the junction to the north strip and to the east end of the strip under the notch are the nets that feed the copied and moved clock gates.
+Its clock tree, from ``route.odb``, is in ``clock_top.png`` (``scripts/clock_picture.py``).
