@@ -153,3 +153,31 @@ Run r22 therefore has no ECO database, fill, GDS or sign-off, and its figures ar
 
 The routed top before its ECO, filled and streamed from ``route.odb`` in a scratch copy, is in ``route_top.png`` (``flow/scripts/gds_picture.py``, M2 to M7).
 Its clock tree, from ``route.odb``, is in ``clock_top.png`` (``scripts/clock_picture.py``).
+
+Partial sign-off of the routed database before the ECO
+------------------------------------------------------
+
+As for run r21, the routed database was filled and streamed without its ECO in a scratch copy (``route.odb`` in place of ``eco.odb``, not committed), and ``signoff run signoff/sbm_top.toml --only clocks,electrical,slack,routing`` was run on it.
+This is a diagnosis, not a sign-off: the database has none of the ECO's repairs.
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 79 pins over; worst wire17117/A 0.6263 ns (at most 0.32)      (run r21: 99)
+   FAIL  slack        30 of 36 items passed
+         output_setup/func/SS: -0.008874 ns, hc_cmd_ready$_SDFF_PP0_/QN to scan_out[4]; 1 of 378 endpoints miss
+         setup/func/SS: -0.019403 ns, u_slice0/comb_done[3] to translate_ready$_SDFF_PP0_/D; 4 of 21618 endpoints miss
+         hold/func/FF: -0.030155 ns, u_slice2/res_llr[160] to u_gather.g_slice[2].g_slot[1].llr_q[160]$_DFFE_PN_/D; 673 of 21620 endpoints miss
+
+``scripts/clock_skew.tcl`` on the same database, with the slice's sign-off files of run r18:
+
+::
+
+   ok clock skew, sbm_slice, SS: 67.0 ps over 7798 registers (limit 80 ps)
+   ok clock skew, hierarchy, SS: 98.0 ps over 41191 registers (limit 100 ps), earliest u_slice2/g_port[3].u_port.u_llr_queue.entry[886]$_DFFE_PP_/CLK, latest ingress_process[5]$_DFFE_PP_/CLK
+   ok clock skew, sbm_slice, FF: 55.3 ps over 7798 registers (limit 80 ps)
+   ok clock skew, hierarchy, FF: 85.5 ps over 41191 registers (limit 100 ps), earliest u_slice1/g_port[3].u_port.u_llr_queue.entry[886]$_DFFE_PP_/CLK, latest req_llr[25]$_DFF_P_/CLK
+
+The skew across the hierarchy is within 100 ps at both corners (run r21: 108.6 ps and 101.1 ps), and the ECO changes no clock net, so the figure stands for the patched database as well.
+The margin at SS is 2 ps; the latest register, ``ingress_process[5]``, already stood 56.8 ps past the balance's target at the tree.
+The setup miss is at the slice boundary, and the output budget on ``scan_out[4]`` is new against run r21; both are for the ECO's sizing, which read +9.1 ps on all endpoints before its reroute.

@@ -34,7 +34,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since 
 | flat timing across the hierarchy | closed | setup -28.7 ps (func SS, -15.5 ps across the boundary), hold -34.5 ps (FF), missed before the ECO; flat and view-based timing agree within 2 ps (run r13: -115.5 ps across the boundary, hidden by its views) | r21 before its ECO, `scripts/flat_timing.tcl`; `runs/views_vs_flat.rst` |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.94% in run r13, missed, and 1.64% of VDD and 1.68% of VSS in run r21 before its ECO (partial sign-off), within 1.7% | r18 and r13 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r21 partial sign-off |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
-| clock skew across the hierarchy | 100 ps or less | 108.6 ps at SS, 101.1 ps at FF, missed (run r13: 167.6 and 107.1); not yet measured on run r22 | r21 before its ECO, `scripts/clock_skew.tcl` |
+| clock skew across the hierarchy | 100 ps or less | 98.0 ps at SS, 85.5 ps at FF, met (run r21: 108.6 and 101.1; run r13: 167.6 and 107.1) | r22 routed, filled without its ECO (which leaves the clock as it is), `scripts/clock_skew.tcl` |
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 37.1 ps, met before its ECO | r18 sign-off; r21 partial sign-off |
 | SLVT share | 25% of cells or less | 0.0% of 272,994 cells in the whole design | r13, `make own-checks` |
 | slice utilization | 53% within 2 points | 54% placed, 56.1% routed, missed (57.8% in r16) | r18, `utilization.tcl` |
@@ -57,7 +57,7 @@ The top's sign-off figures come from run r13 (scripts of commit 66bfce8 from the
 ## Open items
 
 - **Top closure** (runs r19 to r22, `runs/r19_top_tree.rst`, `runs/r21_top_retimed.rst`, `runs/r22_top_pins.rst`): the ECO's detailed route stopped with DRT-1231 in its third pass five times, three times in run r21 and twice in run r22, each time on a register's scan input (`SDFHx1` `SI`), also after routing that pin's nets anew and after moving its cell a site. The next ECO routes the whole legalized block again on its guides after such a stop (commit cadd6d9, about two hours at the top). Run r22 routes with 23 violations: spacing at six south-edge pins that the strap check moved to the slices' edges (the check now keeps them clear of the slices and spreads a crowded channel's pins again over the tracks clear of the straps, not yet through a route) and M6 shorts on the spine side of `u_slice3`'s east edge. The sign-off misses of run r13 stay in `signoff/pending` until a top is signed off. The branch of the tree to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows; it reads 148 ps of slew at global route in run r22 (92 ps in run r21, with the trunk rule at double width), which sign-off does not count as a clock pin. The fix planned for the next slice build is its clock pin on the east edge near the northeast corner, beside the rows of the first channel, with the narrow buses that the architecture's revision moves there.
-- **Hierarchy skew and flat timing**: the skew is 108.6 ps at SS and 101.1 ps at FF against 100 ps on run r21's routed database (run r13: 167.6 ps). Both ends were registers of one clock gate, two of them 150 um from the rest on a leaf behind a 182 um net; run r22 puts such registers behind a copy of their gate, and the top's late arrivals at global route span 83.3 ps against 91.0 ps in run r21. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
+- **Hierarchy skew and flat timing**: run r22 puts registers far from their clock gate behind a copy of it, and its routed database, filled without the ECO, reads 98.0 ps of skew at SS and 85.5 ps at FF across the hierarchy, within 100 ps (run r21: 108.6 ps and 101.1 ps, both ends on one gate's registers). The margin at SS is 2 ps, and the latest register, `ingress_process[5]`, stood 57 ps past the balance's target already at the tree. Flat timing on the same database reads -28.7 ps of setup and -34.5 ps of hold at FF, as sign-off's timing with the slice views does, and waits for the ECO.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). Stitching the chains by clock leaf took the hold cells from 10,613 to 5,585; of those left, 722 stand in front of SRAM pins and 4,121 further up in functional cones. Freeing the HB delay cells for hold repair reached 55% at the tree but left setup at -140.2 ps, so it was not taken. Two attempts so far.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. It closes when the top's detailed route ends clean there and the spine nets meet timing.
 - **Mutants.** The survivors of both levels and why they survive are in `doc/verification.rst`. The slice's maintenance-credit mutant is now caught by `test=contention`; the top's mutants and coverage, run again at commit 57ef311 with that test, catch 28 of 30 and 16 of 20 in control logic.
