@@ -162,6 +162,7 @@ This is a diagnosis, not a sign-off: the database has none of the ECO's repairs.
 
 ::
 
+   PASS  clocks       16 of 16 items passed
    OPEN  electrical   7 of 13 items passed
          slew/func/SS: 79 pins over; worst wire17117/A 0.6263 ns (at most 0.32)      (run r21: 99)
    FAIL  slack        30 of 36 items passed

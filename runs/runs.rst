@@ -557,3 +557,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - not reached
      -
      - r22_top_pins.rst
+   * - r22
+     - top
+     - partial sign-off (clocks, electrical, slack, routing) of the routed database filled without the ECO; clocks pass, 79 slew pins, hierarchy skew 98.0 ps at SS and 85.5 ps at FF
+     - -19.4 ps (sign-off)
+     - -0.04 ns
+     - -30.2 ps at FF (sign-off)
+     -
+     -
+     -
+     - r22_top_pins.rst
