@@ -7,7 +7,7 @@ The block is four hardened slice partitions (`sbm_slice`, four banks and a combi
 ![routed slice](runs/route_slice.png)
 
 The picture is the routed slice of run r18, with its routing and supply layers: the four banks in two columns under their M5 and M6 grid, and the logic column between them with its pins on the north edge.
-The routed top of run r22, before its ECO, is in `runs/route_top.png` (M2 to M7, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. Its clock tree is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice1` holds only a few cells, no cell stands where it meets the first channel, and the top logic fills the column and the west half of the strip under the notch.
+The routed top of run r22, before its ECO, is in `runs/route_top.png` (M2 to M7, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. Its clock tree, from the same run, is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`: the spine between `u_slice0` and `u_slice1` holds only a few cells, no cell stands where it meets the first channel, and the top logic fills the column and the west half of the strip under the notch.
 
 ## Status
 
@@ -15,7 +15,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 The slice of run r18 (`runs/r18_slice_restitch.rst`), whose scan chains are stitched by clock leaf after the tree, is routed to GDS, and its whole `signoff run` ends **SIGNOFF PASS** with 29 groups (`runs/signoff_slice.rst`).
 The top is rebuilt on that slice in run r21 (`runs/r21_top_retimed.rst`): the allocator now registers the slices' `zero_written` bits before it counts them (the one RTL change since the freeze, with run r20's -67.4 ps as its reason), the top's clock tree has its own trunk, root and branches with leaf buffers among their registers, and the ECO sizes cells on setup-short paths and puts hold buffers on short branches.
 Run r21's ECO stopped three times with DRT-1231 on the same scan input, so run r21 has no ECO database; a partial sign-off of its routed database without the ECO passes IR (1.64% of VDD against 1.7%) and clock slew (50.9 ps at TT against 60 ps) and showed 99 slew pins, 27 shorts at edge pins and rectangle-only markers on the clock trunk.
-Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute.
+Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute. Filled without its ECO, which leaves the clock as it is, its routed database passes the clocks group of sign-off and reads 98.0 ps of skew across the hierarchy at SS and 85.5 ps at FF, within 100 ps.
 Run r22's ECO route stopped twice in its third pass with DRT-1231, on the scan inputs of two registers, the second time with the first one moved a site; the router raises it when a pin crosses the edge of a worker's box with its access points outside it, and the full routes of runs r21 and r22 never stopped so. The ECO now answers such a stop by routing the whole legalized block again on its guides (commit cadd6d9), which has not been run yet. Run r22 has no ECO database or sign-off, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
 Release 1.0 has not been made, because the top is not signed off.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
