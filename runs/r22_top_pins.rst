@@ -170,7 +170,13 @@ This is a diagnosis, not a sign-off: the database has none of the ECO's repairs.
          setup/func/SS: -0.019403 ns, u_slice0/comb_done[3] to translate_ready$_SDFF_PP0_/D; 4 of 21618 endpoints miss
          hold/func/FF: -0.030155 ns, u_slice2/res_llr[160] to u_gather.g_slice[2].g_slot[1].llr_q[160]$_DFFE_PN_/D; 673 of 21620 endpoints miss
 
-``scripts/clock_skew.tcl`` on the same database, with the slice's sign-off files of run r18:
+   OPEN  routing      4 of 10 items passed
+         shorts: 5 shorts: VSS to res_llr[254] on V6 at 127.376 201.040 um, VSS to net16950 on V6 at 127.376 271.312 um, ... (run r21: 27)
+         Metal_Spacing on M2, M4, M5 and M6 at the south pins by the slices' edges (apb_pwdata[1] and inst:u_slice1 at 139.116 0.492 um, ...)
+
+The routing check finds no rectangle-only marker on the clock nets and nothing at the ``dm_`` pins; its five shorts are the V6 vias of the M6 shorts at ``u_slice3``'s east edge.
+
+``scripts/clock_skew.tcl`` and ``scripts/flat_timing.tcl`` on the same database, with the slice's sign-off files of run r18:
 
 ::
 
@@ -179,6 +185,10 @@ This is a diagnosis, not a sign-off: the database has none of the ECO's repairs.
    ok clock skew, sbm_slice, FF: 55.3 ps over 7798 registers (limit 80 ps)
    ok clock skew, hierarchy, FF: 85.5 ps over 41191 registers (limit 100 ps), earliest u_slice1/g_port[3].u_port.u_llr_queue.entry[886]$_DFFE_PP_/CLK, latest req_llr[25]$_DFF_P_/CLK
 
+   FAIL setup, func, SS: WNS -23.2 ps, TNS -70.9 ps, worst across the slice boundary -20.3 ps from u_slice0/comb_done[3]$_SDFF_PP0_/QN to translate_ready$_SDFF_PP0_/D
+   FAIL hold, func, FF: WNS -30.5 ps, TNS -5882.3 ps, worst across the slice boundary -30.5 ps from u_slice2/res_llr[160]$_DFF_P_/QN to u_gather.g_slice[2].g_slot[1].llr_q[160]$_DFFE_PN_/D
+
 The skew across the hierarchy is within 100 ps at both corners (run r21: 108.6 ps and 101.1 ps), and the ECO changes no clock net, so the figure stands for the patched database as well.
 The margin at SS is 2 ps; the latest register, ``ingress_process[5]``, already stood 56.8 ps past the balance's target at the tree.
+Flat timing agrees with sign-off's timing on the slice views within 4 ps (setup -23.2 ps flat against -19.4 ps, hold -30.5 ps against -30.2 ps).
 The setup miss is at the slice boundary, and the output budget on ``scan_out[4]`` is new against run r21; both are for the ECO's sizing, which read +9.1 ps on all endpoints before its reroute.

@@ -15,7 +15,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 The slice of run r18 (`runs/r18_slice_restitch.rst`), whose scan chains are stitched by clock leaf after the tree, is routed to GDS, and its whole `signoff run` ends **SIGNOFF PASS** with 29 groups (`runs/signoff_slice.rst`).
 The top is rebuilt on that slice in run r21 (`runs/r21_top_retimed.rst`): the allocator now registers the slices' `zero_written` bits before it counts them (the one RTL change since the freeze, with run r20's -67.4 ps as its reason), the top's clock tree has its own trunk, root and branches with leaf buffers among their registers, and the ECO sizes cells on setup-short paths and puts hold buffers on short branches.
 Run r21's ECO stopped three times with DRT-1231 on the same scan input, so run r21 has no ECO database; a partial sign-off of its routed database without the ECO passes IR (1.64% of VDD against 1.7%) and clock slew (50.9 ps at TT against 60 ps) and showed 99 slew pins, 27 shorts at edge pins and rectangle-only markers on the clock trunk.
-Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute. Filled without its ECO, which leaves the clock as it is, its routed database passes the clocks group of sign-off and reads 98.0 ps of skew across the hierarchy at SS and 85.5 ps at FF, within 100 ps.
+Run r22 (`runs/r22_top_pins.rst`) builds the top again with the pins moved clear of the straps, copies of clock gates for far registers and the trunk rule at double spacing only: it reads +5.3 ps of setup at global route, ends its detailed route with 23 violations (run r21: 78), none at the `dm_` pins or on the clock nets, and reads -19.4 ps of setup and -30.2 ps of hold on its routed wires, and +9.1 ps and +8.0 ps after its ECO's slew, setup and hold repair, before the ECO's reroute. Filled without its ECO, which leaves the clock as it is, its routed database passes the clocks group of sign-off, has 5 shorts at `u_slice3`'s east edge (run r21: 27) and no rectangle-only marker, and reads 98.0 ps of skew across the hierarchy at SS and 85.5 ps at FF, within 100 ps; flat timing reads -23.2 ps of setup and -30.5 ps of hold, within 4 ps of sign-off's timing on the slice views.
 Run r22's ECO route stopped twice in its third pass with DRT-1231, on the scan inputs of two registers, the second time with the first one moved a site; the router raises it when a pin crosses the edge of a worker's box with its access points outside it, and the full routes of runs r21 and r22 never stopped so. The ECO now answers such a stop by routing the whole legalized block again on its guides (commit cadd6d9), which has not been run yet. Run r22 has no ECO database or sign-off, so the routed top of record is still run r13, built on the slice of run r10, whose whole `signoff run` ends SIGNOFF FAIL with 18 groups passed (`runs/signoff_top.rst`).
 Release 1.0 has not been made, because the top is not signed off.
 The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
@@ -31,7 +31,7 @@ The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since 
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off |
 | setup and hold, top | closed | setup -64.4 ps (func SS), hold -18.2 ps (FF), missed; run r22 -19.4 ps and -30.2 ps on its routed wires, +9.1 ps and +8.0 ps after the ECO's repair, before its reroute (OpenROAD, extracted wires) | r13 sign-off; r22 ECO |
-| flat timing across the hierarchy | closed | setup -28.7 ps (func SS, -15.5 ps across the boundary), hold -34.5 ps (FF), missed before the ECO; flat and view-based timing agree within 2 ps (run r13: -115.5 ps across the boundary, hidden by its views) | r21 before its ECO, `scripts/flat_timing.tcl`; `runs/views_vs_flat.rst` |
+| flat timing across the hierarchy | closed | setup -23.2 ps (func SS, -20.3 ps across the boundary), hold -30.5 ps (FF), missed before the ECO; flat and view-based timing agree within 4 ps (run r13: -115.5 ps across the boundary, hidden by its views) | r22 before its ECO, `scripts/flat_timing.tcl`; `runs/views_vs_flat.rst` |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.94% in run r13, missed, and 1.64% of VDD and 1.68% of VSS in run r21 before its ECO (partial sign-off), within 1.7% | r18 and r13 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r21 partial sign-off |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
 | clock skew across the hierarchy | 100 ps or less | 98.0 ps at SS, 85.5 ps at FF, met (run r21: 108.6 and 101.1; run r13: 167.6 and 107.1) | r22 routed, filled without its ECO (which leaves the clock as it is), `scripts/clock_skew.tcl` |
