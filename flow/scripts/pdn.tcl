@@ -260,6 +260,36 @@ if {$level eq "sbm_top"} {
   puts "pdn: $stayed pins left beside a strap"
 }
 
+# M7 along the slices' edges
+# A slice's M6 supply straps run to its east and west edges, where its obstruction ends,
+# with nothing of it above M6. The detailed route of run r22 dropped vias from M7 onto M6
+# on the last tracks inside u_slice3's east edge and on the track beside u_slice1's west
+# edge, and left 11 M6 shorts against the slice's straps. M7 is closed over a strip 1 um
+# wide inside each slice edge that faces the spine or another block, and over the track
+# on that edge. The global router already takes M7 over a slice as blocked.
+if {$level eq "sbm_top"} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set die [[block] getDieArea]
+  set strips 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sbm_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] > [$die xMin]} {
+      odb::dbObstruction_create [block] $m7 [expr {[$box xMin] - [dbu 0.01]}] [$box yMin] \
+        [expr {[$box xMin] + [dbu 1.0]}] [$box yMax]
+      incr strips
+    }
+    if {[$box xMax] < [$die xMax]} {
+      odb::dbObstruction_create [block] $m7 [expr {[$box xMax] - [dbu 1.0]}] [$box yMin] \
+        [expr {[$box xMax] + [dbu 0.01]}] [$box yMax]
+      incr strips
+    }
+  }
+  puts "pdn: M7 closed along $strips slice edges"
+}
+
 # bump array
 # Bumps sit on a square lattice from the block origin, VDD on even columns and VSS on
 # odd ones, and those over the die belong to the block. Each feeds the M9 straps of its
