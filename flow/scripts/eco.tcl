@@ -286,11 +286,20 @@ write_db [file join $build eco_place.odb]
 # the scan inputs of three registers in runs r21 and r22, on nets routed anew as well as
 # on old ones and again after the cell was moved one site, while the full routes of both
 # runs never stopped so. After such a stop the next attempt takes out every signal wire
-# and routes the whole block again on the global route's guides.
+# and routes the whole block again on the global route's guides. The top's incremental
+# attempts stopped so each of the five times they ran, so at the top the first attempt
+# already routes the whole block on its guides, and there is no second.
 set retry_file [file join $build eco_retry_nets.txt]
 file delete -force $retry_file
+set attempts 2
+if {$level eq "sbm_top"} {
+  set file [open $retry_file w]
+  puts $file "*"
+  close $file
+  set attempts 1
+}
 set route_script [file join [file dirname [info script]] eco_route.tcl]
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set log [file join $build eco_route_$attempt.log]
   set failed [catch {
     exec openroad -exit -no_init -threads $::env(ROUTE_THREADS) -log $log $route_script >@ stdout 2>@ stderr
@@ -310,5 +319,5 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   close $file
 }
 if {$failed} {
-  error "the detailed route stopped in both attempts"
+  error "the detailed route stopped in each of $attempts attempts"
 }

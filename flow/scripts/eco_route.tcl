@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage eco_place
 source [file join [file dirname [info script]] net_names.tcl]
 
-# every signal wire, after an earlier attempt stopped
+# every signal wire, at the top or after an earlier attempt stopped (eco.tcl)
 set retry_file [file join $build eco_retry_nets.txt]
 if {[file exists $retry_file]} {
   set count 0
@@ -13,7 +13,7 @@ if {[file exists $retry_file]} {
       incr count
     }
   }
-  puts "eco: $count nets routed again from their guides after an earlier attempt"
+  puts "eco: $count nets routed again from their guides"
 }
 
 # detailed route
