@@ -17,12 +17,14 @@ if {[file exists $retry_file]} {
 }
 
 # detailed route
-# The top's route stops after six passes (route.tcl), and the patch's route carries on
-# from there for at most twenty more; what is left goes to sign-off's routing check.
+# The top routes the whole block again and stops after nine passes: in run r22 this route
+# went from 23,638 violations to 31 in five passes and to 17 in the seventh, and stayed at
+# 17 through the twelfth, as the full route had stayed at 23 from its fifth pass on. What
+# is left goes to sign-off's routing check.
 set_thread_count $::env(ROUTE_THREADS)
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set passes [expr {$level eq "sbm_top" ? 20 : 64}]
+set passes [expr {$level eq "sbm_top" ? 8 : 64}]
 detailed_route -output_drc [file join $build eco_drc.rpt] -droute_end_iter $passes -verbose 1
 set violations [detailed_route_num_drvs]
 write_db [file join $build eco.odb]
