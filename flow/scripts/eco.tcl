@@ -79,7 +79,67 @@ foreach term [[block] getBTerms] {
 # The routed wires of run r21 left 99 pins over the slew limit at SS, nearly all at the
 # inputs of the long-wire buffers that repair put in at global route. Repair here works
 # on the extracted wires of the nets that it does not change.
+set before_repair [dict create]
+foreach inst [[block] getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair puts a net's buffers on its Steiner tree, which runs straight over the slices and
+# the notch, where no cell may stand. In run r22 the legalizer moved three such BUFx2 more
+# than 100 um, to the north edge of u_slice3, from where each drove 245 to 291 um of wire
+# around the slice: 613 ps of slew and -71.6 ps of setup after the ECO's route. A buffer
+# that stands off the rows or over a block is taken out again, and its net keeps the
+# routed wire that it had.
+set block_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_boxes [$inst getBBox]
+  }
+}
+set row_boxes [lmap row [[block] getRows] {$row getBBox}]
+proc holds_point {boxes x y} {
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set misplaced {}
+set merged_nets {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[holds_point $block_boxes $x $y] || ![holds_point $row_boxes $x $y]} {
+    lappend misplaced [$inst getName]
+  }
+}
+if {[llength $misplaced] > 0} {
+  puts "eco: [llength $misplaced] repair buffers off the rows or over a block taken out: [join $misplaced {, }]"
+  set kept_nets {}
+  foreach name $misplaced {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend kept_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  remove_buffers [get_cells $misplaced]
+  # The net that stays gets its wire routed again with the other touched nets.
+  foreach name [lsort -unique $kept_nets] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL"} {
+      lappend merged_nets $net
+    }
+  }
+} else {
+  puts "eco: no repair buffer off the rows or over a block"
+}
 report_worst_slack -max
 
 # setup
@@ -252,7 +312,7 @@ set changed_nets {}
 foreach inst $added {
   lappend changed_nets {*}[nearby_nets $inst]
 }
-set changed_nets [lsort -unique $changed_nets]
+set changed_nets [lsort -unique [concat $changed_nets $merged_nets]]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
