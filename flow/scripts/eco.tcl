@@ -86,25 +86,23 @@ foreach inst [[block] getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair puts a net's buffers on its Steiner tree, which runs straight over the slices and
-# the notch, where no cell may stand. In run r22 the legalizer moved three such BUFx2 more
-# than 100 um, to the north edge of u_slice3, from where each drove 245 to 291 um of wire
-# around the slice: 613 ps of slew and -71.6 ps of setup after the ECO's route. A buffer
-# that stands off the rows or over a block is taken out again, and its net keeps the
-# routed wire that it had.
-set block_boxes {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend block_boxes [$inst getBBox]
-  }
-}
+# the spine, where no row stands. In run r22 the legalizer moved three such BUFx2 more than
+# 100 um, to the north edge of u_slice3, from where each drove 245 to 291 um of wire round
+# the slice: 613 ps of slew and -71.6 ps of setup after the ECO's route. A buffer that
+# stands more than 10 um from every row is taken out again, and its net is routed as it
+# was.
 set row_boxes [lmap row [[block] getRows] {$row getBBox}]
-proc holds_point {boxes x y} {
+proc row_distance {boxes x y} {
+  set best -1
   foreach box $boxes {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {$dx + $dy}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
     }
   }
-  return 0
+  return $best
 }
 set misplaced {}
 set merged_nets {}
@@ -115,12 +113,12 @@ foreach inst [[block] getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[holds_point $block_boxes $x $y] || ![holds_point $row_boxes $x $y]} {
+  if {[row_distance $row_boxes $x $y] > [dbu 10.0]} {
     lappend misplaced [$inst getName]
   }
 }
 if {[llength $misplaced] > 0} {
-  puts "eco: [llength $misplaced] repair buffers off the rows or over a block taken out: [join $misplaced {, }]"
+  puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows taken out: [join $misplaced {, }]"
   set kept_nets {}
   foreach name $misplaced {
     foreach iterm [[[block] findInst $name] getITerms] {
@@ -129,7 +127,8 @@ if {[llength $misplaced] > 0} {
       }
     }
   }
-  remove_buffers [get_cells $misplaced]
+  # remove_buffers with an empty or unmatched argument takes out every buffer.
+  remove_buffers {*}$misplaced
   # The net that stays gets its wire routed again with the other touched nets.
   foreach name [lsort -unique $kept_nets] {
     set net [[block] findNet $name]
@@ -138,7 +137,7 @@ if {[llength $misplaced] > 0} {
     }
   }
 } else {
-  puts "eco: no repair buffer off the rows or over a block"
+  puts "eco: no repair buffer more than 10 um from the rows"
 }
 report_worst_slack -max
 
