@@ -192,3 +192,71 @@ The skew across the hierarchy is within 100 ps at both corners (run r21: 108.6 p
 The margin at SS is 2 ps; the latest register, ``ingress_process[5]``, already stood 56.8 ps past the balance's target at the tree.
 Flat timing agrees with sign-off's timing on the slice views within 4 ps (setup -23.2 ps flat against -19.4 ps, hold -30.5 ps against -30.2 ps).
 The setup miss is at the slice boundary, and the output budget on ``scan_out[4]`` is new against run r21; both are for the ECO's sizing, which read +9.1 ps on all endpoints before its reroute.
+
+The ECO routed on the whole block
+---------------------------------
+
+After the stops above, the legalized database of the ECO's first attempt (the ECO's own output, without the register moved by hand) was routed again as a whole block on its guides, with ``eco_route.tcl`` of commit 5fffa19 and seven threads, while run r23 used the other eight cores.
+Every signal and clock wire was taken out first:
+
+::
+
+   eco: 47459 nets routed again from their guides after an earlier attempt
+   [INFO DRT-0199]   Number of violations = 23638.   pass 1, 44 minutes
+   [INFO DRT-0199]   Number of violations = 3112.    pass 2, 54 minutes
+   [INFO DRT-0199]   Number of violations = 2118.
+   [INFO DRT-0199]   Number of violations = 121.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 17.      passes 7 to 12 at 17
+   ...
+   [INFO DRT-0199]   Number of violations = 12.      pass 17, 3 h 6 min in all
+   worst slack max -71.61
+   worst slack min -0.64
+   eco: 12 routing violations remain after the patch
+
+The route did not stop with DRT-1231, so the ECO now routes the whole block from its first attempt at the top (commit 5fffa19), and stops after nine passes, since passes 7 to 17 took the count only from 17 to 12 (commit f2fd9ae).
+The twelve left are the M6 shorts at ``u_slice3``'s and ``u_slice0``'s east edges and three M2 and M3 markers at the spine's ends.
+
+The setup miss came from the ECO's own slew repair.
+Three of its BUFx2 had been put on Steiner trees straight over ``u_slice3``; the legalizer moved each more than 100 um to the slice's north edge, from where it drove the whole way round the slice:
+
+::
+
+   net17189   wire17195 (BUFx2 at 74.8, 358.3 um) to wire12437/A (129.7, 210.1 um)   265.8 um routed, 612.7 ps slew at SS
+   net17245   wire17251 (BUFx2 at 72.5, 358.6 um) to wire17120/A (141.4, 176.0 um)   291.5 um routed, 539.2 ps
+   net17192   wire17198 (BUFx2 at 57.6, 359.1 um) to wire12426/A (129.7, 244.1 um)   244.9 um routed, 497.5 ps
+
+The ECO now takes out each repair buffer that stands more than 10 um from every row before it legalizes (commits 4d930a1 and 8a17bff); the rows are cut round the slices and the memories, and the spine has none.
+
+Fill and GDS were made from this database with ``finish.tcl`` and ``gds.py`` as ``make`` runs them, and ``signoff run signoff/sbm_top.toml`` ran on it with every group but drc and the groups that the RTL decides (lock, design, bench, coverage, mutants, gatesim, rtl, sdc, constrained, exceptions), in a folder of its own:
+
+::
+
+   PASS  size, placement, structure, crossings, grid, equiv, parasitics, corners, power, macros
+   OPEN  electrical   slew/func/SS: 27 pins over; worst wire12437/A 0.6127 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.071606 ns, u_slice0/comb_done[3] to translate_ready$_SDFF_PP0_/D; 3 of 21618 endpoints miss
+                      pending/hold/*: nothing fails under the pending row sbm_top:slack:hold/*: remove the row
+   OPEN  lvs          shorts: 4 shorts: VDD to net17071 to net9323, _36208_ to net11669, ctl_maint_src[2] to res_llr[895], req_llr[99] to res_llr[186]
+   FAIL  ir           drop/VDD: 1.7407 % (at most 1.7), 12.2 mV at u_control.u_tables.u_owner_table.u_macro (198.418, 304.128)
+   FAIL  clocks       port_skew/func/SS/clk: 0.05249 ns (at most 0.04715), ingress_process[5]$_DFFE_PP_/CLK at 0.6928, mean 0.6403; 9 of 964 port registers over
+   OPEN  routing      shorts: 5 shorts: _36208_ to net11669 on M2 at 202.725 207.171 um, ctl_maint_src[2] to res_llr[895] on M3 at 127.593 355.860 um, ...
+   OPEN  levels       sbm_slice: build/signoff/sbm_slice/report.json says PASS, but changed since: rtl/sbm_allocator.sv
+
+Hold is met at every corner in both modes (+0.5 ps at FF, +17.5 ps at SS), so the ECO's 2,042 cells held once routed.
+Clock slew is 47.9 ps at TT against 60 ps.
+The drop at the owner table's supply node is 1.74% of VDD against 1.7% (run r21 before its ECO: 1.64%).
+``levels`` asks for the slice's sign-off to be run again, because the allocator's file changed after run r18's sign-off, though the slice does not contain it.
+
+The own checks on the same database, with the sign-off's netlist and parasitics:
+
+::
+
+   FAIL clock skew, hierarchy, SS: 107.1 ps over 41191 registers (limit 100 ps), earliest u_slice2/g_port[3].u_port.u_llr_queue.entry[886]$_DFFE_PP_/CLK, latest ingress_process[5]$_DFFE_PP_/CLK
+   ok clock skew, hierarchy, FF: 89.5 ps over 41191 registers (limit 100 ps)
+   FAIL setup, func, SS: WNS -72.5 ps, worst across the slice boundary -72.5 ps from u_slice0/comb_done[3]$_SDFF_PP0_/QN to translate_ready$_SDFF_PP0_/D
+   FAIL hold, func, FF: WNS -12.9 ps, TNS -2093.4 ps, worst across the slice boundary 4.6 ps
+        worst dm_tdata[191] (input, clock at 362.5 ps) to u_ingress.skid_beat[191]$_DFF_P_/D (clock at 442.2 ps)
+
+Routing the clock nets again in the ECO took the skew across the hierarchy from 98.0 ps to 107.1 ps at SS; the latest register is again ``ingress_process[5]``.
+Flat hold misses at the ``dm_`` input registers, whose clocks arrive 80 ps after the mean of the port registers that sets the input budget; sign-off's timing on the slice views reads those paths with +0.5 ps, and its port-skew check fails on the same registers.

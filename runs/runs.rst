@@ -567,3 +567,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      -
      -
      - r22_top_pins.rst
+   * - r22
+     - top
+     - ECO's legalized database routed as a whole block on its guides (17 passes, 3 h 6 min, seven threads), fill, GDS, sign-off without drc and the RTL groups; hold met, setup missed by three BUFx2 of the ECO's slew repair legalized 100 um away, hierarchy skew 107.1 ps at SS after the clock nets were routed again
+     - -71.6 ps (sign-off)
+     - -0.12 ns
+     - +0.5 ps at FF (sign-off)
+     -
+     - 12 router violations
+     -
+     - r22_top_pins.rst
+   * - r23
+     - top
+     - power grid to detailed route with M7 closed along the slice edges and the south channel's pins spread over the clear tracks; target of the balance 782.8 ps (page-map gate)
+     - 0.0 ps at global route
+     -
+     - -24.4 ps at global route
+     -
+     - 2 router violations
+     - 97,989 um2 at global route
+     - r23_top_edges.rst
