@@ -82,6 +82,20 @@ The slice's IR check fed only at the top's M7 straps passed at the three alignme
 The slice's utilization is 56.1% against 53% within 2 points (missed, see ``signoff/pending``).
 The hierarchy skew and flat timing need the routed top built on this slice and are recorded with it.
 
+Sign-off again at commit 8a17bff
+--------------------------------
+
+The top's ``levels`` check refuses a slice report older than any RTL file that the slice's design lists: run r22's top read "report.json says PASS, but changed since: rtl/sbm_allocator.sv", the allocator change of commit 57ef311.
+The same routed slice of run r18, unchanged, therefore went through a whole ``signoff run signoff/sbm_slice.toml -j 4`` again, in a checkout of commit 8a17bff, beside run r23's ECO route.
+It took 43 minutes and ends SIGNOFF PASS with 29 groups, with the same figures (setup +12.2 ps, hold +6.7 ps, 27 of 30 mutants, 22 of 22 gate-level runs):
+
+::
+
+   PASS  drc          3 of 3 items passed, 2398 s
+   PASS  mutants      2 of 2 items passed, 2546 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Earlier runs
 ------------
 
