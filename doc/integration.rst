@@ -254,7 +254,7 @@ The check reads the merged GDS with KLayout and prints its cell and layer counts
      - contents
      - rests on
    * - ``sbm_top/sbm_top.gds``
-     - routed top with the four slices merged (161 cells and 45 layers with shapes for the top of run r13 with the slice of run r16)
+     - routed top with the four slices merged (169 cells and 45 layers with shapes for the top of run r23, after its ECO, with the slice of run r18; 161 and 45 for run r13 with the slice of run r16)
      - the top's DEF, the kit's cell GDS and the slice's GDS; the SRAM cells are empty, since the kit has no layout for them
    * - ``sbm_top/sbm_top.v``
      - final top netlist with scan, the slices as instances of ``sbm_slice``

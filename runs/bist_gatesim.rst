@@ -1,9 +1,31 @@
 Memory BIST on the final netlists
 =================================
 
-Memory BIST was simulated on the final netlist of the top of run r13 with four instances of the final slice netlist of run r16, started and read back over APB as software does it.
+Memory BIST was first simulated on the final netlist of the top of run r13 with four instances of the final slice netlist of run r16, started and read back over APB as software does it.
 The top of run r13 was built on the slice of run r10, whose interface is the same as that of run r16, so the pair elaborates without change.
 The testbench, models and script are those of commit 93eadf5 (``make bist-gatesim``, ``tb/bist/``), and the netlists were copies taken from the lead build before the run.
+
+Run r23
+-------
+
+``make bist-gatesim BIST_JOBS=2`` ran again on run r23's final netlists, the top after its ECO (``final.v``, SHA-256 ``585c351f577f``) with the slice of run r18 in all four instances (``f4a29d5eaa49``), at commit 8a17bff, beside run r23's sign-off:
+
+::
+
+   bist_gatesim: built in 55 s
+   bist_gatesim: 4 runs in 209 s, 2 at once
+     clean: BIST_STATUS 00000002
+     clean: BIST_FAIL 00000000
+   bist_gatesim: clean as required (pass), 100 s
+     bank: bist_gatesim: fault in bist_gatesim_tb.dut.u_slice2.g_port[1].u_port.u_sram.u_macro, row 37 bit 100 stuck at 1
+   bist_gatesim: bank as required (pass), 103 s
+     owner: bist_gatesim: fault in bist_gatesim_tb.dut.u_control.u_tables.u_owner_table.u_macro, row 200 bit 5 stuck at 0
+   bist_gatesim: owner as required (pass), 103 s
+     wrong_macro: ERROR BIST_FAIL 00010000, expected 00020000 at 2850.000 ns
+   bist_gatesim: wrong_macro as required (fail), 106 s
+   BIST GATESIM PASS: the clean netlists pass, and the bank, owner-table and page-map faults are reported at their own bits
+
+The sections below are the record of the first run, on the top of run r13.
 
 .. list-table::
    :header-rows: 1
