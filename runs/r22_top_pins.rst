@@ -218,8 +218,9 @@ Every signal and clock wire was taken out first:
 The route did not stop with DRT-1231, so the ECO now routes the whole block from its first attempt at the top (commit 5fffa19), and stops after nine passes, since passes 7 to 17 took the count only from 17 to 12 (commit f2fd9ae).
 The twelve left are the M6 shorts at ``u_slice3``'s and ``u_slice0``'s east edges and three M2 and M3 markers at the spine's ends.
 
-The setup miss came from the ECO's own slew repair.
-Three of its BUFx2 had been put on Steiner trees straight over ``u_slice3``; the legalizer moved each more than 100 um to the slice's north edge, from where it drove the whole way round the slice:
+The worst slew pins and the setup miss both come from the ECO's own slew repair, which buffers with BUFx2 on the wire that it estimates before the route.
+The worst setup path, ``u_slice0/comb_done[3]`` to ``translate_ready``, runs through ``wire17244``, one of those BUFx2, which drives 35 fF with 236 ps of slew at its output once routed (96 ps in the cell and 153 ps in the next).
+Three other BUFx2 had been put on Steiner trees straight over ``u_slice3``; the legalizer moved each more than 100 um to the slice's north edge, from where it drove the whole way round the slice:
 
 ::
 

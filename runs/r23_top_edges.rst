@@ -42,6 +42,7 @@ Timed on its extracted wires it read -71.6 ps of setup and -0.6 ps of hold, and 
    net17192   wire17198 (BUFx2, 57.6 359.1 um) -> wire12426/A (129.7 244.1 um)   244.9 um routed
 
 Each of these BUFx2 came from the ECO's slew repair, which puts a net's buffers on its Steiner tree; the tree ran straight over ``u_slice3``, and the legalizer moved the buffers more than 100 um to the slice's north edge, from where each drove the whole way round the slice.
+The worst setup path ran through another BUFx2 of the same repair, ``wire17244``, which drove 35 fF once routed.
 
 Figures
 -------

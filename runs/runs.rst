@@ -569,7 +569,7 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - r22_top_pins.rst
    * - r22
      - top
-     - ECO's legalized database routed as a whole block on its guides (17 passes, 3 h 6 min, seven threads), fill, GDS, sign-off without drc and the RTL groups; hold met, setup missed by three BUFx2 of the ECO's slew repair legalized 100 um away, hierarchy skew 107.1 ps at SS after the clock nets were routed again
+     - ECO's legalized database routed as a whole block on its guides (17 passes, 3 h 6 min, seven threads), fill, GDS, sign-off without drc and the RTL groups; hold met, setup and slew missed on BUFx2 of the ECO's slew repair (one driving 35 fF on the worst path, three legalized 100 um away), hierarchy skew 107.1 ps at SS after the clock nets were routed again
      - -71.6 ps (sign-off)
      - -0.12 ns
      - +0.5 ps at FF (sign-off)

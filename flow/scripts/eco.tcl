@@ -88,9 +88,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair puts a net's buffers on its Steiner tree, which runs straight over the slices and
 # the spine, where no row stands. In run r22 the legalizer moved three such BUFx2 more than
 # 100 um, to the north edge of u_slice3, from where each drove 245 to 291 um of wire round
-# the slice: 613 ps of slew and -71.6 ps of setup after the ECO's route. A buffer that
-# stands more than 10 um from every row is taken out again, and its net is routed as it
-# was.
+# the slice, with up to 613 ps of slew after the ECO's route. A buffer that stands more
+# than 10 um from every row is taken out again, and its net is routed as it was.
 set row_boxes [lmap row [[block] getRows] {$row getBBox}]
 proc row_distance {boxes x y} {
   set best -1
