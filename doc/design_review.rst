@@ -165,22 +165,22 @@ Its layout was then reviewed against the targets, and each finding below names t
      - The top's VDD drop was 1.94% at the owner table against 1.7%, with the grid around it at about 0.5%. The owner table had two M5 straps a rail.
      - serious
      - The top's two memories get M5 straps every 1.08 um instead of 5.4 um.
-     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``)
+     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``); after their ECOs, runs r22 and r23 read 1.741% and 1.748% of VDD at the owner table (``runs/r23_top_edges.rst``); open
    * - L5
      - 345 pins were over the 320 ps slew limit at SS, up to 686 ps on ``req_row[17]``.
      - serious
      - Every data port is buffered at placement, and global route repairs slew and capacitance with a 20% margin.
-     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; open, for a slew repair in the ECO
+     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; run r23 after its ECO's slew repair: 20 pins, worst 508 ps, on nets round the slices and along the spine, where repair has no row for a buffer (``runs/r23_top_edges.rst``); open
    * - L6
      - The detailed route left 1,470 violations, nearly all where the spine meets the first channel, which also gave the top's shorts and DRC markers.
      - serious
      - The spine's rows end at the east edge of the first channel, so no cell stands in the junction.
-     - runs r20, r21 and r22 ended their detailed routes with 106, 78 and 23 violations, against 1,470 in run r13, none at the junction; sign-off (routing, lvs, drc) not run yet on an ECO database
+     - runs r20 to r23 ended their detailed routes with 106, 78, 23 and 2 violations, against 1,470 in run r13, none at the junction; run r23's sign-off after its ECO: LVS with no short, one M2 spacing marker at ``u_slice1``'s west edge (``runs/r23_top_edges.rst``)
    * - L7
      - The ECO stage stopped with DRT-1231 on the slice and did not feed the fill.
      - minor
-     - The top's fill stage reads the ECO's database, and the ECO reroutes the nets of the cells beside each new one. It also repairs slew on the extracted wires, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and routes in a session of its own, once more over the whole block from the guides if the router stops with DRT-1231.
-     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; open, the reroute of the whole block from its guides after such a stop has not been run
+     - The top's fill stage reads the ECO's database. The ECO repairs slew on the extracted wires, takes out repair buffers that stand more than 10 um from every row, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and routes in a session of its own: the slice the touched nets and their neighbours', once more over the whole block if the router stops with DRT-1231, the top the whole block on its guides from the start.
+     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five incremental ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; the top's ECO now routes the whole legalized block on its guides, which finished in runs r22 and r23 (12 and 1 violations) and fed fill, GDS and sign-off (``runs/r23_top_edges.rst``). Open: that route moves the timing that the ECO estimated (+2.2 ps estimated, -43.4 ps signed off in run r23)
    * - L8
      - The requirements' size of 113,000 cells was far below the synthesized design, and the locked ``cells`` settings were read as a misstatement.
      - minor

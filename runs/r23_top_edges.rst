@@ -157,3 +157,57 @@ ECO
 
 Of the 85 slew buffers, 49 stood more than 10 um from every row, over a slice or in the spine, and were taken out again, so their nets keep the slew that they had.
 The slew repair therefore gained nothing on setup (-39.67 ps before and after); the sizing then took setup to +5.2 ps and the hold buffers left +2.2 ps, with hold at +8.0 ps at FF, before the route.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22809.   pass 1
+   [INFO DRT-0199]   Number of violations = 3096.
+   [INFO DRT-0199]   Number of violations = 1941.
+   [INFO DRT-0199]   Number of violations = 134.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.       pass 9, about 1 h 50 min on ten threads
+   worst slack max -43.42
+   worst slack min 4.31
+   eco: 1 routing violations remain after the patch
+
+The whole-block route finished in nine passes with one violation.
+Timed on its extracted wires, setup fell from the +2.2 ps that the ECO had estimated on the old wires to -43.4 ps, while hold stayed met (+4.3 ps against +8.0 ps).
+
+Sign-off
+--------
+
+Fill and GDS followed by ``make`` (``finish.tcl``, ``gds.py``), and ``signoff run signoff/sbm_top.toml -j 8`` ran on the final database at commit 8a17bff with every group but drc, coverage and mutants (drc ran in a run of its own; coverage and mutants are RTL groups that CI runs at the same commit), after the slice's sign-off had been run again (``runs/signoff_slice.rst``):
+
+::
+
+   PASS  lock, size, design, placement, structure, crossings, grid, bench, equiv, parasitics, corners,
+         power, macros, gatesim (22 of 22), rtl, clocks (16 of 16), constrained, exceptions, sdc, goals
+   OPEN  electrical   slew/func/SS: 20 pins over; worst wire12460/A 0.5083 ns (at most 0.32), req_llr[20]$_DFF_P_/D 0.508 ns
+   FAIL  slack        setup/func/SS: -0.043423 ns, translate_word[5]$_DFFE_PP_/QN to req_kind[4]$_DFF_P_/D; 15 of 21615 endpoints miss, by 0.1564 ns in all
+                      pending/hold/*: nothing fails under the pending row sbm_top:slack:hold/*: remove the row
+   FAIL  ir           drop/VDD: 1.7481 % (at most 1.7), 12.2 mV at u_control.u_tables.u_owner_table.u_macro (198.418, 304.128)
+   FAIL  lvs          pending/shorts: nothing fails under the pending row sbm_top:lvs:shorts: remove the row
+   OPEN  routing      rules/Metal_Spacing/M2: 1: inst:u_slice1 and net8679 at 139.098 168.435 um
+   FAIL  levels       pending/sbm_slice: nothing fails under the pending row sbm_top:levels:sbm_slice: remove the row
+   SIGNOFF FAIL sbm_top (not signed off): 20 passed; failed: ir, lvs, slack, levels; open: routing, electrical
+
+   figures: setup_slack_ns=-0.043423 hold_slack_ns=0.003298 clock_slew_ps=54.674 port_skew_ns=0.0218 ir_drop_pct=1.748
+            cell_area_um2=8514.5 power_mw=271.97 wire_length_um=7.4835e+05
+
+The rows for hold, LVS shorts and the slice's level are removed from ``signoff/pending``, since nothing fails under them; the setup, slew and routing rows carry run r23's figures, and the VDD drop has a row of its own.
+
+The worst setup path, from sign-off's report:
+
+::
+
+   launch clock  ... clkbuf_leaf_6_clock_own, seven clock_delay BUFx4, u_translate.u_s3_gate.u_icg   0.7653 ns at translate_word[5]/CLK (late)
+   data          ... place7806, place7805, place7804 (BUFx6f, BUFx5, BUFx5), wire19018 (BUFx2_ASAP7_75t_L, 30.8 fF, 205 ps slew)   1.5962 ns at req_kind[4]/D
+   capture clock ... clkbuf_leaf_7_clock_own, max_length13336, clock_slew13349, u_distribute.g_slice[2].u_gate.u_icg   1.5922 ns at req_kind[4]/CLK (early)
+                 clock reconvergence pessimism +0.0351 ns
+   slack -0.0434 ns
+
+``wire19018`` is a buffer of the ECO's slew repair that stayed within 10 um of a row, and it drives 30.8 fF once routed; the launch clock comes through seven delay buffers of the balance, so the derates act on a long stretch of clock below the common point.
+Run r22's worst path (``u_slice0/comb_done[3]`` to ``translate_ready``, -71.6 ps) also ran through a BUFx2 of that repair, ``wire17244``, at 35 fF.
