@@ -150,7 +150,7 @@ Its layout was then reviewed against the targets, and each finding below names t
      - The top's tree was the tree builder's own, from the south-edge ``clk`` port with default clustering. The top's registers sat at 700 to 800 ps of latency at SS and 100 ps apart, and the skew across the hierarchy was 167.6 ps against 100 ps.
      - serious
      - ``flow/scripts/clock_top.tcl``: a trunk from ``clk`` up the spine with a non-default rule, a root buffer in the top column beside the junction, a branch of its own to each slice pin, the tree builder's tree for the top's own sinks, and delay buffers ahead of each clock gate, the register tree and each branch end, so that every group meets the latest one. Registers more than 60 um from their clock gate hang on a copy of it at their centre (run r22).
-     - runs r19 to r21 (``runs/r19_top_tree.rst``, ``runs/r21_top_retimed.rst``); run r21 also places leaf buffers among their registers and buffers far clock pins. on run r21's routed database the hierarchy skew was 108.6 ps at SS and 101.1 ps at FF (``scripts/clock_skew.tcl``); run r22, with copies of far clock gates, reads 98.0 ps and 85.5 ps on its routed database filled without its ECO (``runs/r22_top_pins.rst``)
+     - runs r19 to r21 (``runs/r19_top_tree.rst``, ``runs/r21_top_retimed.rst``); run r21 also places leaf buffers among their registers and buffers far clock pins. on run r21's routed database the hierarchy skew was 108.6 ps at SS and 101.1 ps at FF (``scripts/clock_skew.tcl``); run r22, with copies of far clock gates, reads 98.0 ps and 85.5 ps on its routed database filled without its ECO (``runs/r22_top_pins.rst``); run r23 reads 92.0 ps and 86.0 ps after its ECO, which routes the clock nets again (run r22 after its ECO: 107.1 ps at SS) (``runs/r23_top_edges.rst``)
    * - L2
      - Chains stitched by placement before the tree put neighbours on different leaves. Hold repair added 10,613 buffers to the slice and about 12,000 to the top, and the top's hold repair at global route did not finish.
      - serious

@@ -211,3 +211,21 @@ The worst setup path, from sign-off's report:
 
 ``wire19018`` is a buffer of the ECO's slew repair that stayed within 10 um of a row, and it drives 30.8 fF once routed; the launch clock comes through seven delay buffers of the balance, so the derates act on a long stretch of clock below the common point.
 Run r22's worst path (``u_slice0/comb_done[3]`` to ``translate_ready``, -71.6 ps) also ran through a BUFx2 of that repair, ``wire17244``, at 35 fF.
+
+Own checks
+----------
+
+``make own-checks`` in the same checkout, on the final databases and sign-off's netlists and parasitics:
+
+::
+
+   ok clock skew, hierarchy, SS: 92.0 ps over 41191 registers (limit 100 ps), earliest u_slice2/g_port[3].u_port.u_llr_queue.entry[886]$_DFFE_PP_/CLK, latest u_slice0/g_port[0].u_port.req_kind[0]$_DFF_P_/CLK
+   ok clock skew, hierarchy, FF: 86.0 ps over 41191 registers (limit 100 ps)
+   FAIL setup, func, SS: WNS -43.4 ps, TNS -156.4 ps, worst across the slice boundary 13.1 ps from u_slice0/comb_done[0]$_SDFF_PP0_/QN to translate_ready$_SDFF_PP0_/D
+   FAIL hold, func, FF: WNS -10.2 ps, TNS -1336.1 ps, worst across the slice boundary 3.4 ps from u_slice1/res_llr[39]$_DFF_P_/QN to u_gather.g_slice[1].g_slot[0].llr_q[39]$_DFFE_PN_/D
+   ok SLVT share, whole design (4 x sbm_slice and sbm_top): 0.0% of 247745 cells (limit 25%, SLVT 0.0%, LVT 24.0%, RVT 76.0%)
+   FAIL utilization, sbm_slice: 56.1% (plan 53% within 2 points, 12224 of 21781 um2)
+
+The skew across the hierarchy is within 100 ps at both corners after the ECO's route (run r22 after its ECO: 107.1 ps at SS).
+Flat setup equals sign-off's.
+Flat hold misses on ``dm_`` input paths, for example ``dm_tdata[250]`` to ``u_ingress.skid_beat[250]``: the flat session puts the input budget at a mean clock arrival of 410.1 ps at FF, and the register's clock arrives at 500.0 ps, while sign-off, timing the top on the slice views, reads hold met on every path and a port skew of 21.8 ps. Why the two means differ has not been found; the item stays in ``signoff/pending`` (flat_timing).

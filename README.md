@@ -18,7 +18,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - met: hold at every corner in both modes (+3.3 ps at FF), clock slew (54.7 ps at TT), port skew (21.8 ps), LVS with no short, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench;
   - missed: setup -43.4 ps at 15 endpoints (the ECO estimated +2.2 ps before its route), 20 slew pins (worst 508 ps), VDD drop 1.748% against 1.7% at the owner table, and one M2 spacing marker at `u_slice1`'s west edge.
   - The rule deck (drc) runs in a sign-off run of its own, whose result is not in yet.
-  - The own checks (skew across the hierarchy, flat timing, scan shift, four-state) on the same database have not finished yet.
+  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. __SCAN__
 - **ECO.** The top's ECO no longer stops with DRT-1231: it routes the whole legalized block on its guides (run r22's ECO, `runs/r22_top_pins.rst`, was the first to finish: hold met in sign-off, 12 router violations). Routing every net again moves the timing that the ECO estimated on the old wires (+2.2 ps to -43.4 ps in run r23), and the slew repair's BUFx2 are too weak for the wires that the route gives them, so the last setup misses are not closed yet.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
@@ -34,10 +34,10 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off, again at commit 8a17bff |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off, again at commit 8a17bff |
 | setup and hold, top | closed | setup -43.4 ps (func SS) at 15 of 21,615 endpoints, missed; hold +3.3 ps (FF), met in every mode and corner (run r22: -71.6 ps and +0.5 ps; run r13: -64.4 ps and -18.2 ps) | r23 sign-off |
-| flat timing across the hierarchy | closed | run r22 after its ECO: setup -72.5 ps (func SS), hold -12.9 ps (FF) at the `dm_` input registers; not yet run on run r23 | r22, `scripts/flat_timing.tcl` |
+| flat timing across the hierarchy | closed | setup -43.4 ps (func SS) as in sign-off, +13.1 ps across the boundary; hold -10.2 ps (FF) on `dm_` input paths, whose budget the flat session sets at a lower mean arrival than sign-off (sign-off: hold met), +3.4 ps across the boundary; missed | r23, `scripts/flat_timing.tcl` |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.748% of VDD at the owner table, missed, VSS within 1.7% (run r22: 1.741%; run r21 before its ECO: 1.64%; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r23 sign-off |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
-| clock skew across the hierarchy | 100 ps or less | run r22 after its ECO: 107.1 ps at SS, missed, 89.5 ps at FF; not yet run on run r23 | r22, `scripts/clock_skew.tcl` |
+| clock skew across the hierarchy | 100 ps or less | 92.0 ps at SS, 86.0 ps at FF, met (run r22 after its ECO: 107.1 ps and 89.5 ps; run r13: 167.6 and 107.1) | r23, `scripts/clock_skew.tcl` |
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.8 ps, met (run r22: 52.5 ps) | r18 and r23 sign-off |
 | clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 54.7 ps, met | r18 and r23 sign-off |
 | data slew at SS | 320 ps | slice met; top 20 pins over, worst 508 ps at a long-wire buffer's input, missed (run r13: 345 pins) | r18 and r23 sign-off |
