@@ -18,7 +18,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - met: hold at every corner in both modes (+3.3 ps at FF), clock slew (54.7 ps at TT), port skew (21.8 ps), LVS with no short, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench;
   - missed: setup -43.4 ps at 15 endpoints (the ECO estimated +2.2 ps before its route), 20 slew pins (worst 508 ps), VDD drop 1.748% against 1.7% at the owner table, and one M2 spacing marker at `u_slice1`'s west edge.
   - The rule deck (drc) runs in a sign-off run of its own, whose result is not in yet.
-  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. __SCAN__
+  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. The scan shift and four-state simulations on its netlists were still running when this was written.
 - **ECO.** The top's ECO no longer stops with DRT-1231: it routes the whole legalized block on its guides (run r22's ECO, `runs/r22_top_pins.rst`, was the first to finish: hold met in sign-off, 12 router violations). Routing every net again moves the timing that the ECO estimated on the old wires (+2.2 ps to -43.4 ps in run r23), and the slew repair's BUFx2 are too weak for the wires that the route gives them, so the last setup misses are not closed yet.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
