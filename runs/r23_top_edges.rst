@@ -229,3 +229,12 @@ Own checks
 The skew across the hierarchy is within 100 ps at both corners after the ECO's route (run r22 after its ECO: 107.1 ps at SS).
 Flat setup equals sign-off's.
 Flat hold misses on ``dm_`` input paths, for example ``dm_tdata[250]`` to ``u_ingress.skid_beat[250]``: the flat session puts the input budget at a mean clock arrival of 410.1 ps at FF, and the register's clock arrives at 500.0 ps, while sign-off, timing the top on the slice views, reads hold met on every path and a port skew of 21.8 ps. Why the two means differ has not been found; the item stays in ``signoff/pending`` (flat_timing).
+
+``scripts/scan_shift.sh`` and ``scripts/four_state.sh`` on the final netlists of the top and the slice:
+
+::
+
+   SCAN SHIFT PASS sbm_top: every chain shifts, 41247 flops in all
+   0 unknown control outputs in 64 cycles after reset
+   four_state: without reset the outputs are unknown and the run fails, as it must
+   FOUR STATE PASS

@@ -18,7 +18,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - met: hold at every corner in both modes (+3.3 ps at FF), clock slew (54.7 ps at TT), port skew (21.8 ps), LVS with no short, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench;
   - missed: setup -43.4 ps at 15 endpoints (the ECO estimated +2.2 ps before its route), 20 slew pins (worst 508 ps), VDD drop 1.748% against 1.7% at the owner table, and one M2 spacing marker at `u_slice1`'s west edge.
   - The rule deck (drc) runs in a sign-off run of its own, whose result is not in yet.
-  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. The scan shift and four-state simulations on its netlists were still running when this was written.
+  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. The scan shift passes through all 11 top chains (41,247 flops with the slices), and no control output is unknown after reset.
 - **ECO.** The top's ECO no longer stops with DRT-1231: it routes the whole legalized block on its guides (run r22's ECO, `runs/r22_top_pins.rst`, was the first to finish: hold met in sign-off, 12 router violations). Routing every net again moves the timing that the ECO estimated on the old wires (+2.2 ps to -43.4 ps in run r23), and the slew repair's BUFx2 are too weak for the wires that the route gives them, so the last setup misses are not closed yet.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
@@ -30,7 +30,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 57ef311 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 16 of 20; slice 27 of 30, 16 of 20 | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
 | line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
-| no control output unknown after reset | none | none, on the final netlists of both levels (run r13); not yet run on run r23 | `make four-state`, r13 |
+| no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r23 |
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off, again at commit 8a17bff |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off, again at commit 8a17bff |
 | setup and hold, top | closed | setup -43.4 ps (func SS) at 15 of 21,615 endpoints, missed; hold +3.3 ps (FF), met in every mode and corner (run r22: -71.6 ps and +0.5 ps; run r13: -64.4 ps and -18.2 ps) | r23 sign-off |
@@ -55,7 +55,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 624f6d2 in 14 minutes with an empty environment (only `PATH` set), with place-and-route runs sharing the machine; it has not been run again since.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit d08b95f in 13.4 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r23's rule deck sharing the machine.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
 The top's sign-off figures come from run r23, built by the scripts of commit 69bfa0c to its detailed route and of commit 8a17bff for its ECO, fill and GDS, and signed off at commit 8a17bff; run r22's from the scripts of commit a62b6c0, with its ECO routed by those of commit 5fffa19; run r13's from commit 66bfce8. Each run record names its commit.
 
