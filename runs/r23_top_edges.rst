@@ -238,3 +238,5 @@ Flat hold misses on ``dm_`` input paths, for example ``dm_tdata[250]`` to ``u_in
    0 unknown control outputs in 64 cycles after reset
    four_state: without reset the outputs are unknown and the run fails, as it must
    FOUR STATE PASS
+
+The rule deck ran as ``signoff run signoff/sbm_top.toml -j 5 --only drc`` beside the other groups. After 68 minutes it had finished 140 of its 345 windows, too slowly to end within the session, so run r23 has no DRC result.

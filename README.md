@@ -17,7 +17,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 - **Top, run r23** (`runs/r23_top_edges.rst`, scripts of commit 8a17bff, on the run r18 slice). Its detailed route ends with 2 violations (run r22: 23, run r13: 1,470), with M7 closed along the slices' edges and the south channel's pins spread clear of the straps. The ECO repairs slew, setup and hold on the extracted wires and routes the whole block again on its guides, which ends with 1 violation. `signoff run` of its final database with every group but drc, coverage and mutants ends SIGNOFF FAIL with 20 groups passed:
   - met: hold at every corner in both modes (+3.3 ps at FF), clock slew (54.7 ps at TT), port skew (21.8 ps), LVS with no short, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench;
   - missed: setup -43.4 ps at 15 endpoints (the ECO estimated +2.2 ps before its route), 20 slew pins (worst 508 ps), VDD drop 1.748% against 1.7% at the owner table, and one M2 spacing marker at `u_slice1`'s west edge.
-  - The rule deck (drc) runs in a sign-off run of its own, whose result is not in yet.
+  - The rule deck (drc) ran in a sign-off run of its own and had finished 140 of its 345 windows after 68 minutes at five jobs, too slow to end within this session, so run r23 has no DRC result.
   - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. The scan shift passes through all 11 top chains (41,247 flops with the slices), and no control output is unknown after reset.
 - **ECO.** The top's ECO no longer stops with DRT-1231: it routes the whole legalized block on its guides (run r22's ECO, `runs/r22_top_pins.rst`, was the first to finish: hold met in sign-off, 12 router violations). Routing every net again moves the timing that the ECO estimated on the old wires (+2.2 ps to -43.4 ps in run r23), and the slew repair's BUFx2 are too weak for the wires that the route gives them, so the last setup misses are not closed yet.
 - Release 1.0 has not been made, because the top is not signed off.
@@ -45,7 +45,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | slice utilization | 53% within 2 points | 54% placed, 56.1% routed, missed (57.8% in r16) | r18, `utilization.tcl` |
 | hold cells in the slice | hundreds | 5,585 (10,613 in r16) | r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
-| DRC and LVS, top | clean | LVS with no short; 1 router violation after the ECO's route, and one M2 spacing marker in the routing check; the rule deck not yet read (run r13: 1,470 router violations, 56 shorts, markers in 12 rules) | r23 sign-off |
+| DRC and LVS, top | clean | LVS with no short; 1 router violation after the ECO's route, and one M2 spacing marker in the routing check; the rule deck not finished (140 of 345 windows) (run r13: 1,470 router violations, 56 shorts, markers in 12 rules) | r23 sign-off |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r18 sign-off |
 | cells, top | about 51,400 (first estimate about 17,000) | 52,258 after synthesis | r21 synthesis |
 | cells, all levels | about 209,000 (requirements about 113,000) | 211,793 after synthesis, 1.3% over the plan | r18 and r13 sign-off |
@@ -65,7 +65,7 @@ The top's sign-off figures come from run r23, built by the scripts of commit 69b
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Top slew** (20 pins, worst 508 ps, run r23). They are long-wire buffers' inputs on nets round the slices and along the spine, where no row stands: repair puts its buffers on Steiner trees over the slices, and the ECO now takes out any that stands more than 10 um from every row (49 of 85 in run r23) rather than let the legalizer move it 100 um, so those nets keep their slew.
 - **Top IR** (1.748% of VDD against 1.7% at the owner table, run r23; 1.64% in run r21). The owner table's M5 straps are already five times as dense as the slice's; the node needs more of the grid above it.
-- **Top routing and DRC.** One M2 spacing marker at `u_slice1`'s west edge (run r23). The rule deck's run on run r23 has not finished.
+- **Top routing and DRC.** One M2 spacing marker at `u_slice1`'s west edge (run r23). The rule deck's run on run r23 did not finish (140 of 345 windows in 68 minutes at five jobs); at the top it is most of a sign-off run, so it needs a session's first hours.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows; the route now ends clean there, and the item closes when the spine nets meet timing.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18), after two attempts; of the 5,585 hold cells, 722 stand in front of SRAM pins and 4,121 further up in functional cones.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
