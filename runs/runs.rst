@@ -587,3 +587,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 2 router violations
      - 97,989 um2 at global route
      - r23_top_edges.rst
+   * - r23
+     - top
+     - ECO (132 slew violations, 85 buffers of which 49 taken out for standing more than 10 um from every row, 53 cells sized, hold buffers in four rounds; 1,900 cells added), whole-block route on the guides in nine passes (1 h 49 min)
+     - +2.2 ps before the route, -43.4 ps after
+     - -0.16 ns
+     - +8.0 ps before the route, +4.3 ps after
+     -
+     - 1 router violation
+     -
+     - r23_top_edges.rst
+   * - r23
+     - top
+     - sign-off at commit 8a17bff without drc, coverage and mutants: 20 groups pass, SIGNOFF FAIL on setup, slew, IR (1.748%) and one M2 marker; hierarchy skew 92.0 ps at SS, scan shift, four-state and BIST pass; the rule deck did not finish
+     - -43.4 ps (sign-off)
+     - -0.16 ns
+     - +3.3 ps at FF (sign-off)
+     -
+     - 1 M2 spacing marker
+     - 8,514.5 um2 (sign-off)
+     - r23_top_edges.rst
