@@ -2,8 +2,53 @@ Static IR maps
 ==============
 
 The maps show the static drop of each rail of both levels under the power virus, the bench run ``test=workload`` that the sign-off simulates on each final netlist at TT.
-They come from the routed slice of run r16 (``final.odb`` 7935aa472f07) and the routed top of run r13 (``final.odb`` 1f4f82999b9c).
-The top of run r13 was built on the slice of run r10 and is being rebuilt on the run r16 slice, so its maps must be drawn again from the new top.
+The first maps came from the routed slice of run r16 (``final.odb`` 7935aa472f07) and the routed top of run r13 (``final.odb`` 1f4f82999b9c), which was built on the slice of run r10; those of run r23 below replace them.
+
+Run r23
+-------
+
+The maps were drawn again by ``make ir-maps IR_MAPS_JOBS=3 IR_SLICE_RUN="run r18" IR_TOP_RUN="run r23"`` at commit 8a17bff, from the routed slice of run r18 and the top of run r23 after its ECO, three runs at a time beside run r23's rule deck (about 37 minutes in all); the committed pictures are now these.
+The target ends with an error because the top's VDD drop misses its 1.7% (1.748%), which the maps still show.
+Its printed table:
+
+::
+
+   VDD: drop at virus power, at 1.25 times, and share of 3% at 1.25 times
+     slice over its own pins                3.19 mV  0.456%  0.569%  19.0%  memory_clock_buffer_1 (19.332, 170.370)
+     slice u_slice0, u_slice3 (x 0)         3.86 mV  0.552%  0.690%  23.0%  memory_clock_buffer_1 (19.332, 170.370)
+     slice u_slice1 (x 139.104)             3.77 mV  0.539%  0.674%  22.5%  memory_clock_buffer_1 (19.332, 170.370)
+     slice u_slice2 (x 278.208)             3.53 mV  0.504%  0.630%  21.0%  memory_clock_buffer_1 (19.332, 170.370)
+     top (fail, limit 1.7%)                12.24 mV  1.748%  2.185%  72.8%  u_control.u_tables.u_owner_table.u_macro (198.418, 304.128)
+       worst standard cell                  7.97 mV  1.139%  1.424%  47.5%  clkbuf_3_5_0_u_distribute.g_slice[0].u_gate.u_icg_far_0 (132.300, 165.510)
+     top at the node of u_slice0            6.38 mV  0.911%  1.139%  38.0%  the slice's supply node in the top
+     u_slice0, top and slice               10.24 mV  1.463%  1.829%  61.0%  memory_clock_buffer_1 in u_slice0
+     top at the node of u_slice1            4.66 mV  0.666%  0.833%  27.8%  the slice's supply node in the top
+     u_slice1, top and slice                8.44 mV  1.206%  1.507%  50.2%  memory_clock_buffer_1 in u_slice1
+     top at the node of u_slice2            7.75 mV  1.108%  1.385%  46.2%  the slice's supply node in the top
+     u_slice2, top and slice               11.28 mV  1.612%  2.014%  67.1%  memory_clock_buffer_1 in u_slice2
+     top at the node of u_slice3            6.53 mV  0.932%  1.165%  38.8%  the slice's supply node in the top
+     u_slice3, top and slice               10.39 mV  1.484%  1.855%  61.8%  memory_clock_buffer_1 in u_slice3
+     worst slice and worst top, summed     16.10 mV  2.300%  2.875%  95.8%  budget view
+   VSS: drop at virus power, at 1.25 times, and share of 3% at 1.25 times
+     slice over its own pins                3.14 mV  0.449%  0.561%  18.7%  hold8042 (19.413, 170.100)
+     slice u_slice0, u_slice3 (x 0)         3.62 mV  0.518%  0.647%  21.6%  hold8042 (19.413, 170.100)
+     slice u_slice1 (x 139.104)             3.68 mV  0.526%  0.658%  21.9%  hold8042 (19.413, 170.100)
+     slice u_slice2 (x 278.208)             3.63 mV  0.518%  0.648%  21.6%  hold8042 (19.413, 170.100)
+     top (pass, limit 1.7%)                11.52 mV  1.646%  2.057%  68.6%  place9604 (201.744, 328.320)
+     top at the node of u_slice0            7.90 mV  1.129%  1.411%  47.0%  the slice's supply node in the top
+     u_slice0, top and slice               11.53 mV  1.647%  2.059%  68.6%  hold8042 in u_slice0
+     top at the node of u_slice1            7.07 mV  1.010%  1.263%  42.1%  the slice's supply node in the top
+     u_slice1, top and slice               10.76 mV  1.537%  1.921%  64.0%  hold8042 in u_slice1
+     top at the node of u_slice2            7.65 mV  1.093%  1.366%  45.5%  the slice's supply node in the top
+     u_slice2, top and slice               11.28 mV  1.611%  2.014%  67.1%  hold8042 in u_slice2
+     top at the node of u_slice3            7.61 mV  1.087%  1.358%  45.3%  the slice's supply node in the top
+     u_slice3, top and slice               11.23 mV  1.605%  2.006%  66.9%  hold8042 in u_slice3
+     worst slice and worst top, summed     15.20 mV  2.172%  2.715%  90.5%  budget view
+   slice run r18 (final.odb aa56f23611bb), 54.1 mW; top run r23 (final.odb 6a6989bfc9aa), 272.0 mW, in which each slice counts 54.15, 54.15, 54.15, 54.15 mW
+
+The worst VDD node of the top is still the owner table's supply node, an estimate that rests on the macro power of the limits and the macro's typical-only view; the worst standard cell is a clock buffer at the junction of the spine and the first channel (1.139%).
+The worst slice and the worst top summed take 95.8% of the 3% budget on VDD and 90.5% on VSS at 1.25 times virus power (run r13: 104.3% on VDD).
+The sections below are the record of the first maps, of runs r16 and r13.
 
 How they are made
 -----------------
