@@ -41,7 +41,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.8 ps, met (run r22: 52.5 ps) | r18 and r23 sign-off |
 | clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 54.7 ps, met | r18 and r23 sign-off |
 | data slew at SS | 320 ps | slice met; top 20 pins over, worst 508 ps at a long-wire buffer's input, missed (run r13: 345 pins) | r18 and r23 sign-off |
-| SLVT share | 25% of cells or less | 0.0% of 272,994 cells in the whole design | r13, `make own-checks` |
+| SLVT share | 25% of cells or less | 0.0% of 247,745 cells in the whole design (LVT 24.0%, RVT 76.0%) | r23, `make own-checks` |
 | slice utilization | 53% within 2 points | 54% placed, 56.1% routed, missed (57.8% in r16) | r18, `utilization.tcl` |
 | hold cells in the slice | hundreds | 5,585 (10,613 in r16) | r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
