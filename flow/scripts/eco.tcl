@@ -32,6 +32,25 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# supply straps over the owner table
+# The owner table stands at the top column's east edge with no VDD strap of M7 over it. Its
+# VDD current came down at the strap 2.4 um west of it and ran east on the M6 straps, and its supply node read 1.748% of VDD against the 1.7% of the
+# limits, while its VSS node, under a VSS strap, read 1.25% (run r23). M7 straps at 5.4 um
+# over the macro, tied to M6 below and M8 above, bring both rails down onto it. The
+# signal wires that cross there are all routed again below; their guides stay as they
+# were, and the detailed router leaves a guide where a strap stands in it.
+if {$level eq "sbm_top"} {
+  set_voltage_domain -name Core -power VDD -ground VSS
+  define_pdn_grid -name owner_table -macro -instances u_control.u_tables.u_owner_table.u_macro \
+    -voltage_domains Core -halo {0 0 0 0}
+  add_pdn_stripe -grid owner_table -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+  add_pdn_connect -grid owner_table -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid owner_table -layers {M7 M8}
+  pdngen
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
 # The global router records the edits only while the incremental session is open, so it
 # is opened before the first buffer goes in. Otherwise new nets get no guides.
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
@@ -83,13 +102,23 @@ set before_repair [dict create]
 foreach inst [[block] getInsts] {
   dict set before_repair [$inst getName] 1
 }
-repair_design -slew_margin 10 -cap_margin 10
+# The whole-block route of the top moves nets off the wires that repair sees here: in run
+# r23, seven of u_slice0's res_llr nets, 143 to 163 um across, ended at 322 to 351 ps at SS
+# after it without a repair buffer. So the top repairs to 20% below the limits, the slice
+# to 10%.
+set repair_margin [expr {$level eq "sbm_top" ? 20 : 10}]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # Repair puts a net's buffers on its Steiner tree, which runs straight over the slices and
 # the spine, where no row stands. In run r22 the legalizer moved three such BUFx2 more than
 # 100 um, to the north edge of u_slice3, from where each drove 245 to 291 um of wire round
-# the slice, with up to 613 ps of slew after the ECO's route. A buffer that stands more
-# than 10 um from every row is taken out again, and its net is routed as it was.
+# the slice, with up to 613 ps of slew after the ECO's route. Run r23 took such buffers out
+# again (49 of them), and their nets, 130 to 270 um from the north strip down the top column
+# and mostly on M6 and M7, kept up to 508 ps of slew after its route. A buffer that stands
+# more than 10 um from every row now moves onto one of the two L-shaped paths from its
+# driver to the middle of its loads, to the point that lies on a row and nearest half the
+# path's length, within its middle half; that is where such nets run. Only a buffer for
+# which neither path has such a point is taken out, and its net is routed as it was.
 set row_boxes [lmap row [[block] getRows] {$row getBBox}]
 proc row_distance {boxes x y} {
   set best -1
@@ -103,8 +132,115 @@ proc row_distance {boxes x y} {
   }
   return $best
 }
+
+# the rows by their height on the die, for a quick test of a point
+set row_pitch [dbu $row_height]
+set row_base [lindex [lsort -integer [lmap box $row_boxes {$box yMin}]] 0]
+set row_spans [dict create]
+foreach box $row_boxes {
+  dict lappend row_spans [expr {([$box yMin] - $row_base) / $row_pitch}] [list [$box xMin] [$box xMax]]
+}
+proc on_row {x y} {
+  global row_spans row_base row_pitch
+  set key [expr {int(floor(double($y - $row_base) / $row_pitch))}]
+  if {![dict exists $row_spans $key]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $key] {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bterm_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the driver's pin and the middle of the loads of a buffer
+proc buffer_ends {inst} {
+  set driver ""
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [iterm_centre $other]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver [bterm_centre $bterm]
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads [iterm_centre $other]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads [bterm_centre $bterm]
+      }
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return ""
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  return [list $driver [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]]
+}
+
+# the point on a row nearest half of either L-shaped path from a to b, or "" if none lies
+# in the middle half of its path
+proc path_point {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+  set step [dbu 0.5]
+  set best ""
+  set best_offset 0
+  foreach corner [list [list $bx $ay] [list $ax $by]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $ax) + abs($cy - $ay)}]
+    for {set s [expr {$length / 4}]} {$s <= 3 * $length / 4} {incr s $step} {
+      if {$s <= $first} {
+        set t [expr {$first == 0 ? 0.0 : double($s) / $first}]
+        set x [expr {round($ax + ($cx - $ax) * $t)}]
+        set y [expr {round($ay + ($cy - $ay) * $t)}]
+      } else {
+        set rest [expr {$length - $first}]
+        set t [expr {$rest == 0 ? 0.0 : double($s - $first) / $rest}]
+        set x [expr {round($cx + ($bx - $cx) * $t)}]
+        set y [expr {round($cy + ($by - $cy) * $t)}]
+      }
+      set offset [expr {abs($s - $length / 2)}]
+      if {($best eq "" || $offset < $best_offset) && [on_row $x $y]} {
+        set best [list $x $y]
+        set best_offset $offset
+      }
+    }
+  }
+  return $best
+}
+
 set misplaced {}
-set merged_nets {}
 foreach inst [[block] getInsts] {
   if {[dict exists $before_repair [$inst getName]]} {
     continue
@@ -116,10 +252,50 @@ foreach inst [[block] getInsts] {
     lappend misplaced [$inst getName]
   }
 }
-if {[llength $misplaced] > 0} {
-  puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows taken out: [join $misplaced {, }]"
+
+# A buffer whose driver is another misplaced buffer moves after that one.
+set pending $misplaced
+set unplaced {}
+for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
+  set waiting {}
+  foreach name $pending {
+    set inst [[block] findInst $name]
+    set upstream 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal] && [[$other getInst] getName] in $pending &&
+              [[$other getInst] getName] ne $name} {
+            set upstream 1
+          }
+        }
+      }
+    }
+    if {$upstream && $pass < 7} {
+      lappend waiting $name
+      continue
+    }
+    set ends [buffer_ends $inst]
+    set point [expr {$ends eq "" ? "" : [path_point {*}$ends]}]
+    if {$point eq ""} {
+      lappend unplaced $name
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+      [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    puts "eco: $name moved to ([format %.1f [um [lindex $point 0]]], [format %.1f [um [lindex $point 1]]])"
+  }
+  set pending $waiting
+}
+puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows,\
+  [expr {[llength $misplaced] - [llength $unplaced]}] moved onto a row of an L-shaped path"
+
+set merged_nets {}
+if {[llength $unplaced] > 0} {
+  puts "eco: [llength $unplaced] taken out: [join $unplaced {, }]"
   set kept_nets {}
-  foreach name $misplaced {
+  foreach name $unplaced {
     foreach iterm [[[block] findInst $name] getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
         lappend kept_nets [[$iterm getNet] getName]
@@ -127,7 +303,7 @@ if {[llength $misplaced] > 0} {
     }
   }
   # remove_buffers with an empty or unmatched argument takes out every buffer.
-  remove_buffers {*}$misplaced
+  remove_buffers {*}$unplaced
   # The net that stays gets its wire routed again with the other touched nets.
   foreach name [lsort -unique $kept_nets] {
     set net [[block] findNet $name]
@@ -135,8 +311,6 @@ if {[llength $misplaced] > 0} {
       lappend merged_nets $net
     }
   }
-} else {
-  puts "eco: no repair buffer more than 10 um from the rows"
 }
 report_worst_slack -max
 

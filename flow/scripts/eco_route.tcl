@@ -42,6 +42,63 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+report_worst_slack -max
+report_worst_slack -min
+
+# threshold swap on the routed wires
+# Routing the whole block again moves the timing off the ECO's estimate (run r23: +2.2 ps
+# estimated, -43.4 ps after the route). A regular-threshold cell on a path short of setup
+# at the slow corner takes the low threshold, whose layout differs only in the implant
+# layer, so no wire changes and the extracted parasitics stay valid. The walk back along a
+# path stops at the launching register, a memory, a slice or a port, so no clock cell
+# changes. A cell with less than 15 ps of hold at the fast corner at its output keeps its
+# threshold, since the swap speeds it up at every corner.
+set swap_margin 3.0
+set swap_hold 15.0
+set swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $swap_margin -group_path_count 5000 \
+    -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The path objects go stale at the first hold query, so the cells are gathered first.
+  set candidates [dict create]
+  foreach end $ends {
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[get_property $pin is_port]} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL"} {
+        break
+      }
+      if {[get_property $pin direction] eq "output" &&
+          [regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+        dict set candidates [get_full_name $pin] [list [$inst getName] ${base}_ASAP7_75t_L]
+      }
+    }
+  }
+  set picked [dict create]
+  dict for {pin_name entry} $candidates {
+    lassign $entry name faster
+    set hold [get_property [get_pins $pin_name] slack_min]
+    if {($hold eq "INF" || $hold >= $swap_hold) && [llength [get_lib_cells -quiet */$faster]] > 0} {
+      dict set picked $name $faster
+    }
+  }
+  if {[dict size $picked] == 0} {
+    break
+  }
+  dict for {name faster} $picked {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+  }
+  incr swapped [dict size $picked]
+  puts "eco: swap round $round, [llength $ends] endpoints below $swap_margin ps,\
+    [dict size $picked] cells to the low threshold"
+}
+puts "eco: $swapped cells to the low threshold on the routed wires"
+write_db [file join $build eco.odb]
 set report [file join $build eco_timing.rpt]
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
