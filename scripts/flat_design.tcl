@@ -76,7 +76,19 @@ proc load_design {level mode corner} {
   foreach part [lsort -unique [list sbm_slice $level]] {
     level_file $part parasitics $corner.spef
   }
-  set sdc [file join $constraints $level.$mode.sdc]
+  # The top's port budgets count from the mean clock arrival at the registers that the
+  # sign-off times, the top's own with the slices as views. Flat, the slices' registers
+  # would join that mean, and in run r23 the reference moved from 499.8 to 410.1 ps at FF,
+  # which read as -10.2 ps of hold on the demapper inputs that the sign-off had met. So
+  # the top takes the constraints as the sign-off resolved them, each port delay against
+  # its named register, at the same mode and corner (in ns, as the sign-off writes them).
+  if {$level eq "sbm_top"} {
+    set sdc [level_file sbm_top timing $mode $corner effective.sdc]
+    set sdc_units ns
+  } else {
+    set sdc [file join $constraints $level.$mode.sdc]
+    set sdc_units ps
+  }
   if {![file readable $sdc]} {
     error "no $sdc"
   }
@@ -101,12 +113,18 @@ proc load_design {level mode corner} {
     }
   }
 
-  # The parasitics are read ahead of the SDC, whose port delays count from the mean
-  # clock arrival, and again after it, because a set_load made after a SPEF is timed
-  # wrongly until the SPEF is read again.
-  read_parasitics $level $corner
+  # The slice's parasitics are read ahead of its SDC, whose port delays count from the
+  # mean clock arrival, and again after it, because a set_load made after a SPEF is timed
+  # wrongly until the SPEF is read again. The top's resolved constraints need no timing,
+  # so its parasitics are read once, after them: read twice with no timing between, the
+  # slice nets' wire capacitance doubled (20.4 fF against 10.2 fF on a net of u_slice1).
   set ::clock_tree_built 1
+  if {$level ne "sbm_top"} {
+    read_parasitics $level $corner
+  }
+  set_cmd_units -time $sdc_units
   read_sdc $sdc
+  set_cmd_units -time ps
   set_propagated_clock [all_clocks]
   read_parasitics $level $corner
 
