@@ -240,3 +240,18 @@ Flat hold misses on ``dm_`` input paths, for example ``dm_tdata[250]`` to ``u_in
    FOUR STATE PASS
 
 The rule deck ran as ``signoff run signoff/sbm_top.toml -j 5 --only drc`` beside the other groups. After 68 minutes it had finished 140 of its 345 windows, too slowly to end within the session, so run r23 has no DRC result.
+
+Rule deck, in a later session
+-----------------------------
+
+``signoff run signoff/sbm_top.toml -j 8 --only drc --out build/signoff-drc-top`` ran again on run r23's GDS (the checkout of commit 8a17bff), beside run r24's ECO, and ended after 5,104 s:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 5104 s
+           fail pending/*: nothing fails under the pending row sbm_top:drc:*: remove the row
+           note: the deck ran on 345 of the die's 1722 windows; --seed draws others
+           note: 304455 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every marker lies in a rule that stock blocks break too: the via arrays of the supply grid (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``, 273,633 markers), the cells' own abutment (``LIG.S.4-5``, ``M1.S.2``, ``V1.S.4`` and others) and the M4 to M9 spacing rules that the technology LEF does not give the router.
+No marker lies in another rule on the 345 windows drawn, so the deck passes there; the item that fails is the pending row for run r13's markers.
