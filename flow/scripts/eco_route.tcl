@@ -30,15 +30,26 @@ set violations [detailed_route_num_drvs]
 write_db [file join $build eco.odb]
 
 # timing after the patch
+# extract_parasitics rewrites every wire of the database that it runs on and drops the
+# router's patch shapes, so the routed database is extracted in a session of its own, as
+# in eco.tcl. Run r24 extracted here and then wrote the database again after the swap
+# below: its routing check read thousands of corner and end-of-line spacing markers where
+# the router had left two.
+set names [file join [file dirname [info script]] net_names.tcl]
+set spef [file join $build eco.spef]
+exec openroad -no_init -exit -threads $::env(THREADS) -log [file join $build eco_route_extract.log] << "
+  read_db [file join $build eco.odb]
+  source $names
+  rename_clashing_nets
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+" >@ stdout 2>@ stderr
 read_corners
 set ::clock_tree_built 1
 set ::scan_stitched 1
 set_timing_environment
 set_propagated_clock [all_clocks]
 rename_clashing_nets
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file join $build eco.spef]
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
