@@ -160,27 +160,27 @@ Its layout was then reviewed against the targets, and each finding below names t
      - Flat timing read -115.5 ps into ``u_slice2`` where the top timed on the slice's views saw nothing. The views lacked the slice's derates on setup and hold, took every port at zero slew and gave only the late clock-to-output.
      - serious
      - ``flow/scripts/abstract.tcl`` measures every arc in the slice's own session, with derates on the checks, over port slew and load, and with early and late clock-to-output.
-     - ``runs/views_vs_flat.rst`` (the worst boundary paths within 3 ps of flat timing), run r19. The ECO's own extraction also lost wires: nets named like their buffers read as buffer pins in the SPEF, so the trunk and the slice branches had no wire there until ``net_names.tcl`` (run r21)
+     - ``runs/views_vs_flat.rst`` (the worst boundary paths within 3 ps of flat timing), run r19. The ECO's own extraction also lost wires: nets named like their buffers read as buffer pins in the SPEF, so the trunk and the slice branches had no wire there until ``net_names.tcl`` (run r21); the flat check then read -10.2 ps of hold at FF on input paths that sign-off met, because the slices' registers joined the mean clock arrival that the port budgets count from, and it now takes the top's constraints as sign-off resolved them (commit 32c90f8): run r24 reads setup +3.8 ps and hold +1.0 ps flat, +3.8 ps and +0.9 ps in sign-off (``runs/r24_top_eco.rst``)
    * - L4
      - The top's VDD drop was 1.94% at the owner table against 1.7%, with the grid around it at about 0.5%. The owner table had two M5 straps a rail.
      - serious
      - The top's two memories get M5 straps every 1.08 um instead of 5.4 um.
-     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``); after their ECOs, runs r22 and r23 read 1.741% and 1.748% of VDD at the owner table (``runs/r23_top_edges.rst``); open
+     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``); after their ECOs, runs r22 and r23 read 1.741% and 1.748% of VDD at the owner table, which had no VDD strap of M7 over it; run r24's ECO puts M7 straps over the macro, and sign-off reads 1.15% of VDD and 1.63% of VSS (``runs/r24_top_eco.rst``)
    * - L5
      - 345 pins were over the 320 ps slew limit at SS, up to 686 ps on ``req_row[17]``.
      - serious
      - Every data port is buffered at placement, and global route repairs slew and capacitance with a 20% margin.
-     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; run r23 after its ECO's slew repair: 20 pins, worst 508 ps, on nets round the slices and along the spine, where repair has no row for a buffer (``runs/r23_top_edges.rst``); open
+     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; run r23 after its ECO's slew repair: 20 pins, worst 508 ps, on nets round the slices and along the spine, where repair has no row for a buffer (``runs/r23_top_edges.rst``); run r24, whose ECO moves such buffers onto a row of an L-shaped path: 13 pins, worst 828 ps behind a repair buffer whose new input net repair had reckoned with no wire (``runs/r24_top_eco.rst``); open
    * - L6
      - The detailed route left 1,470 violations, nearly all where the spine meets the first channel, which also gave the top's shorts and DRC markers.
      - serious
      - The spine's rows end at the east edge of the first channel, so no cell stands in the junction.
-     - runs r20 to r23 ended their detailed routes with 106, 78, 23 and 2 violations, against 1,470 in run r13, none at the junction; run r23's sign-off after its ECO: LVS with no short, one M2 spacing marker at ``u_slice1``'s west edge (``runs/r23_top_edges.rst``)
+     - runs r20 to r23 ended their detailed routes with 106, 78, 23 and 2 violations, against 1,470 in run r13, none at the junction; run r23's sign-off after its ECO: LVS with no short, one M2 spacing marker at ``u_slice1``'s west edge (``runs/r23_top_edges.rst``); run r23's rule deck passed on its 345 windows; run r24's ECO route again ended with 2 violations, at ``u_slice1``'s west edge on M2 and at the notch's edge on M4
    * - L7
      - The ECO stage stopped with DRT-1231 on the slice and did not feed the fill.
      - minor
      - The top's fill stage reads the ECO's database. The ECO repairs slew on the extracted wires, takes out repair buffers that stand more than 10 um from every row, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and routes in a session of its own: the slice the touched nets and their neighbours', once more over the whole block if the router stops with DRT-1231, the top the whole block on its guides from the start.
-     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five incremental ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; the top's ECO now routes the whole legalized block on its guides, which finished in runs r22 and r23 (12 and 1 violations) and fed fill, GDS and sign-off (``runs/r23_top_edges.rst``). Open: that route moves the timing that the ECO estimated (+2.2 ps estimated, -43.4 ps signed off in run r23)
+     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five incremental ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; the top's ECO now routes the whole legalized block on its guides, which finished in runs r22 and r23 (12 and 1 violations) and fed fill, GDS and sign-off (``runs/r23_top_edges.rst``). That route moves the timing that the ECO estimated (+2.2 ps estimated, -43.4 ps signed off in run r23); since run r24 the ECO swaps thresholds on the extracted wires after the route, which closed setup (+3.8 ps) with no new wire. Run r24's routing session extracted its own database and wrote it again after the swap, which dropped the router's patch shapes (37,303 markers in the routing check); commit 6945b8f extracts in a session of its own, and run r25 routes again. Open
    * - L8
      - The requirements' size of 113,000 cells was far below the synthesized design, and the locked ``cells`` settings were read as a misstatement.
      - minor

@@ -5,6 +5,28 @@ Memory BIST was first simulated on the final netlist of the top of run r13 with 
 The top of run r13 was built on the slice of run r10, whose interface is the same as that of run r16, so the pair elaborates without change.
 The testbench, models and script are those of commit 93eadf5 (``make bist-gatesim``, ``tb/bist/``), and the netlists were copies taken from the lead build before the run.
 
+Run r24
+-------
+
+``make bist-gatesim BIST_JOBS=2`` ran on run r24's final netlists, the top after its ECO and threshold swap (``final.v``, SHA-256 ``0c51ec358c54``) with the slice of run r18 in all four instances (``f4a29d5eaa49``), at commit 672ac36, beside run r24's sign-off, in 253 s:
+
+::
+
+   bist_gatesim: built in 46 s
+   bist_gatesim: 4 runs in 204 s, 2 at once
+     clean: BIST_STATUS 00000002
+     clean: BIST_FAIL 00000000
+   bist_gatesim: clean as required (pass), 85 s
+     bank: bist_gatesim: fault in bist_gatesim_tb.dut.u_slice2.g_port[1].u_port.u_sram.u_macro, row 37 bit 100 stuck at 1
+   bist_gatesim: bank as required (pass), 88 s
+     owner: bist_gatesim: fault in bist_gatesim_tb.dut.u_control.u_tables.u_owner_table.u_macro, row 200 bit 5 stuck at 0
+   bist_gatesim: owner as required (pass), 109 s
+     wrong_macro: bist_gatesim: fault in bist_gatesim_tb.dut.u_control.u_tables.u_page_map.u_macro, row 0 bit 127 stuck at 1
+   bist_gatesim: wrong_macro as required (fail), 116 s
+   BIST GATESIM PASS: the clean netlists pass, and the bank, owner-table and page-map faults are reported at their own bits
+
+The netlist holds the ECO's 158 swapped cells; its wires are not simulated, so the loss of the router's patch shapes in run r24's database (``runs/r24_top_eco.rst``) does not touch this result.
+
 Run r23
 -------
 

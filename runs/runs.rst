@@ -607,3 +607,33 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 1 M2 spacing marker
      - 8,514.5 um2 (sign-off)
      - r23_top_edges.rst
+   * - r23
+     - top
+     - rule deck alone on the final GDS, run to its end in a later session (85 minutes at eight jobs): every marker in rules that stock blocks break too, so the deck passes on its 345 windows
+     -
+     -
+     -
+     -
+     - deck passed (345 of 1,722 windows)
+     -
+     - r23_top_edges.rst
+   * - r24
+     - top
+     - ECO again on run r23's route: M7 straps over the owner table, slew repair to a 20% margin (292 violations, 225 buffers, 66 of 108 off-row buffers moved onto a row of an L-shaped path, 42 taken out), whole-block route in nine passes (2 h 28 min), then 158 cells swapped to the low threshold on the extracted wires
+     - +2.2 ps before the route, -105.3 ps after, +3.8 ps after the swap
+     - 0.0 ns
+     - +8.0 ps before the route, +0.9 ps after
+     -
+     - 2 router violations
+     -
+     - r24_top_eco.rst
+   * - r24
+     - top
+     - sign-off at commit 3a0b681 without drc, coverage and mutants: 20 groups pass, setup and hold met; SIGNOFF FAIL on slew (13 pins), routing (37,303 markers: the database lost the router's patch shapes), LVS (nine M2 wire ends that the DEF reader drops; passes with the GDS of commit b06681c) and levels (the slice's GDS streamed again); IR 1.15% of VDD in a run with the slice's power; flat timing, skew, scan shift, four-state and BIST pass; rule deck stopped after 118 windows
+     - +3.8 ps (sign-off)
+     - 0.0 ns
+     - +0.9 ps at FF (sign-off)
+     -
+     - 37,303 markers in the routing check
+     - 8,526.5 um2 (sign-off)
+     - r24_top_eco.rst

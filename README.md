@@ -14,12 +14,13 @@ The routed top of run r23, after its ECO, is in `runs/route_top.png` (M2 to M7 o
 The design is **not signed off** as a whole: the slice passes its sign-off, and the top does not yet.
 
 - **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, again at commit 8a17bff (`runs/signoff_slice.rst`), since the top's `levels` check wants a slice report newer than every RTL file.
-- **Top, run r23** (`runs/r23_top_edges.rst`, scripts of commit 8a17bff, on the run r18 slice). Its detailed route ends with 2 violations (run r22: 23, run r13: 1,470), with M7 closed along the slices' edges and the south channel's pins spread clear of the straps. The ECO repairs slew, setup and hold on the extracted wires and routes the whole block again on its guides, which ends with 1 violation. `signoff run` of its final database with every group but drc, coverage and mutants ends SIGNOFF FAIL with 20 groups passed:
-  - met: hold at every corner in both modes (+3.3 ps at FF), clock slew (54.7 ps at TT), port skew (21.8 ps), LVS with no short, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench;
-  - missed: setup -43.4 ps at 15 endpoints (the ECO estimated +2.2 ps before its route), 20 slew pins (worst 508 ps), VDD drop 1.748% against 1.7% at the owner table, and one M2 spacing marker at `u_slice1`'s west edge.
-  - The rule deck (drc) ran in a sign-off run of its own and had finished 140 of its 345 windows after 68 minutes at five jobs, too slow to end within this session, so run r23 has no DRC result.
-  - The own checks on the same database: skew across the hierarchy 92.0 ps at SS and 86.0 ps at FF, within 100 ps; flat timing -43.4 ps of setup as in sign-off, and -10.2 ps of hold at FF on `dm_` input paths that sign-off reads as met (+3.4 ps across the slice boundary); SLVT 0.0%; slice utilization 56.1%, missed. The scan shift passes through all 11 top chains (41,247 flops with the slices), and no control output is unknown after reset.
-- **ECO.** The top's ECO no longer stops with DRT-1231: it routes the whole legalized block on its guides (run r22's ECO, `runs/r22_top_pins.rst`, was the first to finish: hold met in sign-off, 12 router violations). Routing every net again moves the timing that the ECO estimated on the old wires (+2.2 ps to -43.4 ps in run r23), and the slew repair's BUFx2 are too weak for the wires that the route gives them, so the last setup misses are not closed yet.
+- **Top, run r24** (`runs/r24_top_eco.rst`, on the run r18 slice): run r23's stages to its detailed route (scripts of commit 69bfa0c) and a new ECO (scripts of commit 672ac36), signed off at commit 3a0b681. The ECO puts M7 straps over the owner table, moves slew-repair buffers that stand off the rows onto a row of an L-shaped path, routes the whole block again, and then swaps regular-threshold cells on paths short of setup to the low threshold on the extracted wires (158 cells), which changes no wire. `signoff run` with every group but drc, coverage and mutants ends SIGNOFF FAIL with 20 groups passed:
+  - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner (run r23: -43.4 ps and +3.3 ps); clocks, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench; and, in a run of its own with the slice's power, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% (run r23: 1.748% of VDD at the owner table);
+  - missed: 13 slew pins (worst 828 ps at a buffer of the ECO's slew repair; run r23: 20 pins, 508 ps), and the **routing check**, which read 37,303 spacing markers: the ECO extracted the routed database in its routing session, which drops the router's patch shapes, and then wrote it again after the swap. Run r24's layout is therefore not one to hand off. Commit 6945b8f extracts in a session of its own, and run r25 routes the ECO's legalized database again with it; its result is not in this commit.
+  - LVS missed nine M2 wire ends, up to 6 nm each, that KLayout's DEF reader drops when it joins a short last segment; `gds.py` of commit b06681c draws them, and the GDS streamed again with it passes sign-off's lvs (7 of 7). The same commit streams without timestamps, since the slice's GDS, streamed again by `make` in the new checkout, differed from the judged one in its dates only and voided the top's `levels` check until the judged file was put back.
+  - The own checks on run r24: **flat timing passes** in both modes at SS and FF (setup +3.8 ps, hold +1.0 ps, as in sign-off), since the flat session now takes the top's constraints as sign-off resolved them (commit 32c90f8); skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF; SLVT 0.0%; slice utilization 56.1%, missed. Scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass on its final netlists.
+- **Top, run r23** (`runs/r23_top_edges.rst`): its sign-off at commit 8a17bff ended SIGNOFF FAIL on setup (-43.4 ps), slew (20 pins), VDD drop (1.748%) and one M2 marker; its rule deck, run to its end in a later session, **passed on its 345 windows** (every one of 304,455 markers lies in rules that stock blocks break too).
+- **ECO.** The top's ECO routes the whole legalized block on its guides, which moves the timing far from its estimate on the old wires (+2.2 ps to -105.3 ps in run r24), because repair reckons the nets that it makes with no wire (`EST-0027`). The threshold swap after the route closes setup without a new route; the slew repair still needs its new nets estimated.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
 
@@ -30,52 +31,52 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 57ef311 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 16 of 20; slice 27 of 30, 16 of 20 | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
 | line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
-| no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r23 |
+| no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r24 |
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off, again at commit 8a17bff |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off, again at commit 8a17bff |
-| setup and hold, top | closed | setup -43.4 ps (func SS) at 15 of 21,615 endpoints, missed; hold +3.3 ps (FF), met in every mode and corner (run r22: -71.6 ps and +0.5 ps; run r13: -64.4 ps and -18.2 ps) | r23 sign-off |
-| flat timing across the hierarchy | closed | setup -43.4 ps (func SS) as in sign-off, +13.1 ps across the boundary; hold -10.2 ps (FF) on `dm_` input paths, whose budget the flat session sets at a lower mean arrival than sign-off (sign-off: hold met), +3.4 ps across the boundary; missed | r23, `scripts/flat_timing.tcl` |
-| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.748% of VDD at the owner table, missed, VSS within 1.7% (run r22: 1.741%; run r21 before its ECO: 1.64%; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r23 sign-off |
+| setup and hold, top | closed | setup +3.8 ps (func SS) and hold +0.9 ps (FF), met in every mode and corner, after the ECO's threshold swap on the routed wires (run r23: -43.4 ps and +3.3 ps; run r13: -64.4 ps and -18.2 ps); run r24's layout lost the router's patch shapes, so these figures wait for run r25's route | r24 sign-off |
+| flat timing across the hierarchy | closed | setup +3.8 ps (func SS), +15.9 ps across the boundary; hold +1.0 ps (FF), also across the boundary; met in both modes, as sign-off reads them, with the top's constraints as sign-off resolved them (run r23 with the same script: -43.4 ps and +3.3 ps, as its sign-off) | r24, `scripts/flat_timing.tcl` |
+| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.15% of VDD and 1.63% of VSS, met, with M7 straps over the owner table (run r23: 1.748% of VDD at the owner table; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r24 sign-off (ir, levels and power in a run of their own) |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
-| clock skew across the hierarchy | 100 ps or less | 92.0 ps at SS, 86.0 ps at FF, met (run r22 after its ECO: 107.1 ps and 89.5 ps; run r13: 167.6 and 107.1) | r23, `scripts/clock_skew.tcl` |
-| port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.8 ps, met (run r22: 52.5 ps) | r18 and r23 sign-off |
-| clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 54.7 ps, met | r18 and r23 sign-off |
-| data slew at SS | 320 ps | slice met; top 20 pins over, worst 508 ps at a long-wire buffer's input, missed (run r13: 345 pins) | r18 and r23 sign-off |
-| SLVT share | 25% of cells or less | 0.0% of 247,745 cells in the whole design (LVT 24.0%, RVT 76.0%) | r23, `make own-checks` |
+| clock skew across the hierarchy | 100 ps or less | 93.3 ps at SS, 87.1 ps at FF, met (run r23: 92.0 ps and 86.0 ps; run r13: 167.6 and 107.1) | r24, `scripts/clock_skew.tcl` |
+| port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.7 ps, met (run r22: 52.5 ps) | r18 and r24 sign-off |
+| clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 55.1 ps, met | r18 and r24 sign-off |
+| data slew at SS | 320 ps | slice met; top 13 pins over, worst 828 ps at the input of a buffer of the ECO's slew repair, missed (run r23: 20 pins, 508 ps; run r13: 345 pins) | r18 and r24 sign-off |
+| SLVT share | 25% of cells or less | 0.0% of 247,892 cells in the whole design (LVT 24.1%, RVT 75.9%) | r24, `make own-checks` |
 | slice utilization | 53% within 2 points | 54% placed, 56.1% routed, missed (57.8% in r16) | r18, `utilization.tcl` |
 | hold cells in the slice | hundreds | 5,585 (10,613 in r16) | r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
-| DRC and LVS, top | clean | LVS with no short; 1 router violation after the ECO's route, and one M2 spacing marker in the routing check; the rule deck not finished (140 of 345 windows) (run r13: 1,470 router violations, 56 shorts, markers in 12 rules) | r23 sign-off |
+| DRC and LVS, top | clean | rule deck passed on run r23's GDS (345 windows, all markers in rules that stock blocks break too); run r24: LVS passes on its GDS streamed again with `gds.py` of commit b06681c, and its routing check read thousands of spacing markers after the ECO's database lost the router's patch shapes (fixed by commit 6945b8f, run r25 pending); the router itself ended with 2 violations | r23 and r24 sign-off |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r18 sign-off |
 | cells, top | about 51,400 (first estimate about 17,000) | 52,258 after synthesis | r21 synthesis |
 | cells, all levels | about 209,000 (requirements about 113,000) | 211,793 after synthesis, 1.3% over the plan | r18 and r13 sign-off |
-| memory BIST on the final netlists | every macro passes, a fault is found at its macro | pass, and faults in a bank and in the owner table reported at their macros | `make bist-gatesim` on the r23 top and r18 slice (`runs/bist_gatesim.rst`) |
+| memory BIST on the final netlists | every macro passes, a fault is found at its macro | pass, and faults in a bank and in the owner table reported at their macros | `make bist-gatesim` on the r24 top and r18 slice (`runs/bist_gatesim.rst`) |
 
 The locked `cells` settings (48,000 for the slice and 34,000 for the top) are the plan's ceilings at twice each level's first estimate, not a misstatement.
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit d08b95f in 13.4 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r23's rule deck sharing the machine.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 3a0b681 in 13.2 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r24's ECO route sharing the machine.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
-The top's sign-off figures come from run r23, built by the scripts of commit 69bfa0c to its detailed route and of commit 8a17bff for its ECO, fill and GDS, and signed off at commit 8a17bff; run r22's from the scripts of commit a62b6c0, with its ECO routed by those of commit 5fffa19; run r13's from commit 66bfce8. Each run record names its commit.
+The top's sign-off figures come from run r24, built by the scripts of commit 69bfa0c to its detailed route (run r23's stages) and of commit 672ac36 for its ECO, fill and GDS, and signed off at commit 3a0b681; run r23's from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff; run r13's from commit 66bfce8. Each run record names its commit.
+The scripts at this commit differ from run r24's in `gds.py` (commit b06681c, the GDS with which run r24's LVS passes) and `eco_route.tcl` (commit 6945b8f, which keeps the router's patch shapes), so `make` from this commit routes the top's ECO again.
 
 ## Open items
 
-- **Top setup** (-43.4 ps at 15 endpoints, run r23). The ECO estimates its repairs on the routed wires, then routes the whole block again, which moves the timing (+2.2 ps estimated, -43.4 ps signed off). The worst paths end in BUFx2 of the ECO's slew repair that drive 30 to 35 fF once routed, and run between clock groups whose clocks pass up to seven delay buffers of the balance below their common point, where the 5% derates apply. The next steps are stronger buffers for the ECO's slew repair, a second timing pass on the ECO's routed database that swaps thresholds only (which needs no new route), and a balance target nearer the slices' latency.
-- **Top clock tree.** The balance delays every group to the latest one. In run r23 that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
-- **Top slew** (20 pins, worst 508 ps, run r23). They are long-wire buffers' inputs on nets round the slices and along the spine, where no row stands: repair puts its buffers on Steiner trees over the slices, and the ECO now takes out any that stands more than 10 um from every row (49 of 85 in run r23) rather than let the legalizer move it 100 um, so those nets keep their slew.
-- **Top IR** (1.748% of VDD against 1.7% at the owner table, run r23; 1.64% in run r21). The owner table's M5 straps are already five times as dense as the slice's; the node needs more of the grid above it.
-- **Top routing and DRC.** One M2 spacing marker at `u_slice1`'s west edge (run r23). The rule deck's run on run r23 did not finish (140 of 345 windows in 68 minutes at five jobs); at the top it is most of a sign-off run, so it needs a session's first hours.
+- **Top routing** (run r24). Its database lost the router's patch shapes (see Status), and run r25 routes the ECO's legalized database again with the fixed script. Two router violations of the same kinds recur in runs r23 and r24: a top M2 wire end 13 nm inside `u_slice1`'s west edge and an M4 wire at the notch's edge. A keep-out on M2 along the slices' edges, as M7 has, is the next fix; it needs the top's route again.
+- **Top slew** (13 pins, worst 828 ps, run r24). The ECO's slew repair reckons the nets that it makes with no wire (`EST-0027`), so a buffer within 10 um of a row can still drive a net that the route makes far longer. Estimating the parasitics from placement ahead of the SPEF keeps the routed nets' figures and gives the new nets Steiner estimates (tried on run r24's routed database: 234 buffers instead of 225); it is not yet in `eco.tcl`.
+- **Top DRC.** The rule deck passed on run r23's GDS; run r24's was stopped after 118 of 345 windows, since its layout had lost the router's patch shapes. It takes about 85 minutes at eight jobs.
+- **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in run r24) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows; the route now ends clean there, and the item closes when the spine nets meet timing.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18), after two attempts; of the 5,585 hold cells, 722 stand in front of SRAM pins and 4,121 further up in functional cones.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
-- **Hand-off and release.** `make handoff`, `make bist-gatesim` and `make ir-maps` ran on run r23 with the run r18 slice (`doc/integration.rst`, `runs/bist_gatesim.rst`, `runs/ir_maps.rst`: the worst slice and the worst top summed take 95.8% of the 3% on VDD and 90.5% on VSS at 1.25 times virus power). Release 1.0 waits for a signed-off top.
+- **Hand-off and release.** `make handoff` and `make ir-maps` last ran on run r23 with the run r18 slice (`doc/integration.rst`, `runs/ir_maps.rst`: the worst slice and the worst top summed take 95.8% of the 3% on VDD and 90.5% on VSS at 1.25 times virus power); `make bist-gatesim` passes on run r24's netlists (`runs/bist_gatesim.rst`). The views were not built from run r24, whose layout is not one to hand off. Release 1.0 waits for a signed-off top.
 - Every figure above names its run; `signoff/pending` holds each miss with its figure.
 
 ## Release
 
 Release 1.0 has not been made.
-The slice's `signoff run signoff/sbm_slice.toml --release` on run r18 ends SIGNOFF PASS with 29 groups (`runs/signoff_slice.rst`); the top's has not been run, since its plain sign-off of run r23 still misses setup, slew, IR and routing.
+The slice's `signoff run signoff/sbm_slice.toml --release` on run r18 ends SIGNOFF PASS with 29 groups (`runs/signoff_slice.rst`); the top's has not been run, since its plain sign-off of run r24 still misses slew and routing, and its layout lost the router's patch shapes.
 It needs one `make signoff` from a clean checkout at one commit that ends SIGNOFF PASS at both levels with every own script passing, followed by `make handoff` and `make bist-gatesim`, and `signoff run signoff/NAME.toml --release` at both levels; the top is not signed off yet.
 
 ## Layout of the repository
