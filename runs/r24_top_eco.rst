@@ -34,7 +34,7 @@ Tried on run r23's ECO database and its SPEF before this run, one round of the s
    worst slack min 4.31
 
 **Slew.** Run r23's 20 pins over the limit were nearly all inputs of the long-wire and placement buffers of earlier repairs, on nets 130 to 270 um across from the north strip down the top column, mostly on M6 and M7 (``net12455``: 73.2 um of M6 and 169.7 um of M7, 508 ps at ``wire12460/A`` behind a BUFx12f), and on seven of ``u_slice0``'s ``res_llr`` nets, 143 to 163 um across.
-The ECO's slew repair had put buffers on those nets, but on their Steiner trees, which cross ``u_slice3``; the 49 that stood more than 10 um from every row were taken out again.
+Run r23's ECO had taken out the 49 slew-repair buffers that stood more than 10 um from every row, since repair puts a net's buffers on its Steiner tree, which for such a net crosses ``u_slice3``; which of the 20 nets had lost a buffer that way was not traced.
 
 **IR.** The owner table stands at the top column's east edge (194.24 to 202.60 um) with no VDD strap of M7 over it; the nearest, at 191.27 to 191.81 um, is 2.4 um west of it, and its VDD current ran east on M6 from there.
 A VSS strap of M7 stands over the macro at 196.67 um.
