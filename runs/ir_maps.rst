@@ -4,6 +4,30 @@ Static IR maps
 The maps show the static drop of each rail of both levels under the power virus, the bench run ``test=workload`` that the sign-off simulates on each final netlist at TT.
 The first maps came from the routed slice of run r16 (``final.odb`` 7935aa472f07) and the routed top of run r13 (``final.odb`` 1f4f82999b9c), which was built on the slice of run r10; those of run r23 below replace them.
 
+Run r24
+-------
+
+The top's maps were drawn again from run r24, whose ECO puts M7 straps over the owner table (``runs/r24_top_eco.rst``): sign-off's IR check alone ran on the top (``signoff run build/ir_maps/top/ir.toml --only ir -j 2``, as ``make ir-maps-runs`` runs it) in the checkout of commit 3a0b681, the four slice runs of run r23 were copied into the same folder (the slice of run r18 is unchanged), and ``make ir-maps-draw IR_SLICE_RUN="run r18" IR_TOP_RUN="run r24"`` drew all six pictures, which are committed.
+The top's run ended with an error only because ``signoff/pending`` at that commit still held the VDD row that nothing fails under; the drop itself passes.
+Run r24's layout lost the router's patch shapes of its signal wires (``runs/r24_top_eco.rst``); its supply grid and cells, which this check reads, are whole.
+The printed table, top and sums:
+
+::
+
+   VDD: drop at virus power, at 1.25 times, and share of 3% at 1.25 times
+     top (pass, limit 1.7%)                 8.02 mV  1.146%  1.432%  47.7%  clkbuf_3_5_0_u_distribute.g_slice[0].u_gate.u_icg_far_0 (132.300, 165.510)
+     u_slice2, top and slice               11.28 mV  1.612%  2.014%  67.1%  memory_clock_buffer_1 in u_slice2
+     worst slice and worst top, summed     11.88 mV  1.697%  2.122%  70.7%  budget view
+   VSS: drop at virus power, at 1.25 times, and share of 3% at 1.25 times
+     top (pass, limit 1.7%)                11.39 mV  1.628%  2.034%  67.8%  place9604 (201.744, 328.320)
+     u_slice0, top and slice               11.53 mV  1.647%  2.059%  68.6%  hold8042 in u_slice0
+     worst slice and worst top, summed     15.08 mV  2.154%  2.692%  89.7%  budget view
+   slice run r18 (final.odb aa56f23611bb), 54.1 mW; top run r24 (final.odb 923c7a5c869b), 272.0 mW, in which each slice counts 54.15, 54.15, 54.15, 54.15 mW
+
+The owner table no longer holds the worst VDD node (12.24 mV in run r23, 4.1 mV now); the worst is the clock buffer at (132.3, 165.5) um that was the worst standard cell in run r23 (7.97 mV then, 8.02 mV now).
+The worst slice and the worst top summed take 70.7% of the 3% on VDD (run r23: 95.8%) and 89.7% on VSS (run r23: 90.5%) at 1.25 times virus power.
+The slice rows are run r23's, unchanged.
+
 Run r23
 -------
 

@@ -70,7 +70,7 @@ The scripts at this commit differ from run r24's in `gds.py` (commit b06681c, th
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows; the route now ends clean there, and the item closes when the spine nets meet timing.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18), after two attempts; of the 5,585 hold cells, 722 stand in front of SRAM pins and 4,121 further up in functional cones.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
-- **Hand-off and release.** `make handoff` and `make ir-maps` last ran on run r23 with the run r18 slice (`doc/integration.rst`, `runs/ir_maps.rst`: the worst slice and the worst top summed take 95.8% of the 3% on VDD and 90.5% on VSS at 1.25 times virus power); `make bist-gatesim` passes on run r24's netlists (`runs/bist_gatesim.rst`). The views were not built from run r24, whose layout is not one to hand off. Release 1.0 waits for a signed-off top.
+- **Hand-off and release.** `make handoff` last ran on run r23 with the run r18 slice (`doc/integration.rst`); the views were not built from run r24, whose layout is not one to hand off. The IR maps are drawn from run r24's top and run r18's slice (`runs/ir_maps.rst`: the worst slice and the worst top summed take 70.7% of the 3% on VDD and 89.7% on VSS at 1.25 times virus power; run r23: 95.8% and 90.5%), and `make bist-gatesim` passes on run r24's netlists (`runs/bist_gatesim.rst`). Release 1.0 waits for a signed-off top.
 - Every figure above names its run; `signoff/pending` holds each miss with its figure.
 
 ## Release
