@@ -194,7 +194,7 @@ Flat timing agrees with sign-off on both setup (+3.8 ps) and hold (+1.0 ps again
 ``scripts/scan_shift.sh`` (``SCAN SHIFT PASS sbm_top: every chain shifts, 41247 flops in all``) and ``scripts/four_state.sh`` (``FOUR STATE PASS``, and the run without reset fails as it must) pass on the final netlists, and so does ``make bist-gatesim`` (``runs/bist_gatesim.rst``).
 
 The rule deck (``--only drc --out build/signoff-drc-top -j 7``) was stopped after 118 of its 345 windows once the routing check had shown that the layout lacked the router's patch shapes, so run r24 has no deck result.
-``make handoff`` and ``make ir-maps`` were not run on run r24, whose layout is not one to hand off.
+``make handoff`` was not run on run r24, whose layout is not one to hand off; the top's IR maps were drawn from it, since its grid and cells are whole (``runs/ir_maps.rst``).
 
 Run r25
 -------
