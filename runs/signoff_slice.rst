@@ -96,6 +96,24 @@ It took 43 minutes and ends SIGNOFF PASS with 29 groups, with the same figures (
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS sbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Sign-off again at commit 6945b8f
+--------------------------------
+
+``gds.py`` of commit b06681c streams without timestamps and draws the wire ends that KLayout's DEF reader drops (none in the slice). ``make`` in a checkout of commit 6945b8f streamed the slice's GDS again (SHA-256 ``eec1021e6bd9``, the same file from two streams; KLayout's ``LayoutDiff`` reads the earlier file, which differs only in its dates, as the same layout), so the same routed slice of run r18 went through a whole ``signoff run signoff/sbm_slice.toml -j 4`` again on that file, beside run r25's route and CI.
+It took 41 minutes and ends SIGNOFF PASS with 29 groups:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  slack        36 of 36 items passed, 768 s
+   PASS  ir           2 of 2 items passed, 1719 s
+   PASS  gatesim      22 of 22 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 2266 s
+   PASS  mutants      2 of 2 items passed, 2435 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: synth_cells=39855 cell_area_um2=6541.2 wire_length_um=3.7096e+05 power_mw=54.146 setup_slack_ns=0.012229
+
 Earlier runs
 ------------
 

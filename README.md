@@ -13,7 +13,7 @@ The routed top of run r23, after its ECO, is in `runs/route_top.png` (M2 to M7 o
 
 The design is **not signed off** as a whole: the slice passes its sign-off, and the top does not yet.
 
-- **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, again at commit 8a17bff (`runs/signoff_slice.rst`), since the top's `levels` check wants a slice report newer than every RTL file.
+- **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, again at commit 8a17bff and, on its GDS streamed without timestamps, at commit 6945b8f (`runs/signoff_slice.rst`), since the top's `levels` check wants a slice run on the same GDS and newer than every RTL file.
 - **Top, run r24** (`runs/r24_top_eco.rst`, on the run r18 slice): run r23's stages to its detailed route (scripts of commit 69bfa0c) and a new ECO (scripts of commit 672ac36), signed off at commit 3a0b681. The ECO puts M7 straps over the owner table, moves slew-repair buffers that stand off the rows onto a row of an L-shaped path, routes the whole block again, and then swaps regular-threshold cells on paths short of setup to the low threshold on the extracted wires (158 cells), which changes no wire. `signoff run` with every group but drc, coverage and mutants ends SIGNOFF FAIL with 20 groups passed:
   - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner (run r23: -43.4 ps and +3.3 ps); clocks, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench; and, in a run of its own with the slice's power, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% (run r23: 1.748% of VDD at the owner table);
   - missed: 13 slew pins (worst 828 ps at a buffer of the ECO's slew repair; run r23: 20 pins, 508 ps), and the **routing check**, which read 37,303 spacing markers: the ECO extracted the routed database in its routing session, which drops the router's patch shapes, and then wrote it again after the swap. Run r24's layout is therefore not one to hand off. Commit 6945b8f extracts in a session of its own, and run r25 routes the ECO's legalized database again with it; its result is not in this commit.
