@@ -26,6 +26,13 @@ set ::clock_tree_built 1
 set ::scan_stitched 1
 set_timing_environment
 set_propagated_clock [all_clocks]
+# Repair reckons the nets that it makes from the placement's estimate, and every routed net
+# from the SPEF read after it. Without the estimate, the nets that repair made had no wire at
+# all ([WARNING EST-0027] no estimated parasitics. Using wire load models.), and in run r24 a
+# slew-repair buffer within reach of a row read 828 ps at its input once routed. Tried on run
+# r24's routed database, the estimate left the routed nets' figures as they were (-39.67 ps
+# before repair either way), and repair put in 234 buffers in 243 nets instead of 225 in 248.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
