@@ -59,12 +59,12 @@ The bench figures and the top's coverage and mutants come from commit 57ef311 (t
 CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit f39e0ca in 15.6 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r25's route and the slice's sign-off sharing the machine (and on commit 3a0b681 in 13.2 minutes).
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
 The top's sign-off figures come from run r24, built by the scripts of commit 69bfa0c to its detailed route (run r23's stages) and of commit 672ac36 for its ECO, fill and GDS, and signed off at commit 3a0b681; run r23's from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff; run r13's from commit 66bfce8. Each run record names its commit.
-The scripts at this commit differ from run r24's in `gds.py` (commit b06681c, the GDS with which run r24's LVS passes) and `eco_route.tcl` (commit 6945b8f, which keeps the router's patch shapes), so `make` from this commit routes the top's ECO again.
+The scripts at this commit differ from run r24's in `gds.py` (commit b06681c, the GDS with which run r24's LVS passes), `eco_route.tcl` (commit 6945b8f, which keeps the router's patch shapes) and `eco.tcl` (the placement's estimate ahead of the SPEF, not yet run in a whole ECO), so `make` from this commit runs the top's ECO again.
 
 ## Open items
 
 - **Top routing** (run r24). Its database lost the router's patch shapes (see Status), and run r25 routes the ECO's legalized database again with the fixed script. Two router violations of the same kinds recur in runs r23 and r24: a top M2 wire end 13 nm inside `u_slice1`'s west edge and an M4 wire at the notch's edge. A keep-out on M2 along the slices' edges, as M7 has, is the next fix; it needs the top's route again.
-- **Top slew** (13 pins, worst 828 ps, run r24). The ECO's slew repair reckons the nets that it makes with no wire (`EST-0027`), so a buffer within 10 um of a row can still drive a net that the route makes far longer. Estimating the parasitics from placement ahead of the SPEF keeps the routed nets' figures and gives the new nets Steiner estimates (tried on run r24's routed database: 234 buffers instead of 225); it is not yet in `eco.tcl`.
+- **Top slew** (13 pins, worst 828 ps, run r24). The ECO's slew repair reckons the nets that it makes with no wire (`EST-0027`), so a buffer within 10 um of a row can still drive a net that the route makes far longer. Estimating the parasitics from placement ahead of the SPEF keeps the routed nets' figures and gives the new nets Steiner estimates (tried on run r24's routed database: 234 buffers instead of 225); it is in `eco.tcl` since the commit after run r24's records, and no whole ECO has run with it yet.
 - **Top DRC.** The rule deck passed on run r23's GDS; run r24's was stopped after 118 of 345 windows, since its layout had lost the router's patch shapes. It takes about 85 minutes at eight jobs.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in run r24) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows; the route now ends clean there, and the item closes when the spine nets meet timing.
