@@ -129,7 +129,7 @@ On the new wires, before and after the threshold swap:
 The route again moved setup far from the estimate (+2.2 ps to -105.3 ps), and one round of 158 swaps took it to +3.8 ps without moving hold.
 The slew report after the route reads 13 pins over 320 ps at SS, the worst ``wire19056/A`` at 827.7 ps and ``req_llr[185]`` at 825.0 ps: ``wire19056`` is a buffer of this ECO's slew repair that stood within 10 um of a row, so it did not move, and the net that feeds it was routed far longer than repair had reckoned.
 Repair reckons the nets that it makes with no wire at all (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``); tried on run r24's routed database, ``estimate_parasitics -placement`` ahead of the SPEF kept the routed nets' figures (-39.67 ps before repair either way) and gave the new nets Steiner estimates, with which repair put in 234 buffers in 243 nets instead of 225 in 248.
-That change is for the next ECO; it was not run in this one.
+Commit a272dc2 puts that estimate into ``eco.tcl``; no whole ECO has run with it yet.
 
 Sign-off
 --------
