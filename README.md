@@ -56,7 +56,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit f39e0ca in 15.6 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r25's route and the slice's sign-off sharing the machine (and on commit 3a0b681 in 13.2 minutes).
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 2f9cbfc in 14.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), with run r25's route sharing the machine (and on commits f39e0ca and 3a0b681 in 15.6 and 13.2 minutes).
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16.
 The top's sign-off figures come from run r24, built by the scripts of commit 69bfa0c to its detailed route (run r23's stages) and of commit 672ac36 for its ECO, fill and GDS, and signed off at commit 3a0b681; run r23's from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff; run r13's from commit 66bfce8. Each run record names its commit.
 The scripts at this commit differ from run r24's in `gds.py` (commit b06681c, the GDS with which run r24's LVS passes), `eco_route.tcl` (commit 6945b8f, which keeps the router's patch shapes) and `eco.tcl` (the placement's estimate ahead of the SPEF, not yet run in a whole ECO), so `make` from this commit runs the top's ECO again.
