@@ -199,4 +199,28 @@ The rule deck (``--only drc --out build/signoff-drc-top -j 7``) was stopped afte
 Run r25
 -------
 
-Run r25 routes run r24's legalized ECO database (``eco_place.odb``) again with ``eco_route.tcl`` of commit 6945b8f, in a checkout of that commit whose build folder holds copies of run r24's stages up to the legalization; the ECO's digest was brought up to date first, so ``make`` takes the routed database as the ECO's. The slice's sign-off runs again on its GDS streamed without timestamps. Neither had ended at this commit.
+Run r25 routed run r24's legalized ECO database (``eco_place.odb``) again with ``eco_route.tcl`` of commit 6945b8f, which extracts in a session of its own, in a checkout of that commit whose build folder held copies of run r24's stages up to the legalization (the ECO's digest was brought up to date first, so ``make`` takes the routed database as the ECO's); fill and GDS followed by ``make`` with ``gds.py`` of commit b06681c.
+The route repeated run r24's pass by pass, and so did the swap:
+
+::
+
+   Number of violations: 24067 / 3024 / 1950 / 157 / 90 / 39 / 39 / 2 / 2
+   worst slack min 0.92
+   eco: swap round 1, 36 endpoints below 3.0 ps, 158 cells to the low threshold
+   worst slack max 3.80
+   worst slack min 0.92
+   eco: 2 routing violations remain after the patch
+
+``signoff run signoff/sbm_top.toml -j 12 --only lock,levels,lvs,routing,parasitics,corners,slack,electrical,clocks`` then ran on its final database, in the same checkout with ``signoff/pending`` of commit 59aa32b. When this record was written, late in the session, it had reached:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  parasitics   3 of 3 items passed, 501 s
+   OPEN  electrical   7 of 13 items passed, 539 s
+           fail slew/func/SS: 13 pins over; worst wire19056/A 0.8277 ns (at most 0.32), req_llr[185]$_DFF_P_/D 0.825 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 541 s
+   PASS  corners      11 of 11 items passed, 542 s
+
+Setup and hold pass with no pending row, and the slew pins are run r24's.
+The routing, LVS, clocks and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.
