@@ -221,6 +221,7 @@ The route repeated run r24's pass by pass, and so did the swap:
            fail slew/func/SS: 13 pins over; worst wire19056/A 0.8277 ns (at most 0.32), req_llr[185]$_DFF_P_/D 0.825 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 541 s
    PASS  corners      11 of 11 items passed, 542 s
+   PASS  lvs          7 of 7 items passed, 914 s
 
-Setup and hold pass with no pending row, and the slew pins are run r24's.
-The routing, LVS, clocks and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.
+Setup and hold pass with no pending row, the slew pins are run r24's, and LVS passes on the GDS of ``gds.py`` of commit b06681c.
+The routing, clocks and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.

@@ -16,7 +16,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 - **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, again at commit 8a17bff and, on its GDS streamed without timestamps, at commit 6945b8f (`runs/signoff_slice.rst`), since the top's `levels` check wants a slice run on the same GDS and newer than every RTL file.
 - **Top, run r24** (`runs/r24_top_eco.rst`, on the run r18 slice): run r23's stages to its detailed route (scripts of commit 69bfa0c) and a new ECO (scripts of commit 672ac36), signed off at commit 3a0b681. The ECO puts M7 straps over the owner table, moves slew-repair buffers that stand off the rows onto a row of an L-shaped path, routes the whole block again, and then swaps regular-threshold cells on paths short of setup to the low threshold on the extracted wires (158 cells), which changes no wire. `signoff run` with every group but drc, coverage and mutants ends SIGNOFF FAIL with 20 groups passed:
   - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner (run r23: -43.4 ps and +3.3 ps); clocks, gate-level simulation (22 of 22), equivalence, structure, crossings, power, bench; and, in a run of its own with the slice's power, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% (run r23: 1.748% of VDD at the owner table);
-  - missed: 13 slew pins (worst 828 ps at a buffer of the ECO's slew repair; run r23: 20 pins, 508 ps), and the **routing check**, which read 37,303 spacing markers: the ECO extracted the routed database in its routing session, which drops the router's patch shapes, and then wrote it again after the swap. Run r24's layout is therefore not one to hand off. Commit 6945b8f extracts in a session of its own, and run r25 routes the ECO's legalized database again with it; its result is not in this commit.
+  - missed: 13 slew pins (worst 828 ps at a buffer of the ECO's slew repair; run r23: 20 pins, 508 ps), and the **routing check**, which read 37,303 spacing markers: the ECO extracted the routed database in its routing session, which drops the router's patch shapes, and then wrote it again after the swap. Run r24's layout is therefore not one to hand off. Commit 6945b8f extracts in a session of its own, and run r25 routed the ECO's legalized database again with it: the same route and swap, and in its sign-off slack passes (36 of 36) and LVS passes (7 of 7); its routing check had not ended within the session (`runs/r24_top_eco.rst`, Run r25).
   - LVS missed nine M2 wire ends, up to 6 nm each, that KLayout's DEF reader drops when it joins a short last segment; `gds.py` of commit b06681c draws them, and the GDS streamed again with it passes sign-off's lvs (7 of 7). The same commit streams without timestamps, since the slice's GDS, streamed again by `make` in the new checkout, differed from the judged one in its dates only and voided the top's `levels` check until the judged file was put back.
   - The own checks on run r24: **flat timing passes** in both modes at SS and FF (setup +3.8 ps, hold +1.0 ps, as in sign-off), since the flat session now takes the top's constraints as sign-off resolved them (commit 32c90f8); skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF; SLVT 0.0%; slice utilization 56.1%, missed. Scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass on its final netlists.
 - **Top, run r23** (`runs/r23_top_edges.rst`): its sign-off at commit 8a17bff ended SIGNOFF FAIL on setup (-43.4 ps), slew (20 pins), VDD drop (1.748%) and one M2 marker; its rule deck, run to its end in a later session, **passed on its 345 windows** (every one of 304,455 markers lies in rules that stock blocks break too).
