@@ -222,6 +222,7 @@ The route repeated run r24's pass by pass, and so did the swap:
    PASS  slack        36 of 36 items passed, 541 s
    PASS  corners      11 of 11 items passed, 542 s
    PASS  lvs          7 of 7 items passed, 914 s
+   PASS  clocks       16 of 16 items passed, 1681 s
 
 Setup and hold pass with no pending row, the slew pins are run r24's, and LVS passes on the GDS of ``gds.py`` of commit b06681c.
-The routing, clocks and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.
+The routing and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.
