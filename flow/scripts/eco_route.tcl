@@ -25,8 +25,97 @@ set_thread_count $::env(ROUTE_THREADS)
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set passes [expr {$level eq "sbm_top" ? 8 : 64}]
+
+# keep-out bands along hard vertical edges
+# Runs r23, r24 and r25 each ended the top's route with the same two markers: a top M3
+# wire on the track 27 nm west of u_slice1's west edge, whose via to M2 left its M2
+# enclosure 13 nm from the slice's M2 obstruction, and an M5 wire on the track 84 nm inside
+# the notch's west edge, whose via to M4 left its M4 end within spacing of the die's edge.
+# The router never moved either in its last passes. For the route only, a band 0.1 um wide
+# on the vertical layers that run along such an edge keeps those tracks free: M2 and M3
+# beside each slice's west and east edges, where the slice has no signal pin, and M3 and
+# M5 inside the die's inner vertical edge, where the decoder's pins are on M4 and M6. The
+# bands are taken out again before the database is written.
+proc inside_die {points x y} {
+  # crossing count of a ray from (x, y) towards +x over the die's vertical edges
+  set inside 0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    if {$x1 == $x2 && $x1 > $x && $y >= min($y1, $y2) && $y < max($y1, $y2)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+set bands {}
+if {$level eq "sbm_top"} {
+  set tech [ord::get_db_tech]
+  set band [dbu 0.1]
+  set die [[block] getDieArea]
+  set vertices [[[block] getDieAreaPolygon] getPoints]
+  set points {}
+  for {set i 0} {$i < [$vertices size]} {incr i} {
+    set point [$vertices get $i]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  set edges {}
+  set slices {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sbm_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach x [list [$box xMin] [$box xMax]] {
+      lappend edges [list $x [$box yMin] [$box yMax] {M2 M3}]
+    }
+  }
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    if {$x1 == $x2 && $y1 != $y2 && $x1 != [$die xMin] && $x1 != [$die xMax]} {
+      lappend edges [list $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}] {M3 M5}]
+    }
+  }
+  foreach edge $edges {
+    lassign $edge x y_min y_max layers
+    set y [expr {($y_min + $y_max) / 2}]
+    foreach side {-1 1} {
+      # a band only where the edge's side lies inside the die and outside every slice
+      set probe [expr {$x + $side * $band / 2}]
+      if {![inside_die $points $probe $y]} {
+        continue
+      }
+      set covered 0
+      foreach box $slices {
+        lassign $box x_min y_min_slice x_max y_max_slice
+        if {$probe > $x_min && $probe < $x_max && $y > $y_min_slice && $y < $y_max_slice} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set x_low [expr {min($x, $x + $side * $band)}]
+      set x_high [expr {max($x, $x + $side * $band)}]
+      foreach name $layers {
+        lappend bands [odb::dbObstruction_create [block] [$tech findLayer $name] $x_low $y_min $x_high $y_max]
+      }
+      puts [format "eco: keep-out band on %s from (%.3f, %.3f) to (%.3f, %.3f)" [join $layers ,] \
+        [um $x_low] [um $y_min] [um $x_high] [um $y_max]]
+    }
+  }
+}
+
 detailed_route -output_drc [file join $build eco_drc.rpt] -droute_end_iter $passes -verbose 1
 set violations [detailed_route_num_drvs]
+foreach obstruction $bands {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db [file join $build eco.odb]
 
 # timing after the patch
