@@ -225,4 +225,56 @@ The route repeated run r24's pass by pass, and so did the swap:
    PASS  clocks       16 of 16 items passed, 1681 s
 
 Setup and hold pass with no pending row, the slew pins are run r24's, and LVS passes on the GDS of ``gds.py`` of commit b06681c.
-The routing and levels groups had not ended, so whether the routing check is back to the router's own markers is not known; DRC, IR, the own checks and the hand-off views were not run on run r25.
+The routing and levels groups had not ended when that session closed.
+
+In the next session the whole sign-off ran on run r25 (``signoff run signoff/sbm_top.toml -j 6 --record``), in the same checkout, with the slice's sign-off of that commit under its build folder and the pending list without its drc row:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 172 s
+   PASS  design       14 of 14 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 371 s
+   PASS  coverage     3 of 3 items passed, 391 s
+   PASS  bench        15 of 15 items passed, 517 s
+   PASS  parasitics   3 of 3 items passed, 543 s
+   OPEN  electrical   7 of 13 items passed, 544 s
+   PASS  slack        36 of 36 items passed, 549 s
+   PASS  corners      11 of 11 items passed, 550 s
+   PASS  power        4 of 4 items passed, 1104 s
+   PASS  crossings    9 of 9 items passed, 1123 s
+   PASS  macros       15 of 15 items passed, 1385 s
+   PASS  ir           2 of 2 items passed, 1872 s
+   PASS  lvs          7 of 7 items passed, 1893 s
+   PASS  constrained  19 of 19 items passed, 1968 s
+   PASS  clocks       16 of 16 items passed, 1968 s
+   PASS  exceptions   3 of 3 items passed, 1968 s
+   PASS  sdc          21 of 21 items passed, 1969 s
+   PASS  gatesim      22 of 22 items passed, 2481 s
+   OPEN  routing      5 of 7 items passed, 2641 s
+   PASS  rtl          6 of 6 items passed, 2918 s
+   PASS  mutants      2 of 2 items passed, 4574 s
+   PASS  drc          3 of 3 items passed, 7415 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sbm_top (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rule deck passed on its 345 windows (307,070 markers in 18 rules that stock blocks break too), and ``levels`` passed on the slice's GDS that its sign-off judged.
+The routing check is back to the router's own two markers:
+
+::
+
+   fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_slice1 and net11027 at 139.098 171.180 um
+   fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: net18885 and obstruction: ...
+
+IR reads 8.02 mV on VDD and 11.4 mV on VSS (1.15% and 1.63% of 0.7 V), as in run r24.
+Run r25's netlist is the same file as run r24's (``final.v`` 0c51ec358c54), so the own checks, the scan shift and four-state simulations and ``make bist-gatesim`` of run r24 stand for it; they were not run again.
+``make handoff`` ran on run r25 with the run r18 slice in the same checkout and its check passed: the slice LEF with 599 signal pins and its supply pins on M6 alone, the three views with clock insertion and 315 inputs with setup and hold and 283 outputs, both netlists, both SPEF files, the four SDC files, and the merged GDS with four copies of ``sbm_slice`` (172 cells, 45 layers with shapes).

@@ -637,3 +637,33 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 37,303 markers in the routing check
      - 8,526.5 um2 (sign-off)
      - r24_top_eco.rst
+   * - r25
+     - top
+     - run r24's legalized ECO database routed again with the extraction in a session of its own (the same nine passes and 158 swaps), then fill, GDS and the whole sign-off: SIGNOFF OPEN with 27 groups passed, open only on slew (13 pins) and routing (the router's 2 markers); drc passed on 345 windows, IR 1.15% of VDD and 1.63% of VSS, LVS 7 of 7, levels passed
+     - +3.8 ps (sign-off)
+     - 0.0 ns
+     - +0.9 ps at FF (sign-off)
+     -
+     - 2 router markers, the same 2 in the routing check
+     -
+     - r24_top_eco.rst
+   * - r26
+     - top
+     - ECO again on run r23's route with the placement estimate ahead of the SPEF and keep-out bands along the hard vertical edges (234 buffers, 65 of 109 off-row buffers moved, 44 taken out), whole-block route in nine passes (2 h 27 min), 188 cells swapped; failed
+     - -14.9 ps before the route, -1,210.6 ps after, -1,125.2 ps after the swap
+     - -2.4 ns
+     - +8.0 ps before the route, -1.6 ps after
+     -
+     - 16 router violations (shorts at ``u_slice0``'s northeast corner)
+     -
+     - r26_top_eco.rst
+   * - r27
+     - slice
+     - clock tree and global route on run r16's placement with the SRAM clocks two levels up the register tree (1,717 hold buffers at the tree); detailed route killed for lack of memory
+     - +5.4 ps at global route (estimate)
+     - 0
+     - +9.3 ps at global route (estimate)
+     -
+     -
+     - 54.9% at global route (54.8% at the tree)
+     - r27_slice_sram_clock.rst

@@ -3,8 +3,8 @@ sbm_slice,bench_combine_latency,10
 sbm_slice,bench_cycles_per_move,2.78
 sbm_slice,bench_llr_per_cycle,32
 sbm_slice,cell_area_um2,6541.23
-sbm_slice,core_area_um2,21780.77
-sbm_slice,die_area_um2,21918.41
+sbm_slice,core_area_um2,21780.8
+sbm_slice,die_area_um2,21918.4
 sbm_slice,excepted_endpoints,0
 sbm_slice,exceptions,4
 sbm_slice,hold_slack_ns,0.006687
@@ -13,20 +13,20 @@ sbm_slice,power_mw,54.146
 sbm_slice,setup_slack_ns,0.012229
 sbm_slice,synth_cells,39855
 sbm_slice,timed_endpoints,32924
-sbm_slice,wire_length_um,370959.98
+sbm_slice,wire_length_um,370960
 sbm_top,bench_combine_latency,10
 sbm_top,bench_cycles_per_move,2.78
 sbm_top,bench_llr_per_cycle,32
-sbm_top,cell_area_um2,8861.01
+sbm_top,cell_area_um2,8526.47
 sbm_top,core_area_um2,167892
 sbm_top,die_area_um2,168778
 sbm_top,excepted_endpoints,1444
 sbm_top,exceptions,29
-sbm_top,hold_slack_ns,-0.019124
+sbm_top,hold_slack_ns,0.000919
 sbm_top,max_delays_ns,0.943
 sbm_top,period_ns,0.943
-sbm_top,power_mw,268.529
-sbm_top,setup_slack_ns,-0.064383
-sbm_top,synth_cells,52373
-sbm_top,timed_endpoints,43850
-sbm_top,wire_length_um,731856
+sbm_top,power_mw,272.026
+sbm_top,setup_slack_ns,0.003801
+sbm_top,synth_cells,52252
+sbm_top,timed_endpoints,43994
+sbm_top,wire_length_um,754388

@@ -114,6 +114,17 @@ It took 41 minutes and ends SIGNOFF PASS with 29 groups:
    SIGNOFF PASS sbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: synth_cells=39855 cell_area_um2=6541.2 wire_length_um=3.7096e+05 power_mw=54.146 setup_slack_ns=0.012229
 
+Sign-off again at commit 69c2b41
+--------------------------------
+
+The same file (SHA-256 ``eec1021e6bd9``) went through a whole ``signoff run signoff/sbm_slice.toml -j 4`` once more in a checkout of commit 69c2b41, whose slice scripts and constraints are those of commit 6945b8f, so that the top's ``levels`` check in that checkout had a slice run newer than its RTL files.
+It ran on five cores beside the top's ECO route and a slice route, and ends SIGNOFF PASS with 29 groups and the same figures:
+
+::
+
+   SIGNOFF PASS sbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=39855 ... cell_area_um2=6541.2 wire_length_um=3.7096e+05 power_mw=54.146 period_ns=0.943 setup_slack_ns=0.012229 hold_slack_ns=0.006687
+
 Earlier runs
 ------------
 
