@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all synth-slice synth-top floorplan-slice place-slice abstract-slice floorplan-top place-top \
   libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff sources \
-  own-checks own-checks-cases scan-shift four-state
+  own-checks own-checks-cases scan-shift four-state eco-slew-top
 
 all: place-slice place-top
 
@@ -113,6 +113,16 @@ $(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.
 
 $(B)/%/eco.odb: $(B)/%/eco.sha256 | libs
 	$(call OPENROAD,$*,eco)
+
+# Slew patch on the top's ECO database, on the extracted wires, with a local route of the
+# touched nets (run r28). It is run by hand and feeds no later stage yet.
+eco-slew-top: $(B)/sbm_top/eco_slew.odb ;
+
+$(B)/sbm_top/eco_slew.sha256: $(B)/sbm_top/eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_slew_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(B)/sbm_top/eco_slew.odb: $(B)/sbm_top/eco_slew.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_slew)
 
 $(B)/%/finish.sha256: $(B)/%/route.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
 	$(call digest,$(SLOW_LIBS))

@@ -667,3 +667,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      -
      - 54.9% at global route (54.8% at the tree)
      - r27_slice_sram_clock.rst
+   * - r28
+     - top
+     - slew patch on run r25's ECO database (33 slew violations on the extracted wires, 28 buffers of which 24 off the rows taken out, 2 cells resized, 140 nets routed again); route stopped in its second pass
+     - +3.8 ps before the patch
+     -
+     - +0.9 ps before the patch
+     -
+     - 1,242 after the first pass, 377 at 80% of the second
+     -
+     - r28_top_slew_patch.rst

@@ -117,7 +117,7 @@ It took 41 minutes and ends SIGNOFF PASS with 29 groups:
 Sign-off again at commit 69c2b41
 --------------------------------
 
-The same file (SHA-256 ``eec1021e6bd9``) went through a whole ``signoff run signoff/sbm_slice.toml -j 4`` once more in a checkout of commit 69c2b41, whose slice scripts and constraints are those of commit 6945b8f, so that the top's ``levels`` check in that checkout had a slice run newer than its RTL files.
+The same file (SHA-256 ``eec1021e6bd9``) went through a whole ``signoff run signoff/sbm_slice.toml -j 4`` once more in a checkout of commit 69c2b41, whose slice scripts and constraints are those of commit 6945b8f, so that a top sign-off in that checkout would find a slice run newer than its RTL files (the top's run r26, whose sign-off was stopped).
 It ran on five cores beside the top's ECO route and a slice route, and ends SIGNOFF PASS with 29 groups and the same figures:
 
 ::

@@ -1,0 +1,214 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage eco
+set names [file join [file dirname [info script]] net_names.tcl]
+source $names
+rename_clashing_nets
+
+# timing on the routed wires
+# eco.spef is the extraction of this database before the threshold swap, which changed no
+# wire. Nets that repair makes here take the placement's estimate.
+read_corners
+set ::clock_tree_built 1
+set ::scan_stitched 1
+set_timing_environment
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build eco.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+set original [dict create]
+foreach inst [[block] getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+
+# slew and capacitance on the routed wires
+# The whole-block route made some nets far longer than the ECO's repair had reckoned
+# (run r25: 13 pins over the limit at SS, up to 828 ps, mostly behind BUFx2 repair
+# buffers). Repair here sees those nets' extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
+
+# A new buffer more than 10 um from every row would be legalized far from its net, so it
+# is taken out again and its driver left to the sizing above.
+set row_boxes [lmap row [[block] getRows] {$row getBBox}]
+proc row_distance {boxes x y} {
+  set best -1
+  foreach box $boxes {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {$dx + $dy}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+set off_row {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $original [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[row_distance $row_boxes $x $y] > [dbu 10.0]} {
+    lappend off_row [$inst getName]
+  }
+}
+set merged_nets {}
+if {[llength $off_row] > 0} {
+  puts "eco: [llength $off_row] repair buffers off the rows taken out: [join $off_row {, }]"
+  foreach name $off_row {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend merged_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  # remove_buffers with an empty or unmatched argument takes out every buffer.
+  remove_buffers {*}$off_row
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# legalize the new and the sized cells only
+set locked {}
+set added {}
+set added_names [dict create]
+set sized 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name] || [dict get $original $name] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+    dict set added_names $name 1
+    if {[dict exists $original $name]} {
+      incr sized
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [expr {[llength $added] - $sized}] cells added, $sized sized"
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# reroute the touched nets
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set rows [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+proc nearby_nets {inst} {
+  global rows row_height added_names
+  set box [$inst getBBox]
+  set margin [dbu 2.0]
+  set nets [signal_nets $inst]
+  foreach step {-1 0 1} {
+    set y [expr {[$box yMin] + $step * [dbu $row_height]}]
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max < [$box xMin] - $margin || $x_min > [$box xMax] + $margin ||
+          [dict exists $added_names [$other getName]]} {
+        continue
+      }
+      lappend nets {*}[signal_nets $other]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set changed_nets {}
+foreach inst $added {
+  lappend changed_nets {*}[nearby_nets $inst]
+}
+foreach name $merged_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    lappend changed_nets $net
+  }
+}
+
+# The detailed route of runs r23 to r25 left the same two markers, an M2 via enclosure
+# next to u_slice1's west edge and an M4 via end at the notch's edge. Their nets are routed
+# again here, with the rest of the block's wires in place.
+set file [open [file join $build eco_drc.rpt]]
+foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+  if {![string match net:* $name]} {
+    set net [[block] findNet [string map {\\ ""} $name]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets $net
+    }
+  }
+}
+close $file
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
+global_route -end_incremental -allow_congestion
+write_db [file join $build eco_slew_place.odb]
+
+# detailed route
+# Each attempt runs in a session of its own. When the router stops with DRT-1231 on a pin
+# whose access points all lie outside a worker's box, the next attempt also takes out the
+# wires of that pin's net and routes it again on its guides.
+set retry_file [file join $build eco_slew_retry_nets.txt]
+file delete -force $retry_file
+set route_script [file join [file dirname [info script]] eco_slew_route.tcl]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set log [file join $build eco_slew_route_$attempt.log]
+  set failed [catch {
+    exec openroad -exit -no_init -threads 6 -log $log $route_script >@ stdout 2>@ stderr
+  } message]
+  if {!$failed} {
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {[llength $pins] == 0} {
+    error "the detailed route stopped: $message"
+  }
+  set file [open $retry_file a]
+  foreach {match pin} $pins {
+    puts "eco: attempt $attempt stopped on $pin"
+    puts $file $pin
+  }
+  close $file
+}
+if {$failed} {
+  error "the detailed route stopped in each of 3 attempts"
+}

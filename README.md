@@ -20,6 +20,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
 - **Top, run r26** (`runs/r26_top_eco.rst`) **failed**. It ran the ECO again with the placement's estimate ahead of the SPEF and keep-out bands along the slices' and the notch's vertical edges for the route. The two old markers went, but the bands crowded `u_slice0`'s northeast corner: 16 router violations, shorts among them, up to 3.1 ns of slew and -1,125 ps of setup. The bands were taken out again (commit d6c7b02).
 - **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers and reached **54.8%** (global route 54.9%, setup +5.36 ps, hold +9.27 ps, estimates). Its detailed route was killed for lack of memory beside the top's runs, so the routed figure is still to come. This change is in `cts.tcl`, so `make` from this commit builds a new slice and a new top on it.
+- **Top, run r28** (`runs/r28_top_slew_patch.rst`): a slew patch on run r25's routed ECO database, with a local route of 140 nets, the two of the router's last markers among them. Its route went over the whole block at about 45 minutes a pass (1,242 violations after the first) and was stopped in the second, so its database is not used.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
 
@@ -62,8 +63,8 @@ The scripts at this commit differ from run r25's in `eco.tcl` (the placement's e
 
 ## Open items
 
-- **Top slew** (13 pins at SS, worst 828 ps, run r25 sign-off). The ECO's slew repair works before the whole-block route, which makes some nets far longer than repair reckoned; most pins sit behind BUFx2 repair buffers. The placement's estimate ahead of the SPEF did not clear the worst pins (run r26). A repair on the extracted wires of the routed database, with a local route of the touched nets, is the next step.
-- **Top routing** (run r25). The routing check reads only the router's own two markers, an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, the same in runs r23 to r25. Keep-out bands along those edges for the whole-block route (run r26) moved them into 16 violations at `u_slice0`'s northeast corner. Routing the two nets again on the routed database is the next step.
+- **Top slew** (13 pins at SS, worst 828 ps, run r25 sign-off). The ECO's slew repair works before the whole-block route, which makes some nets far longer than repair reckoned; most pins sit behind BUFx2 repair buffers. The placement's estimate ahead of the SPEF did not clear the worst pins (run r26). A repair on the extracted wires of the routed database with a local route of the touched nets (run r28) put most of its buffers off the rows and its route went over the whole block at about 45 minutes a pass; the buffers need sites on the rows beside the slices and the spine.
+- **Top routing** (run r25). The routing check reads only the router's own two markers, an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, the same in runs r23 to r25. Keep-out bands along those edges for the whole-block route (run r26) moved them into 16 violations at `u_slice0`'s northeast corner. Routing the two nets again on the routed database was part of run r28, which was stopped in its route.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
 - **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). The third attempt, run r27, reached 54.9% at global route with 1,717 hold buffers at the tree instead of 5,539; its route and sign-off are still to come, and the top must then be built again on it.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
@@ -103,6 +104,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
 | `make eco-LEVEL` | the ECO on the routed database (slew repair on the extracted wires, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, once more from the guides over the whole block if the router stops with DRT-1231; the top's fill stage reads it |
+| `make eco-slew-top` | a slew patch on the top's ECO database: repair on the extracted wires, new buffers that stand off the rows taken out again, the touched nets and those of the router's last markers routed again with the rest in place (`eco_slew.tcl`, `eco_slew_route.tcl`); run by hand, and no later stage reads it yet (run r28) |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
 | `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at all 25 alignments of the slice to the M7 pitch, five at a time (about 15 minutes a position, 65 in all), with a summary from `scripts/slice_ir_summary.py` |
 | `make handoff` | the hand-off files (slice LEF and views, netlists, SPEF, SDCs, merged top GDS) in `build/handoff`, checked by `scripts/check_handoff.py` |
