@@ -155,7 +155,7 @@ Its layout was then reviewed against the targets, and each finding below names t
      - Chains stitched by placement before the tree put neighbours on different leaves. Hold repair added 10,613 buffers to the slice and about 12,000 to the top, and the top's hold repair at global route did not finish.
      - serious
      - ``flow/scripts/restitch.tcl`` stitches every chain again after the tree, leaf by leaf, ends it on the register cleared by reset nearest its ``scan_out`` pin, and puts a lock-up latch where a slice's chain passes into the top.
-     - run r18 (slice, 5,585 hold cells), runs r20 and r21 (top, 1,376 and 2,464 hold buffers at the tree against 11,879 in run r17), ``make scan-shift`` on run r20's global-route netlist
+     - run r18 (slice, 5,585 hold cells), runs r20 and r21 (top, 1,376 and 2,464 hold buffers at the tree against 11,879 in run r17), ``make scan-shift`` on run r20's global-route netlist. Most of the slice's remaining hold cells stood in front of the SRAMs' write data, whose clock came late; run r27 takes the SRAM clocks two levels up the register tree, with 1,717 hold buffers at the tree and 54.9% at global route, not yet routed (``runs/r27_slice_sram_clock.rst``)
    * - L3
      - Flat timing read -115.5 ps into ``u_slice2`` where the top timed on the slice's views saw nothing. The views lacked the slice's derates on setup and hold, took every port at zero slew and gave only the late clock-to-output.
      - serious
@@ -165,22 +165,22 @@ Its layout was then reviewed against the targets, and each finding below names t
      - The top's VDD drop was 1.94% at the owner table against 1.7%, with the grid around it at about 0.5%. The owner table had two M5 straps a rail.
      - serious
      - The top's two memories get M5 straps every 1.08 um instead of 5.4 um.
-     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``); after their ECOs, runs r22 and r23 read 1.741% and 1.748% of VDD at the owner table, which had no VDD strap of M7 over it; run r24's ECO puts M7 straps over the macro, and sign-off reads 1.15% of VDD and 1.63% of VSS (``runs/r24_top_eco.rst``)
+     - run r21's routed database before its ECO, partial sign-off (ir): 1.64% of VDD and 1.68% of VSS against 1.7% (``runs/r21_top_retimed.rst``); after their ECOs, runs r22 and r23 read 1.741% and 1.748% of VDD at the owner table, which had no VDD strap of M7 over it; run r24's ECO puts M7 straps over the macro, and sign-off reads 1.15% of VDD and 1.63% of VSS, as does run r25's whole sign-off (``runs/r24_top_eco.rst``)
    * - L5
      - 345 pins were over the 320 ps slew limit at SS, up to 686 ps on ``req_row[17]``.
      - serious
      - Every data port is buffered at placement, and global route repairs slew and capacitance with a 20% margin.
-     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; run r23 after its ECO's slew repair: 20 pins, worst 508 ps, on nets round the slices and along the spine, where repair has no row for a buffer (``runs/r23_top_edges.rst``); run r24, whose ECO moves such buffers onto a row of an L-shaped path: 13 pins, worst 828 ps behind a repair buffer whose new input net repair had reckoned with no wire (``runs/r24_top_eco.rst``); open
+     - run r21's routed database before its ECO, partial sign-off (electrical): 99 pins over, worst 647 ps at a long-wire buffer's input, against 345 in run r13; run r23 after its ECO's slew repair: 20 pins, worst 508 ps, on nets round the slices and along the spine, where repair has no row for a buffer (``runs/r23_top_edges.rst``); run r24, whose ECO moves such buffers onto a row of an L-shaped path: 13 pins, worst 828 ps behind a repair buffer whose new input net repair had reckoned with no wire (``runs/r24_top_eco.rst``), the same in run r25's sign-off; the placement estimate ahead of the SPEF did not clear them (run r26, ``runs/r26_top_eco.rst``), and a repair on the routed wires put most of its buffers off the rows and was stopped in its route (run r28, ``runs/r28_top_slew_patch.rst``); open
    * - L6
      - The detailed route left 1,470 violations, nearly all where the spine meets the first channel, which also gave the top's shorts and DRC markers.
      - serious
      - The spine's rows end at the east edge of the first channel, so no cell stands in the junction.
-     - runs r20 to r23 ended their detailed routes with 106, 78, 23 and 2 violations, against 1,470 in run r13, none at the junction; run r23's sign-off after its ECO: LVS with no short, one M2 spacing marker at ``u_slice1``'s west edge (``runs/r23_top_edges.rst``); run r23's rule deck passed on its 345 windows; run r24's ECO route again ended with 2 violations, at ``u_slice1``'s west edge on M2 and at the notch's edge on M4
+     - runs r20 to r23 ended their detailed routes with 106, 78, 23 and 2 violations, against 1,470 in run r13, none at the junction; run r23's sign-off after its ECO: LVS with no short, one M2 spacing marker at ``u_slice1``'s west edge (``runs/r23_top_edges.rst``); run r23's rule deck passed on its 345 windows; run r24's ECO route again ended with 2 violations, at ``u_slice1``'s west edge on M2 and at the notch's edge on M4, and run r25's whole sign-off reads only those two in its routing check and passes the rule deck; keep-out bands along those edges moved them into 16 violations at ``u_slice0``'s northeast corner (run r26, ``runs/r26_top_eco.rst``); open
    * - L7
      - The ECO stage stopped with DRT-1231 on the slice and did not feed the fill.
      - minor
      - The top's fill stage reads the ECO's database. The ECO repairs slew on the extracted wires, takes out repair buffers that stand more than 10 um from every row, sizes cells on setup-short paths, puts a hold buffer on the short branch where an endpoint has no setup room, and routes in a session of its own: the slice the touched nets and their neighbours', once more over the whole block if the router stops with DRT-1231, the top the whole block on its guides from the start.
-     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five incremental ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; the top's ECO now routes the whole legalized block on its guides, which finished in runs r22 and r23 (12 and 1 violations) and fed fill, GDS and sign-off (``runs/r23_top_edges.rst``). That route moves the timing that the ECO estimated (+2.2 ps estimated, -43.4 ps signed off in run r23); since run r24 the ECO swaps thresholds on the extracted wires after the route, which closed setup (+3.8 ps) with no new wire. Run r24's routing session extracted its own database and wrote it again after the swap, which dropped the router's patch shapes (37,303 markers in the routing check); commit 6945b8f extracts in a session of its own, and run r25 routes again. Open
+     - runs r21 and r22 (``runs/r21_top_retimed.rst``, ``runs/r22_top_pins.rst``): five incremental ECO routes stopped with DRT-1231 in their third pass on registers' scan inputs; the top's ECO now routes the whole legalized block on its guides, which finished in runs r22 and r23 (12 and 1 violations) and fed fill, GDS and sign-off (``runs/r23_top_edges.rst``). That route moves the timing that the ECO estimated (+2.2 ps estimated, -43.4 ps signed off in run r23); since run r24 the ECO swaps thresholds on the extracted wires after the route, which closed setup (+3.8 ps) with no new wire. Run r24's routing session extracted its own database and wrote it again after the swap, which dropped the router's patch shapes (37,303 markers in the routing check); commit 6945b8f extracts in a session of its own, and run r25's routing check reads the router's own two markers. A local route of a patch on the routed top went over the whole block at about 45 minutes a pass (run r28). Open
    * - L8
      - The requirements' size of 113,000 cells was far below the synthesized design, and the locked ``cells`` settings were read as a misstatement.
      - minor
