@@ -15,7 +15,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 
 - **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
 - **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
-  - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% with the slices' power, the **rule deck** on its 345 windows (every marker in rules that stock blocks break too), LVS (7 of 7), levels, clocks (16 of 16), gate-level simulation (22 of 22), equivalence, crossings, power, bench, coverage and mutants;
+  - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% with the slices' power, the **rule deck** on its 345 windows of the die's 1,722 (every marker in rules that stock blocks break too), LVS (7 of 7), levels, clocks (16 of 16), gate-level simulation (22 of 22), equivalence, crossings, power, bench, coverage and mutants;
   - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, both listed in `signoff/pending`.
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
 - **Top, run r26** (`runs/r26_top_eco.rst`) **failed**. It ran the ECO again with the placement's estimate ahead of the SPEF and keep-out bands along the slices' and the notch's vertical edges for the route. The two old markers went, but the bands crowded `u_slice0`'s northeast corner: 16 router violations, shorts among them, up to 3.1 ns of slew and -1,125 ps of setup. The bands were taken out again (commit d6c7b02).
