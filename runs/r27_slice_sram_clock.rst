@@ -1,7 +1,7 @@
 Slice with the SRAM clocks taken higher up the register tree
 =============================================================
 
-Run r27 rebuilds the slice from its clock tree on the placement of run r16 (the same as run r18's), with the scripts of commit bcd3f61, and has reached global route.
+Run r27 rebuilds the slice from its clock tree on the placement of run r16 (the same as run r18's), with the scripts of commit bcd3f61, to GDS and its views, and its sign-off.
 Its only change against run r18 is where each SRAM takes its clock (``flow/scripts/cts.tcl``).
 It is the third attempt at the slice's utilization, after stitching the scan chains by clock leaf (run r18) and freeing the HB delay cells for hold repair (judged at the tree, not taken).
 
@@ -126,4 +126,73 @@ Not checked at the tree
 The tree stage times the functional mode only, at SS for setup and FF for hold.
 Shift mode, setup at FF and the clock slew limit were not looked at before the route.
 
-The detailed route was started with ``make`` and was killed by the kernel for lack of memory after about an hour, beside the top's ECO route and a top sign-off, so the routed utilization, the route's timing and the slice's sign-off are still to come.
+The first detailed route was killed by the kernel for lack of memory after about an hour, beside the top's ECO route and a top sign-off.
+``make`` ran it again from the saved global route, alone on ten threads but for documentation, and went on to fill, GDS and the views:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 12627.   pass 1
+   [INFO DRT-0199]   Number of violations = 1312.
+   [INFO DRT-0199]   Number of violations = 683.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.       pass 6
+   [INFO DRT-0267] cpu time = 08:28:08, elapsed time = 00:56:28, memory = 15223.55 (MB), peak = 18772.45 (MB)
+   ok utilization, sbm_slice: 54.9% (plan 53% within 2 points, 11952 of 21781 um2)
+
+Sign-off
+--------
+
+``signoff run signoff/sbm_slice.toml -j 12 --record`` in a checkout of commit bcd3f61 ends SIGNOFF FAIL with 27 groups passed and one failed:
+
+::
+
+   FAIL  clocks       8 of 10 items passed, 575 s
+           fail slew/func/TT: 63.898 ps (at most 60), g_port[0].u_port.req_kind[0]$_DFF_P_/CLK; 3 of 7798 pins over
+           fail slew/shift/TT: 63.898 ps (at most 60), g_port[0].u_port.req_kind[0]$_DFF_P_/CLK; 3 of 7798 pins over
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  electrical   13 of 13 items passed, 169 s
+   PASS  ir           2 of 2 items passed, 841 s
+   PASS  drc          3 of 3 items passed, 871 s
+   PASS  mutants      2 of 2 items passed, 896 s
+   SIGNOFF FAIL sbm_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=6268.9 wire_length_um=3.6875e+05 power_mw=54.165 period_ns=0.943 setup_slack_ns=0.015163 hold_slack_ns=0.00562 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r18
+     - run r27
+   * - utilization, routed (``utilization.tcl``)
+     - 56.1%
+     - 54.9%, met
+   * - cell area
+     - 6,541.2 um2
+     - 6,268.9 um2
+   * - setup, func SS (sign-off)
+     - +12.2 ps
+     - +15.2 ps
+   * - hold, FF (sign-off)
+     - +6.7 ps
+     - +5.6 ps
+   * - port-register skew, SS (sign-off)
+     - 33.3 ps
+     - 42.5 ps (at most 47.15 ps)
+   * - clock slew at TT (sign-off)
+     - 58.5 ps
+     - 63.9 ps at three register clock pins, over the 60 ps limit
+   * - IR drop, VDD and VSS
+     - 0.462% (VDD)
+     - 0.461% and 0.447%
+   * - clock insertion in the slow view
+     - 240.1 to 342.2 ps
+     - 232.1 to 325.6 ps
+   * - detailed-route passes to no violation
+     - 5
+     - 6
+
+The utilization target is met, but the clock slew limit is not: the worst pin, the clock pin of ``g_port[0].u_port.req_kind[0]``, is also the latest port register (352.8 ps at SS against a mean of 310.3 ps).
+Each memory's feed buffer (BUFx12) now loads ``clknet_0_clk_regs``, the register tree's first branch, and, as in run r18, the tree is not repaired after they are hung on it; which leaves the three pins are on was not traced.
+The port-register skew and the clock insertion feed the top's budgets, so the top has to be built again on this slice once its clocks pass.
+The shift mode and setup at FF were judged only by sign-off, which passes them.

@@ -659,13 +659,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - r26_top_eco.rst
    * - r27
      - slice
-     - clock tree and global route on run r16's placement with the SRAM clocks two levels up the register tree (1,717 hold buffers at the tree); detailed route killed for lack of memory
-     - +5.4 ps at global route (estimate)
+     - clock tree to GDS on run r16's placement with the SRAM clocks two levels up the register tree (1,717 hold buffers at the tree), sign-off: SIGNOFF FAIL on clock slew at TT only (63.9 ps at 3 pins against 60 ps), 27 groups pass
+     - +15.2 ps (sign-off, func SS)
      - 0
-     - +9.3 ps at global route (estimate)
-     -
-     -
-     - 54.9% at global route (54.8% at the tree)
+     - +5.6 ps (sign-off, FF)
+     - 
+     - 0 router markers
+     - 6,269 um2 cells, 54.9% routed
      - r27_slice_sram_clock.rst
    * - r28
      - top

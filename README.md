@@ -19,7 +19,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, both listed in `signoff/pending`.
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
 - **Top, run r26** (`runs/r26_top_eco.rst`) **failed**. It ran the ECO again with the placement's estimate ahead of the SPEF and keep-out bands along the slices' and the notch's vertical edges for the route. The two old markers went, but the bands crowded `u_slice0`'s northeast corner: 16 router violations, shorts among them, up to 3.1 ns of slew and -1,125 ps of setup. The bands were taken out again (commit d6c7b02).
-- **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers and reached **54.8%** (global route 54.9%, setup +5.36 ps, hold +9.27 ps, estimates). Its detailed route was killed for lack of memory beside the top's runs, so the routed figure is still to come. This change is in `cts.tcl`, so `make` from this commit builds a new slice and a new top on it.
+- **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers, and the routed slice stands at **54.9%**, within the plan's 53% plus 2 points (run r18: 56.1%), with setup +15.2 ps and hold +5.6 ps in its sign-off. That sign-off ends SIGNOFF FAIL with 27 groups passed on one miss: clock slew at TT is 63.9 ps at three register clock pins against 60 ps (run r18: 58.5 ps), and the port-register skew rose to 42.5 ps of its 47.15 ps. This change is in `cts.tcl`, so `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet.
 - **Top, run r28** (`runs/r28_top_slew_patch.rst`): a slew patch on run r25's routed ECO database, with a local route of 140 nets, the two of the router's last markers among them. Its route went over the whole block at about 45 minutes a pass (1,242 violations after the first) and was stopped in the second, so its database is not used.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
@@ -43,8 +43,8 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 55.1 ps, met | r18 and r24 sign-off; clocks passes in r25's |
 | data slew at SS | 320 ps | slice met; top 13 pins over, worst 828 ps at the input of a BUFx2 of the ECO's slew repair, missed (run r23: 20 pins, 508 ps; run r13: 345 pins) | r18 and r25 sign-off |
 | SLVT share | 25% of cells or less | 0.0% of 247,892 cells in the whole design (LVT 24.1%, RVT 75.9%) | r24, `make own-checks` |
-| slice utilization | 53% within 2 points | 56.1% routed, missed (57.8% in r16); run r27 54.8% at the tree and 54.9% at global route, not yet routed | r18 and r27, `utilization.tcl` |
-| hold cells in the slice | hundreds | 5,585 (10,613 in r16); run r27 1,717 at the tree, not yet routed | r18, r27 |
+| slice utilization | 53% within 2 points | run r27 54.9% routed, met, in a slice whose sign-off misses the clock slew limit; run r18, under the present top, 56.1%, missed (57.8% in r16) | r27 and r18, `utilization.tcl` |
+| hold cells in the slice | hundreds | run r27 1,717 hold buffers at the tree and 105 at global route; run r18 5,585 hold cells (10,613 in r16) | r27, r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
 | DRC and LVS, top | clean | rule deck passed on run r25's GDS (345 windows, every marker in rules that stock blocks break too, as on run r23's), LVS 7 of 7; the routing check reads the router's own two markers, open | r25 sign-off |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r18 sign-off |
@@ -66,7 +66,7 @@ The scripts at this commit differ from run r25's in `eco.tcl` (the placement's e
 - **Top slew** (13 pins at SS, worst 828 ps, run r25 sign-off). The ECO's slew repair works before the whole-block route, which makes some nets far longer than repair reckoned; most pins sit behind BUFx2 repair buffers. The placement's estimate ahead of the SPEF did not clear the worst pins (run r26). A repair on the extracted wires of the routed database with a local route of the touched nets (run r28) put most of its buffers off the rows and its route went over the whole block at about 45 minutes a pass; the buffers need sites on the rows beside the slices and the spine.
 - **Top routing** (run r25). The routing check reads only the router's own two markers, an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, the same in runs r23 to r25. Keep-out bands along those edges for the whole-block route (run r26) moved them into 16 violations at `u_slice0`'s northeast corner. Routing the two nets again on the routed database was part of run r28, which was stopped in its route.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
-- **Slice utilization.** 56.1% routed against 53% within 2 points (run r18). The third attempt, run r27, reached 54.9% at global route with 1,717 hold buffers at the tree instead of 5,539; its route and sign-off are still to come, and the top must then be built again on it.
+- **Slice utilization and clock slew.** The third attempt, run r27, meets the utilization (54.9% routed, against run r18's 56.1%) with 1,717 hold buffers at the tree instead of 5,539, but its sign-off misses the clock slew limit at TT at three register clock pins (63.9 ps against 60 ps), since the memories' feed buffers now load the register tree's first branch. The tree needs a repair after they are hung on it, and the top must then be built again on that slice.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
 - **Hand-off and release.** `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice (`runs/r24_top_eco.rst`, Run r25), which is the best routed database but not a signed-off one. The IR maps are drawn from run r24's top, whose grid and cells run r25 repeats, and run r18's slice (`runs/ir_maps.rst`: the worst slice and the worst top summed take 70.7% of the 3% on VDD and 89.7% on VSS at 1.25 times virus power), and `make bist-gatesim` passes on run r24's netlists, which are run r25's (`runs/bist_gatesim.rst`). Release 1.0 waits for a signed-off top.
