@@ -155,7 +155,7 @@ Its layout was then reviewed against the targets, and each finding below names t
      - Chains stitched by placement before the tree put neighbours on different leaves. Hold repair added 10,613 buffers to the slice and about 12,000 to the top, and the top's hold repair at global route did not finish.
      - serious
      - ``flow/scripts/restitch.tcl`` stitches every chain again after the tree, leaf by leaf, ends it on the register cleared by reset nearest its ``scan_out`` pin, and puts a lock-up latch where a slice's chain passes into the top.
-     - run r18 (slice, 5,585 hold cells), runs r20 and r21 (top, 1,376 and 2,464 hold buffers at the tree against 11,879 in run r17), ``make scan-shift`` on run r20's global-route netlist. Most of the slice's remaining hold cells stood in front of the SRAMs' write data, whose clock came late; run r27 takes the SRAM clocks two levels up the register tree, with 1,717 hold buffers at the tree and 54.9% at global route, not yet routed (``runs/r27_slice_sram_clock.rst``)
+     - run r18 (slice, 5,585 hold cells), runs r20 and r21 (top, 1,376 and 2,464 hold buffers at the tree against 11,879 in run r17), ``make scan-shift`` on run r20's global-route netlist. Most of the slice's remaining hold cells stood in front of the SRAMs' write data, whose clock came late; run r27 takes the SRAM clocks two levels up the register tree, with 1,717 hold buffers at the tree and 54.9% routed, and its sign-off misses only the clock slew limit at TT at three pins (63.9 ps against 60 ps) (``runs/r27_slice_sram_clock.rst``)
    * - L3
      - Flat timing read -115.5 ps into ``u_slice2`` where the top timed on the slice's views saw nothing. The views lacked the slice's derates on setup and hold, took every port at zero slew and gave only the late clock-to-output.
      - serious
