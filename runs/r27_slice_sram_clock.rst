@@ -193,6 +193,16 @@ Sign-off
      - 6
 
 The utilization target is met, but the clock slew limit is not: the worst pin, the clock pin of ``g_port[0].u_port.req_kind[0]``, is also the latest port register (352.8 ps at SS against a mean of 310.3 ps).
-Each memory's feed buffer (BUFx12) now loads ``clknet_0_clk_regs``, the register tree's first branch, and, as in run r18, the tree is not repaired after they are hung on it; which leaves the three pins are on was not traced.
+Timed at TT on the extracted wires in a session of its own, that pin's clock comes through ``clkbuf_leaf_8_clk_regs``, a BUFx8 with 20 sinks and 25.3 fF, with 35.3 ps of slew at its output and 59.9 ps at the pin after 15.3 ps of wire, while every branch above it, ``clknet_0_clk_regs`` with the memories' feed buffers included, stays under 20 ps:
+
+::
+
+     6   11.6   14.9   19.0 1070.1 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     4   14.0   17.4   26.1 1096.2 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     5   26.0   19.9   24.8 1121.1 ^ clkbuf_3_5_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    20   25.3   35.3   55.9 1176.9 ^ clkbuf_leaf_8_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                59.9   15.3 1192.2 ^ g_port[0].u_port.req_kind[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+So the miss lies in a leaf net's wire, not in the branch that the memories' feeds load; the other two pins over the limit were not traced.
 The port-register skew and the clock insertion feed the top's budgets, so the top has to be built again on this slice once its clocks pass.
 The shift mode and setup at FF were judged only by sign-off, which passes them.

@@ -66,7 +66,7 @@ The scripts at this commit differ from run r25's in `eco.tcl` (the placement's e
 - **Top slew** (13 pins at SS, worst 828 ps, run r25 sign-off). The ECO's slew repair works before the whole-block route, which makes some nets far longer than repair reckoned; most pins sit behind BUFx2 repair buffers. The placement's estimate ahead of the SPEF did not clear the worst pins (run r26). A repair on the extracted wires of the routed database with a local route of the touched nets (run r28) put most of its buffers off the rows and its route went over the whole block at about 45 minutes a pass; the buffers need sites on the rows beside the slices and the spine.
 - **Top routing** (run r25). The routing check reads only the router's own two markers, an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, the same in runs r23 to r25. Keep-out bands along those edges for the whole-block route (run r26) moved them into 16 violations at `u_slice0`'s northeast corner. Routing the two nets again on the routed database was part of run r28, which was stopped in its route.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
-- **Slice utilization and clock slew.** The third attempt, run r27, meets the utilization (54.9% routed, against run r18's 56.1%) with 1,717 hold buffers at the tree instead of 5,539, but its sign-off misses the clock slew limit at TT at three register clock pins (63.9 ps against 60 ps), since the memories' feed buffers now load the register tree's first branch. The tree needs a repair after they are hung on it, and the top must then be built again on that slice.
+- **Slice utilization and clock slew.** The third attempt, run r27, meets the utilization (54.9% routed, against run r18's 56.1%) with 1,717 hold buffers at the tree instead of 5,539, but its sign-off misses the clock slew limit at TT at three register clock pins (63.9 ps against 60 ps), at the end of a leaf net's wire (the worst, 59.9 ps at TT in an own session, is 35.3 ps at its BUFx8 leaf buffer's output). The leaf nets need a slew margin or a repair after the route, and the top must then be built again on that slice.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
 - **Hand-off and release.** `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice (`runs/r24_top_eco.rst`, Run r25), which is the best routed database but not a signed-off one. The IR maps are drawn from run r24's top, whose grid and cells run r25 repeats, and run r18's slice (`runs/ir_maps.rst`: the worst slice and the worst top summed take 70.7% of the 3% on VDD and 89.7% on VSS at 1.25 times virus power), and `make bist-gatesim` passes on run r24's netlists, which are run r25's (`runs/bist_gatesim.rst`). Release 1.0 waits for a signed-off top.
