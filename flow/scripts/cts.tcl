@@ -39,8 +39,10 @@ set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $vt_tag}]
 if {$level eq "sbm_top"} {
   source [file join [file dirname [info script]] clock_top.tcl]
 } else {
+  # Leaves of 20 sinks over 40 um reached 61 ps of slew at TT at the far register, over
+  # the 60 ps limit, mostly in the leaf wire. Clusters of 16 over 30 um took it to 47 ps.
   clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -repair_clock_nets -dont_use_dummy_load
 }
 
