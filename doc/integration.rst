@@ -135,7 +135,7 @@ Either can be asserted alone, and each is synchronized inside the block on both 
 
 Both resets are asynchronous at the block's pins.
 Each reaches only two-stage synchronizers, and the constraints bound its path from the pin to them by one ``clk`` period (943 ps) in every mode, with no hold check.
-Ready outputs rise no earlier than 3 ``clk`` cycles after ``rst_n`` rises.
+The ready outputs rise after ``rst_n`` rises at the edge that the Interface document gives (Resets).
 
 At power-up both resets are asserted with both clocks running, and they may be released in either order.
 ``REGION[c]`` must then be written again before grants start, and ``CTRL`` and ``MOVE_INTERVAL`` where their reset values are not wanted.

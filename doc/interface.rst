@@ -434,5 +434,5 @@ Both resets are sampled by their own clock, on both edges, through two flip-flop
 
 ``dm_tready`` and ``hc_cmd_ready`` are low while the core domain is in reset, and a port that is in reset accepts nothing.
 A transfer accepted before ``dm_tready`` or ``hc_cmd_ready`` fell may be dropped by the reset without a response.
-Ready rises no earlier than 3 ``clk`` cycles after ``rst_n`` rises, and a transfer is accepted in the first cycle in which it is high.
+Ready rises at the second rising ``clk`` edge after the first edge that samples ``rst_n`` high, 2 to 3 cycles after ``rst_n`` rises, and a transfer is accepted in the first cycle in which it is high.
 The first APB access after ``presetn`` rises completes normally.

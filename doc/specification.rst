@@ -553,7 +553,7 @@ Control state resets synchronously, and registers that hold only data have no re
 The core reset runs through a chain of registers.
 The synchronizer output is ``rst_ports``, which clears the registers of ``dm_tready``, ``hc_cmd_ready``, ``dec_tvalid`` and ``hc_rsp_valid``.
 One flip-flop later it becomes ``rst_core``, which resets the rest of the top and is sent to the slices, and each slice registers it once more.
-A ready register is set only at an edge at which ``rst_core`` is already low.
+A ready register is set at the edge that releases ``rst_core``.
 
 .. list-table:: Core reset, by clock edge (``k`` and ``m`` are the first edges that sample ``rst_n`` low and high)
    :header-rows: 1
@@ -569,15 +569,15 @@ A ready register is set only at an edge at which ``rst_core`` is already low.
      - ``rst_ports`` released
    * - +2
      - ready and output-valid registers cleared, ``rst_core`` asserted
-     - ``rst_core`` released
+     - ``rst_core`` released, ready registers set
    * - +3
      - top logic reset, slice copy asserted
-     - top logic runs, ready registers may be set, slice copy released
+     - top logic runs, first transfer can be accepted, slice copy released
    * - +4
      - slice logic reset
-     - slice logic runs, first transfer can be accepted
+     - slice logic runs
 
-The ports are therefore closed one cycle before the logic behind them resets, and open no earlier than one cycle after it runs again.
+The ports are therefore closed one cycle before the logic behind them resets, and take their first transfer at the first edge at which that logic runs again.
 ``rst_n`` is also synchronized into ``pclk`` (``core_in_reset_p``), and ``presetn`` is synchronized into ``pclk`` as ``rst_apb``.
 
 The Interface document (Resets) sets the minimum lengths at 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``.
