@@ -158,7 +158,7 @@ The spare cycle is kept for a wire-pipelining register that placement may call f
      - unit
      - place
    * - 1
-     - ingress register on ``dm_`` (beat, ``tlast``, slot tag)
+     - ingress register on ``dm_`` (beat, ``tlast``)
      - ``sbm_ingress``
      - north strip, at the pins
    * - 2
@@ -170,7 +170,7 @@ The spare cycle is kept for a wire-pipelining register that placement may call f
      - ``sbm_translate``
      - top column
    * - 4
-     - distribution register, drives one slice's request bus
+     - distribution register with the output slot, drives one slice's request bus
      - ``sbm_distribute``
      - hub
    * - 5
@@ -234,12 +234,13 @@ When a request leaves stage 3 it raises its bank's bit of ``issue[15:0]`` for th
 Credits and reorder window
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The ingress tags each beat with its sequence number modulo 16, which is also its output slot, and accepts a beat only while it holds a free slot.
-The slot returns when the beat leaves ``dec_``, so ``dec_tready`` low stops the input and never loses a beat.
-The gather keeps one entry per slot (256-bit result, ``nopage``, ``tuser[15:0]`` and ``tlast`` from the ingress) and sends the entries out in tag order.
+Distribution gives each beat the next of its slice's four output slots (tag ``{slot, slice}``) and holds the beat while that slot is busy.
+The slot returns when the beat moves into the ``dec_`` output register or its skid register, so ``dec_tready`` low stops the input and never loses a beat.
+With ``dec_tready`` low the block accepts up to 22 beats before ``dm_tready`` falls: 16 in the slots, 2 in the output and skid registers, and 4 in the ingress register and its skid register, stage 2 and stage 3.
+The gather keeps the 256-bit result of each slot and, in acceptance order, each beat's ``nopage``, ``tuser[15:0]`` and ``tlast``, and sends the beats out in that order.
 
-A slot is held for the 10 cycles of latency and one more to return it to the ingress count, so 11 slots just sustain full rate.
-The window has 16, the next power of two, and the 5 spare slots absorb a beat that waits at its bank for a few cycles (behind a write-back, or for a move write) without stopping the input.
+Without contention a beat holds its slot for 6 cycles, from distribution to the output register, and the slot can be given again 2 cycles later, because distribution judges the slot a cycle ahead from registers.
+A slice receives a beat every 4 cycles at full rate, so two of its four slots sustain full rate, and the other two let contention delay the stream by up to 8 cycles without stopping the input.
 
 Distribution holds a beat while its bank has no combining credit.
 Each bank has ``QUEUE_DEPTH`` credits, one for each entry of its combining queue, and ``comb_done`` returns one when a request has finished (write-back done, or at issue for ``KIND_NOPAGE``).
