@@ -541,7 +541,9 @@ Clocks, resets and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% OCV on cells and nets.
 The register file is in the core domain behind an APB bridge (``sbm_apb_bridge``) whose APB side runs on ``pclk``.
-The bridge passes each access as a request toggle synchronized into ``clk`` and receives an acknowledge toggle back, with the read data held stable until it is taken.
+The bridge passes each access with a four-phase handshake, and the read data is held stable until it is taken.
+The request is a level, synchronized into ``clk`` and held until the acknowledge, synchronized into ``pclk``, is high.
+The acknowledge follows the request, and a new access starts only when both are low, so a reset on either side leaves no access half passed.
 
 Resets
 ^^^^^^
