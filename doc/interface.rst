@@ -328,8 +328,9 @@ Registers
 ---------
 
 The registers are 32 bits wide, in the core domain, reached over APB through a clock-domain bridge.
-Unlisted addresses read 0 and ignore writes.
-An access completes with ``apb_pslverr`` high, reads 0 and writes nothing while the core domain is in reset.
+Unlisted addresses, and bits that a register does not list, read 0 and ignore writes.
+An access that overlaps a core reset, or starts within 3 ``pclk`` cycles after ``rst_n`` rises, completes either normally or with ``apb_pslverr`` high, and then reads 0 and writes nothing.
+It completes with ``apb_pslverr`` if it starts when ``rst_n`` has been low for 3 ``pclk`` cycles, and ``apb_pslverr`` is high for no other access.
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +354,12 @@ An access completes with ``apb_pslverr`` high, reads 0 and writes nothing while 
      - ``MOVE_INTERVAL``
      - RW
      - 4
-     - bits 3:0, least cycles between move issues; values below 2 act as 2
+     - bits 3:0, least cycles between move issues; values below 2 act as 2 and read back as written
    * - 0x00C
      - ``BIST_CTRL``
      - W
      - 0
-     - writing 1 to bit 0 starts memory BIST
+     - writing 1 to bit 0 starts memory BIST; reads 0
    * - 0x010
      - ``BIST_STATUS``
      - RO
@@ -427,7 +428,7 @@ Both resets are sampled by their own clock, on both edges, through two flip-flop
      - what it does
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - clears ``dm_tready``, ``hc_cmd_ready``, ``dec_tvalid`` and ``hc_rsp_valid`` one cycle before the logic behind them; ends every allocation, drops every beat and command in flight, and sets the core registers to their reset values. APB accesses complete with ``apb_pslverr`` while it lasts.
+     - clears ``dm_tready``, ``hc_cmd_ready``, ``dec_tvalid`` and ``hc_rsp_valid`` one cycle before the logic behind them; ends every allocation, drops every beat and command in flight, and sets the core registers to their reset values. APB accesses that meet it may complete with ``apb_pslverr`` (see Registers).
    * - ``presetn``
      - 4 ``pclk`` cycles
      - resets the APB bridge; an access in progress is abandoned. The core domain and its registers are not affected.
@@ -435,4 +436,4 @@ Both resets are sampled by their own clock, on both edges, through two flip-flop
 ``dm_tready`` and ``hc_cmd_ready`` are low while the core domain is in reset, and a port that is in reset accepts nothing.
 A transfer accepted before ``dm_tready`` or ``hc_cmd_ready`` fell may be dropped by the reset without a response.
 Ready rises at the second rising ``clk`` edge after the first edge that samples ``rst_n`` high, 2 to 3 cycles after ``rst_n`` rises, and a transfer is accepted in the first cycle in which it is high.
-The first APB access after ``presetn`` rises completes normally.
+The first APB access after ``presetn`` rises completes normally, unless it meets a core reset.
