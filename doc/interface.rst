@@ -410,10 +410,11 @@ A move is invisible at the ports: beats combine with the stored values whether t
 Memory BIST
 ^^^^^^^^^^^
 
-Writing ``BIST_CTRL`` starts March C- on all 18 macros at once with all-zero and all-one words.
+A write to ``BIST_CTRL`` with bit 0 set starts March C- on all 18 macros at once with all-zero and all-one words.
 From that write the block accepts no beat and no command until BIST is done, and it waits for every beat and command in flight to finish before it starts.
 BIST ends every allocation, as a core reset does: every process holds 0 pages afterwards, and the stored LLRs are lost.
-``BIST_STATUS`` shows busy while it runs and done with the verdict afterwards.
+``REGION[c]``, ``CTRL``, ``MOVE_INTERVAL``, ``NOPAGE_COUNT`` and ``MOVE_COUNT`` keep their values.
+``BIST_STATUS`` shows busy from the write until BIST is done, including the wait for work in flight, and done with the verdict afterwards.
 
 Resets
 ------

@@ -516,7 +516,7 @@ The slices receive one narrow command bus (address, read, write, data bit, expec
 Each collar registers the read and the expected bit with the SRAM access and compares the read data in the next cycle, so the controller needs no knowledge of the path latency.
 Fail flags are sticky until ``bist_clear``, and the controller reads them ``BIST_FLUSH_CYCLES`` (8) after its last command.
 
-When ``BIST_CTRL`` is written the controller stops new commands and moves (``bist_hold``), closes the ingress, and waits until the reorder window is empty, no grant is in progress and no move is open.
+When bit 0 of ``BIST_CTRL`` is written with 1 the controller stops new commands and moves (``bist_hold``), closes the ingress, and waits until the reorder window is empty, no grant is in progress and no move is open.
 It then clears the fail flags, the page-valid and process-valid vectors and the translation register's valid bit, and runs the test.
 BIST therefore ends every allocation, as a core reset does.
 
