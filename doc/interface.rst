@@ -384,7 +384,7 @@ It completes with ``apb_pslverr`` if it starts when ``rst_n`` has been low for 3
      - ``STATUS``
      - RO
      - 0
-     - bit 0 planner busy (a move open), bit 1 grant in progress
+     - bit 0 planner busy (a move open), bit 1 grant in progress (set after the grant is accepted, cleared when its response is queued for ``hc_rsp_``)
    * - 0x040 + 4c
      - ``REGION[c]``
      - RW
@@ -399,6 +399,9 @@ It completes with ``apb_pslverr`` if it starts when ``rst_n`` has been low for 3
 A region is rows ``base`` to ``base + size - 1``, and its size is the carrier's quota.
 Software keeps ``base + size`` at 256 or less.
 Regions should not overlap; where they do, rows stay owned one at a time and nothing is corrupted.
+
+``NOPAGE_COUNT`` counts a beat as it leaves translation and ``MOVE_COUNT`` a move as it closes.
+A count in the cycle of a clearing write is lost.
 
 Compaction
 ^^^^^^^^^^
