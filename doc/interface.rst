@@ -5,6 +5,7 @@ Watercress-SBM is seen by its neighbours through four interfaces, all but APB in
 The demapper writes beats on ``dm_``, the LDPC decoder takes combined beats from ``dec_``, the HARQ controller sends grants on ``hc_cmd_`` and gets a status on ``hc_rsp_``, and software reaches the registers over APB on ``pclk``.
 Every streaming transfer happens on a rising ``clk`` edge at which both valid and ready are high.
 A valid, once raised, is held with its data until the transfer.
+``dm_tready`` and ``hc_cmd_ready`` do not wait for valid.
 
 Ports
 -----
@@ -235,9 +236,10 @@ Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
 
 With ``dec_tready`` high, beats of one process to consecutive words are accepted on every cycle, and a change of process no more often than every 16 beats keeps that rate.
-Compaction at ``MOVE_INTERVAL`` 4 or more does not lower it.
-Other patterns, such as several beats in a row to one bank, are processed correctly at a lower rate.
+Compaction at any ``MOVE_INTERVAL`` does not lower it.
+Other patterns, such as several beats in a row to one bank, are processed correctly at a lower rate, and compaction has no stated rate under them.
 The latency without contention is 10 cycles: a beat accepted at rising edge ``n`` is presented on ``dec_`` after rising edge ``n + 9``, so the decoder can take it at edge ``n + 10``.
+Contention is any wait for other traffic: at translation or distribution, at the beat's bank port behind an earlier write-back or a page move, for its slice's datapath, or at the output behind an earlier beat or a low ``dec_tready``.
 
 Grants
 ------
