@@ -46,12 +46,13 @@ if {$level eq "sbm_top"} {
     -repair_clock_nets -dont_use_dummy_load
 }
 
-# Each memory gets a clock buffer of its own beside its clock pin, fed from the register
-# tree two levels above the leaf buffer of the nearest register that shared its net before
-# the tree. Fed from the branch that drives that leaf, the SRAM edge came 50 to 80 ps after
-# the slot and move-table registers that launch its write data at FF, and hold repair put
-# 4,529 buffers in front of wd_in. Setup repair recovers what the earlier edge costs the
-# address and control inputs at SS.
+# Each memory gets a clock buffer of its own beside its clock pin, fed from the net that
+# drives the leaf buffer of the nearest register that shared its net before the tree. In the
+# slice the feed is taken two levels further up the register tree: fed at the leaf, a bank's
+# edge came 50 to 80 ps after the registers that launch its write data at FF, and hold repair
+# put 4,529 buffers in front of wd_in. Setup repair recovers what the earlier edge costs the
+# address and control inputs at SS. At the top the walk would climb through the balance's
+# delay buffers and clock the page map and owner table early, so they stay on the leaf's net.
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_tag]
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_tag]
 set index 0
@@ -81,12 +82,14 @@ foreach memory $memories {
     error "leaf net [$leaf_net getName] has no driver"
   }
   set feed_net [[$leaf_driver findITerm A] getNet]
-  foreach step {1 2} {
-    set branch_driver [driver_of $feed_net]
-    if {$branch_driver eq "" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
-      error "clock net [$feed_net getName] has no buffer above it"
+  if {$level eq "sbm_slice"} {
+    foreach step {1 2} {
+      set branch_driver [driver_of $feed_net]
+      if {$branch_driver eq "" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+        error "clock net [$feed_net getName] has no buffer above it"
+      }
+      set feed_net [[[$branch_driver getInst] findITerm A] getNet]
     }
-    set feed_net [[[$branch_driver getInst] findITerm A] getNet]
   }
 
   # The feed net is a branch of the register tree. Its driver gets a buffer of its own

@@ -19,7 +19,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
   - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, both listed in `signoff/pending`.
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
 - **Top, run r26** (`runs/r26_top_eco.rst`) **failed**. It ran the ECO again with the placement's estimate ahead of the SPEF and keep-out bands along the slices' and the notch's vertical edges for the route. The two old markers went, but the bands crowded `u_slice0`'s northeast corner: 16 router violations, shorts among them, up to 3.1 ns of slew and -1,125 ps of setup. The bands were taken out again (commit d6c7b02).
-- **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers, and the routed slice stands at **54.9%**, within the plan's 53% plus 2 points (run r18: 56.1%), with setup +15.2 ps and hold +5.6 ps in its sign-off. That sign-off ends SIGNOFF FAIL with 27 groups passed on one miss: clock slew at TT is 63.9 ps at three register clock pins against 60 ps (run r18: 58.5 ps), and the port-register skew rose to 42.5 ps of its 47.15 ps. This change is in `cts.tcl`, so `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet.
+- **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers, and the routed slice stands at **54.9%**, within the plan's 53% plus 2 points (run r18: 56.1%), with setup +15.2 ps and hold +5.6 ps in its sign-off. That sign-off ends SIGNOFF FAIL with 27 groups passed on one miss: clock slew at TT is 63.9 ps at three register clock pins against 60 ps (run r18: 58.5 ps), and the port-register skew rose to 42.5 ps of its 47.15 ps. This change is confined to the slice in `cts.tcl`, and the top's page map and owner table are still clocked from the net that feeds their nearest register's leaf buffer, as in run r25. `make` from this commit therefore builds the run r27 slice and a new top on it; the top has not been built on it yet.
 - **Top, run r28** (`runs/r28_top_slew_patch.rst`): a slew patch on run r25's routed ECO database, with a local route of 140 nets, the two of the router's last markers among them. Its route went over the whole block at about 45 minutes a pass (1,242 violations after the first) and was stopped in the second, so its database is not used.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
@@ -56,7 +56,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; the commits after it change only the README.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16; run r27's from the scripts of commit bcd3f61 from the same placement, and `runs/signoff.csv` holds run r27's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
 The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26) and in the slice's `cts.tcl` (run r27's SRAM clock feed), so `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet.
