@@ -19,7 +19,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# budget reference
+# The clk budgets count from u_ingress.skid_beat[250], a dm_ input register whose clock
+# arrives at the mean over the top's own registers (run r23: 500.0 ps against 499.8 ps at FF),
+# where sign-off, with the slices timed by their views, places the reference. A flat
+# reader's at_mean_arrival would count the slices' registers as well. Sign-off fails the
+# budgets if a new layout puts this pin more than 1% off the mean. pclk clocks only the
+# top's registers, so its mean is the same in every reading.
+set outside [list -clock clk -reference_pin [get_pins {u_ingress.skid_beat[250]$_DFF_P_/CLK}]]
 set apb_outside [at_mean_arrival pclk]
 
 # functional ports

@@ -56,10 +56,10 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16; run r27's from the scripts of commit bcd3f61 from the same placement, and `runs/signoff.csv` holds run r27's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
-The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26) and in the slice's `cts.tcl` (run r27's SRAM clock feed), so `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet.
+The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26) in the slice's `cts.tcl` (run r27's SRAM clock feed), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet, and whether that register still lies within 1% of the new top's mean is judged by its sign-off.
 
 ## Open items
 
