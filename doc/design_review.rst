@@ -160,7 +160,7 @@ Its layout was then reviewed against the targets, and each finding below names t
      - Flat timing read -115.5 ps into ``u_slice2`` where the top timed on the slice's views saw nothing. The views lacked the slice's derates on setup and hold, took every port at zero slew and gave only the late clock-to-output.
      - serious
      - ``flow/scripts/abstract.tcl`` measures every arc in the slice's own session, with derates on the checks, over port slew and load, and with early and late clock-to-output.
-     - ``runs/views_vs_flat.rst`` (the worst boundary paths within 3 ps of flat timing), run r19. The ECO's own extraction also lost wires: nets named like their buffers read as buffer pins in the SPEF, so the trunk and the slice branches had no wire there until ``net_names.tcl`` (run r21); the flat check then read -10.2 ps of hold at FF on input paths that sign-off met, because the slices' registers joined the mean clock arrival that the port budgets count from, and it now takes the top's constraints as sign-off resolved them (commit 32c90f8): run r24 reads setup +3.8 ps and hold +1.0 ps flat, +3.8 ps and +0.9 ps in sign-off (``runs/r24_top_eco.rst``)
+     - ``runs/views_vs_flat.rst`` (the worst boundary paths within 3 ps of flat timing), run r19. The ECO's own extraction also lost wires: nets named like their buffers read as buffer pins in the SPEF, so the trunk and the slice branches had no wire there until ``net_names.tcl`` (run r21); the flat check then read -10.2 ps of hold at FF on input paths that sign-off met, because the slices' registers joined the mean clock arrival that the port budgets count from. With the top's constraints as sign-off resolved them (commit 32c90f8), run r24 reads setup +3.8 ps and hold +1.0 ps flat, +3.8 ps and +0.9 ps in sign-off (``runs/r24_top_eco.rst``). The top's SDC files now name a register at the top's mean arrival as the ``clk`` reference, and the flat check reads them as delivered, at SS, TT and FF; it has not run on a routed top since
    * - L4
      - The top's VDD drop was 1.94% at the owner table against 1.7%, with the grid around it at about 0.5%. The owner table had two M5 straps a rail.
      - serious

@@ -29,15 +29,15 @@ A missing file, an unreadable database or a netlist that the parasitics do not c
      - outline of ``sbm_top`` and its utilization
      - reported against the floorplan's 98,784 um\ :sup:`2` L
    * - ``flat_timing.tcl``
-     - setup and hold WNS and TNS, modes ``func`` and ``shift``, SS and FF
+     - setup and hold WNS and TNS, modes ``func`` and ``shift``, SS, TT and FF
      - no negative slack
 
 Inputs
 ------
 
-The timing scripts read the sign-off's own output of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef`` (``SS`` and ``FF``), and the committed SDC files in ``flow/constraints``.
+The timing scripts read the sign-off's own output of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, and the committed SDC files in ``flow/constraints``, which are the files that ``make handoff`` delivers.
 The database scripts read ``build/LEVEL/final.odb``.
-The Liberty lists are make's ``SLOW_LIBS``, ``FAST_LIBS`` and ``MACRO_LIBS``, which make exports to its recipes and which must be exported by hand outside make.
+The Liberty lists are make's ``SLOW_LIBS``, ``TYPICAL_LIBS``, ``FAST_LIBS`` and ``MACRO_LIBS``, which make exports to its recipes and which must be exported by hand outside make.
 Other inputs are chosen by environment variables.
 
 .. list-table:: Environment
@@ -54,7 +54,10 @@ Other inputs are chosen by environment variables.
      - ``clock_skew.tcl``, ``flat_timing.tcl``
    * - ``CORNERS``
      - ``SS FF``
-     - ``clock_skew.tcl``, ``flat_timing.tcl``
+     - ``clock_skew.tcl``
+   * - ``CORNERS``
+     - ``SS TT FF``
+     - ``flat_timing.tcl``
    * - ``MODES``
      - ``func shift``
      - ``flat_timing.tcl``
@@ -75,20 +78,23 @@ The top is linked with the slice netlist under every copy (``u_slice0`` to ``u_s
 OpenSTA joins a slice's port nets to the top nets that drive them, so a path across the boundary sees the wire on both sides.
 The top's SPEF must be read before the slices' SPEF, since reading it again later cuts the port nets off at the boundary.
 
-The parasitics are read once before the SDC, because the port delays count from the mean clock arrival, and once more after it, because a ``set_load`` made after a SPEF is timed wrongly until the SPEF is read again.
+Each level is timed with its committed SDC of the mode, as the hand-off delivers it.
+The top's ``clk`` budgets count from the clock pin of the named register ``u_ingress.skid_beat[250]`` (Integration, Port budgets), so its ports are timed flat against the same reference as in the sign-off of the top.
+The top's ``pclk`` budgets and the slice's ``clk`` budgets count from ``at_mean_arrival``, which measures the registers that the session holds.
+The parasitics are therefore read once before the SDC, and once more after it, because a ``set_load`` made after a SPEF is timed wrongly until the SPEF is read again.
+Timing is updated between the two reads, since a second read with no timing between doubles the wire capacitance of the slice nets.
+An SDC that names a pin that the netlist lacks stops the session, and the figure fails.
 Clocks are propagated.
-Note that in the flat top the mean clock arrival includes the slices' registers, so port paths are not timed exactly as in the sign-off's run of the top.
 Every driver of a loaded net must then be fully annotated.
 Drivers without loads, such as tied scan inputs and the dummy loads of the clock tree builder, are not counted.
 
 The clock gate ``ICGx1_ASAP7_75t_R`` has a falling arc whose condition depends on ``ENA`` and ``SE``.
-In ``shift``, where ``SE`` is held at 1, OpenSTA drops that arc and the gated registers lose their clock.
+In ``shift``, where ``SE`` is held at 1, OpenSTA drops that arc and the gated registers lose their clock, the top's ``clk`` reference among them.
 The scripts therefore time with copies of the sequential libraries in ``REPORTS/liberty`` from which that condition is removed.
 
-Every mode, corner and scope is timed in an sta session of its own.
-The script starts the sessions together, one thread each, and prints the figure lines from their logs in ``REPORTS``.
+Every mode, corner and scope is timed in an sta session of its own, on one thread, and the script prints the figure lines from their logs in ``REPORTS``.
 At about 260,000 cells a flat session takes up to 4.2 GB.
-The four sessions of ``flat_timing.tcl`` then end in about seven minutes, and those of ``clock_skew.tcl`` in about four.
+The four sessions of ``clock_skew.tcl`` run together and end in about four minutes, and the six of ``flat_timing.tcl`` run four at a time.
 
 Clock skew
 ----------
@@ -121,7 +127,7 @@ Two utilization figures are reported for the top, one with the slices over the w
 Flat timing
 -----------
 
-Each mode is timed with the top's SDC of that mode, at SS with the slow libraries and at FF with the fast ones.
+Each mode is timed with the top's SDC of that mode, at SS with the slow libraries, at TT with the typical ones and at FF with the fast ones.
 The figures are the setup and hold WNS and TNS, with the worst path through any pin of a slice copy.
 A mode with no timed path fails, as does one in which no path crosses the slice boundary.
 ``REPORTS/flat_timing_MODE_CORNER.rpt`` holds the 20 worst setup and hold paths, the 20 worst across the boundary with the clock paths expanded, and the slew and capacitance violators.
@@ -153,8 +159,11 @@ From the repository root, after the sign-off runs of both levels:
      - the same, with no top netlist
      - clock skew across the hierarchy cannot run
    * - ``boundary_chain``
-     - a top with four small slices and 60 buffers ahead of ``u_slice0``
+     - a top with four small slices and 60 buffers ahead of ``u_slice0``, its port budgets against a named register
      - setup in ``func`` at SS
+   * - ``reference_missing``
+     - the same top, with an SDC whose reference register is not in the netlist
+     - flat timing in ``func`` at SS cannot run
    * - ``slvt_share``
      - ``slice_sparse_slvt.def``, three SLVT inverters of four
      - SLVT share of the slice

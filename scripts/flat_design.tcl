@@ -15,9 +15,9 @@ proc level_file {level args} {
 
 proc corner_libraries {corner} {
   global reports
-  set lists [dict create SS SLOW_LIBS FF FAST_LIBS]
+  set lists [dict create SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS]
   if {![dict exists $lists $corner]} {
-    error "corner $corner is neither SS nor FF"
+    error "corner $corner is not one of SS, TT and FF"
   }
   set libraries {}
   foreach name [list [dict get $lists $corner] MACRO_LIBS] {
@@ -76,19 +76,7 @@ proc load_design {level mode corner} {
   foreach part [lsort -unique [list sbm_slice $level]] {
     level_file $part parasitics $corner.spef
   }
-  # The top's port budgets count from the mean clock arrival at the registers that the
-  # sign-off times, the top's own with the slices as views. Flat, the slices' registers
-  # would join that mean, and in run r23 the reference moved from 499.8 to 410.1 ps at FF,
-  # which read as -10.2 ps of hold on the demapper inputs that the sign-off had met. So
-  # the top takes the constraints as the sign-off resolved them, each port delay against
-  # its named register, at the same mode and corner (in ns, as the sign-off writes them).
-  if {$level eq "sbm_top"} {
-    set sdc [level_file sbm_top timing $mode $corner effective.sdc]
-    set sdc_units ns
-  } else {
-    set sdc [file join $constraints $level.$mode.sdc]
-    set sdc_units ps
-  }
+  set sdc [file join $constraints $level.$mode.sdc]
   if {![file readable $sdc]} {
     error "no $sdc"
   }
@@ -113,19 +101,16 @@ proc load_design {level mode corner} {
     }
   }
 
-  # The slice's parasitics are read ahead of its SDC, whose port delays count from the
-  # mean clock arrival, and again after it, because a set_load made after a SPEF is timed
-  # wrongly until the SPEF is read again. The top's resolved constraints need no timing,
-  # so its parasitics are read once, after them: read twice with no timing between, the
-  # slice nets' wire capacitance doubled (20.4 fF against 10.2 fF on a net of u_slice1).
+  # The parasitics are read ahead of the SDC, whose at_mean_arrival measures the clock tree,
+  # and again after it, because a set_load made after a SPEF is timed wrongly until the
+  # SPEF is read again. Timing is brought up to date in between whatever the SDC holds:
+  # read twice with no timing between, the slice nets' wire capacitance doubled (20.4 fF
+  # against 10.2 fF on a net of u_slice1).
   set ::clock_tree_built 1
-  if {$level ne "sbm_top"} {
-    read_parasitics $level $corner
-  }
-  set_cmd_units -time $sdc_units
+  read_parasitics $level $corner
   read_sdc $sdc
-  set_cmd_units -time ps
   set_propagated_clock [all_clocks]
+  worst_slack -max
   read_parasitics $level $corner
 
   # A SPEF whose names miss the netlist is read with warnings only. Drivers of nets

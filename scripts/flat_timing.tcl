@@ -1,32 +1,41 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # sessions
-# Each mode and corner is timed in an sta session of its own. The sessions run at once,
-# on one thread each. The figures are the lines that start with ok or FAIL in each log.
+# Each mode and corner is timed in an sta session of its own, on one thread. At most four
+# run at once, since a flat session takes up to 4.2 GB. The figures are the lines that
+# start with ok or FAIL in each log.
+proc finish_session {session} {
+  lassign $session mode corner log channel
+  set failed [catch {close $channel}]
+  set file [open $log]
+  set lines [regexp -all -inline -line {^(?:ok|FAIL) .*$} [read $file]]
+  close $file
+  if {[llength $lines] == 0} {
+    set lines [list "FAIL flat timing, $mode, $corner: the session stopped, see $log"]
+    set failed 1
+  }
+  puts [join $lines "\n"]
+  return $failed
+}
+
 if {![info exists ::env(MODE)]} {
   set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
-  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF"}]
-  set sessions {}
+  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS TT FF"}]
+  set status 0
+  set running {}
   foreach mode $modes {
     foreach corner $corners {
+      if {[llength $running] == 4} {
+        set status [expr {[finish_session [lindex $running 0]] || $status}]
+        set running [lrange $running 1 end]
+      }
       set log [file join $reports flat_timing_${mode}_$corner.log]
       set channel [open "|env MODE=$mode CORNER=$corner sta -no_init -no_splash -exit [info script] >$log 2>@1" w]
-      lappend sessions $mode $corner $log $channel
+      lappend running [list $mode $corner $log $channel]
     }
   }
-  set status 0
-  foreach {mode corner log channel} $sessions {
-    if {[catch {close $channel}]} {
-      set status 1
-    }
-    set file [open $log]
-    set lines [regexp -all -inline -line {^(?:ok|FAIL) .*$} [read $file]]
-    close $file
-    if {[llength $lines] == 0} {
-      set lines [list "FAIL flat timing, $mode, $corner: the session stopped, see $log"]
-      set status 1
-    }
-    puts [join $lines "\n"]
+  foreach session $running {
+    set status [expr {[finish_session $session] || $status}]
   }
   exit $status
 }

@@ -40,7 +40,10 @@ run_case missing_top '^FAIL clock skew, hierarchy, SS: can.t run: no ' \
   SIGNOFF_ROOT=tests/cases/skew_chain CORNERS=SS \
   sta -no_init -no_splash -exit scripts/clock_skew.tcl
 run_case boundary_chain '^FAIL setup, func, SS: WNS -[0-9.]+ ps' \
-  SIGNOFF_ROOT=tests/cases/boundary_chain MODES=func CORNERS=SS \
+  SIGNOFF_ROOT=tests/cases/boundary_chain CONSTRAINTS=tests/cases/boundary_chain/constraints MODES=func CORNERS=SS \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+run_case reference_missing '^FAIL flat timing, func, SS: can.t run: ' \
+  SIGNOFF_ROOT=tests/cases/boundary_chain CONSTRAINTS=tests/cases/reference_missing MODES=func CORNERS=SS \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 run_case slvt_share '^FAIL SLVT share, sbm_slice: [0-9.]+%' \
   SLICE_DB=tests/cases/slice_sparse_slvt.def TOP_DB="$build/sbm_top/place.odb" \

@@ -35,7 +35,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off, again at commit 8a17bff |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off, again at commit 8a17bff |
 | setup and hold, top | closed | setup +3.8 ps (func SS) and hold +0.9 ps (FF), met in every mode and corner, after the ECO's threshold swap on the routed wires (run r23: -43.4 ps and +3.3 ps; run r13: -64.4 ps and -18.2 ps) | r25 sign-off |
-| flat timing across the hierarchy | closed | setup +3.8 ps (func SS), +15.9 ps across the boundary; hold +1.0 ps (FF), also across the boundary; met in both modes, as sign-off reads them, with the top's constraints as sign-off resolved them (run r23 with the same script: -43.4 ps and +3.3 ps, as its sign-off) | r24, `scripts/flat_timing.tcl` |
+| flat timing across the hierarchy | closed | setup +3.8 ps (func SS), +15.9 ps across the boundary; hold +1.0 ps (FF), also across the boundary; met in both modes at SS and FF, with the top's constraints as sign-off resolved them (run r23 with the same script: -43.4 ps and +3.3 ps, as its sign-off) | r24, `scripts/flat_timing.tcl` of commit 32c90f8 |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.15% of VDD and 1.63% of VSS, met, with M7 straps over the owner table (run r23: 1.748% of VDD at the owner table; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r25 sign-off |
 | clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
 | clock skew across the hierarchy | 100 ps or less | 93.3 ps at SS, 87.1 ps at FF, met (run r23: 92.0 ps and 86.0 ps; run r13: 167.6 and 107.1) | r24, `scripts/clock_skew.tcl` |
@@ -56,10 +56,10 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files, and which time the flat check on those files as delivered.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16; run r27's from the scripts of commit bcd3f61 from the same placement, and `runs/signoff.csv` holds run r27's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
-The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26) in the slice's `cts.tcl` (run r27's SRAM clock feed), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet, and whether that register still lies within 1% of the new top's mean is judged by its sign-off.
+The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet, and whether that register still lies within 1% of the new top's mean is judged by its sign-off.
 
 ## Open items
 
@@ -69,6 +69,7 @@ The scripts at this commit differ from run r25's in `eco.tcl` (the placement's e
 - **Slice utilization and clock slew.** The third attempt, run r27, meets the utilization (54.9% routed, against run r18's 56.1%) with 1,717 hold buffers at the tree instead of 5,539, but its sign-off misses the clock slew limit at TT at three register clock pins (63.9 ps against 60 ps), at the end of a leaf net's wire (the worst, 59.9 ps at TT in an own session, is 35.3 ps at its BUFx8 leaf buffer's output). The leaf nets need a slew margin or a repair after the route, and the top must then be built again on that slice.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
+- **Flat timing on the delivered constraints.** `scripts/flat_timing.tcl` now times the top flat with its SDC files as `make handoff` delivers them, which name the `clk` budget reference, in both modes at SS, TT and FF. It has not run on a routed top since run r24, whose figures above come from sign-off's resolved constraints at SS and FF.
 - **Hand-off and release.** `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice (`runs/r24_top_eco.rst`, Run r25), which is the best routed database but not a signed-off one. The IR maps are drawn from run r24's top, whose grid and cells run r25 repeats, and run r18's slice (`runs/ir_maps.rst`: the worst slice and the worst top summed take 70.7% of the 3% on VDD and 89.7% on VSS at 1.25 times virus power), and `make bist-gatesim` passes on run r24's netlists, which are run r25's (`runs/bist_gatesim.rst`). Release 1.0 waits for a signed-off top.
 - Every figure above names its run; `signoff/pending` holds each miss with its figure.
 
