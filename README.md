@@ -16,7 +16,7 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 - **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
 - **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
   - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% with the slices' power, the **rule deck** on its 345 windows of the die's 1,722 (every marker in rules that stock blocks break too), LVS (7 of 7), levels, clocks (16 of 16), gate-level simulation (22 of 22), equivalence, crossings, power, bench, coverage and mutants;
-  - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, both listed in `signoff/pending`.
+  - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge. `signoff/pending` lists the slew item of each mode and corner (`slew/func/SS` and so on, since sign-off names no pin in an item) and the two routing items (`rules/Metal_Spacing/M2` and `rules/Metal_Spacing/M4`), so a miss in any other item fails. A new slew pin, or a new `Metal_Spacing` marker on M2 or M4, still falls under these rows and shows only in the item's text.
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
 - **Top, run r26** (`runs/r26_top_eco.rst`) **failed**. It ran the ECO again with the placement's estimate ahead of the SPEF and keep-out bands along the slices' and the notch's vertical edges for the route. The two old markers went, but the bands crowded `u_slice0`'s northeast corner: 16 router violations, shorts among them, up to 3.1 ns of slew and -1,125 ps of setup. The bands were taken out again (commit d6c7b02).
 - **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers, and the routed slice stands at **54.9%**, within the plan's 53% plus 2 points (run r18: 56.1%), with setup +15.2 ps and hold +5.6 ps in its sign-off. That sign-off ends SIGNOFF FAIL with 27 groups passed on one miss: clock slew at TT is 63.9 ps at three register clock pins against 60 ps (run r18: 58.5 ps), and the port-register skew rose to 42.5 ps of its 47.15 ps. This change is confined to the slice in `cts.tcl`, and the top's page map and owner table are still clocked from the net that feeds their nearest register's leaf buffer, as in run r25. `make` from this commit therefore builds the run r27 slice and a new top on it; the top has not been built on it yet.
@@ -56,7 +56,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files, and which time the flat check on those files as delivered.
+CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files, which time the flat check on those files as delivered, and which key the top's pending rows to their items.
 The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16; run r27's from the scripts of commit bcd3f61 from the same placement, and `runs/signoff.csv` holds run r27's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
 The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet, and whether that register still lies within 1% of the new top's mean is judged by its sign-off.
