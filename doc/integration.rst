@@ -199,6 +199,7 @@ Beats during a grant
 
 The HARQ controller keeps beats of process ``p`` off ``dm_`` from the cycle in which a grant for ``p`` is accepted until its response is seen.
 Beats of other processes may continue.
+A beat of ``p`` accepted before the grant, even in the cycle before, is combined with the pages that it was sent for.
 A beat of ``p`` sent inside that window is combined with either the old or the new pages of ``p`` and never reaches a row that ``p`` does not hold, but which pages it uses is not defined.
 
 Scan

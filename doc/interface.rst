@@ -320,8 +320,9 @@ A refusal is answered without waiting for any page to be freed or moved.
 A grant that raises the page count takes the new rows from free rows in the carrier's region, lowest row first.
 A grant that lowers it releases the highest page indices.
 Every page that a grant adds is zero-filled, and with ``new_block`` every page of the process is zero-filled, before the response and before any beat can reach the page.
-While a grant for process ``p`` is in progress, beats of ``p`` are held at the input of the translation stage, and so are the beats behind them.
-A grant for ``p`` changes no page before every beat of ``p`` that has passed translation is stored, and before every open page move of ``p`` has closed, so a grant never races a beat or a move of its own process.
+A beat of process ``p`` accepted on ``dm_`` before a grant for ``p`` is accepted is combined with the pages that it was sent for.
+While the grant is in progress, later beats of ``p`` are held in the translation stage, and so are the beats behind them.
+A grant for ``p`` changes no page before every beat of ``p`` accepted ahead of it is stored, and before every open page move of ``p`` has closed, so a grant never races a beat or a move of its own process.
 The response to a grant is given after the page map holds the new pages, so a beat accepted on ``dm_`` after the response was seen uses them.
 The HARQ controller keeps beats of ``p`` off ``dm_`` from the cycle a grant for ``p`` is accepted until its response is seen.
 A beat that breaks this rule is combined with either the old or the new pages of ``p``, and never reaches a row that ``p`` does not hold.

@@ -228,7 +228,8 @@ Every page-map write is snooped by translation.
 When it writes the held process, or the process whose read is in stage 2, the written word and the process-valid value after the write are loaded into the translation register in that cycle, in place of the SRAM data.
 Without the second comparison a map write that lost the port to a stage-2 read would leave the register holding the old row.
 A core reset and the start of BIST clear the register's valid bit.
-Beats of a process with a grant in progress are held at the input of stage 3, and every later beat waits behind them.
+When a grant starts, the beats in the ingress, stage 2 and stage 3 are counted, and they leave with the old map because they were accepted before the grant.
+Later beats of the grant's process are held in stage 3 until the grant ends, and every later beat waits behind them.
 When a request leaves stage 3 it raises its bank's bit of ``issue[15:0]`` for the drain tracker.
 
 Credits and reorder window
@@ -374,8 +375,8 @@ Grants and allocation
 Each carrier owns a contiguous range of rows, its region, set in ``REGION[c]``, and the region size is its quota.
 The allocator (``sbm_allocator``) executes one grant at a time:
 
-#. Hold the beats of process ``p`` (``grant_busy``).
-#. Wait until every request of ``p`` already past translation is done (a drain slot) and no move of ``p`` is open.
+#. Hold the beats of process ``p`` that reach stage 3 after the beats counted at the start (``grant_busy``).
+#. Once the counted beats have left stage 3, take a drain slot, and wait until every request translated before it is done and no move of ``p`` is open.
 #. Read ``p``'s page-map word.
 #. Check the grant. A grant that raises the carrier's total above its quota is refused with ``QUOTA``. Otherwise a grant that adds more pages than the region has free rows is refused with ``NOSPACE``. A refusal changes nothing and is answered at once.
 #. Take the added rows from the free rows of the region, lowest first, set their page-valid bits and write their owner-table words.
@@ -386,7 +387,7 @@ The allocator (``sbm_allocator``) executes one grant at a time:
 
 Zero-fill covers every page that a grant adds, not only those of a new transport block, because a first transmission does not carry every word.
 A page added in the middle of a block would otherwise keep the LLRs of its previous owner, and the next retransmission would combine with them.
-Beats of ``p`` are held for the whole grant, so no beat reaches a page before it is zero-filled.
+Beats of ``p`` that arrive after the grant starts are held until it ends, so no beat reaches a page before it is zero-filled.
 
 Defragmentation and page moves
 ------------------------------

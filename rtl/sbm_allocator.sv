@@ -22,6 +22,8 @@ module sbm_allocator
   output logic [143:0] carrier_used,
   input  logic         clear_valid,
 
+  output logic         grant_start,
+  input  logic         grant_passed,
   output logic         grant_busy,
   output logic         grant_active,
   output logic [7:0]   grant_process,
@@ -136,6 +138,7 @@ module sbm_allocator
   logic [8:0]   rsp_used;
 
   assign accept = hc_cmd_valid & hc_cmd_ready;
+  assign grant_start = accept;
 
   // the state machine learns of the response transfer from hc_rsp_valid a cycle later, which keeps
   // hc_rsp_ready on the handshake flops only, and RESPOND with the response gone acts as IDLE
@@ -214,7 +217,9 @@ module sbm_allocator
       end
 
       SNAPSHOT: begin
-        state_next = QUIET;
+        if (grant_passed) begin
+          state_next = QUIET;
+        end
       end
 
       QUIET: begin
@@ -351,7 +356,7 @@ module sbm_allocator
   end
 
   assign count_enable = state == COUNT;
-  assign drain_take = state == SNAPSHOT;
+  assign drain_take = (state == SNAPSHOT) & grant_passed;
 
   // new rows, lowest first
   assign owner_req = (state == TAKE) & finder_fresh & finder_found;

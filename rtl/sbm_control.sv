@@ -20,6 +20,8 @@ module sbm_control
   output logic         tr_invalidate,
   input  logic [15:0]  issue,
   input  logic [15:0]  comb_done,
+  output logic         grant_start,
+  input  logic         grant_passed,
   output logic         grant_busy,
   output logic [7:0]   grant_busy_process,
 
@@ -224,6 +226,8 @@ module sbm_control
     .region_size          (region_size),
     .carrier_used         (carrier_used),
     .clear_valid          (bist_clear_valid),
+    .grant_start          (grant_start),
+    .grant_passed         (grant_passed),
     .grant_busy           (grant_busy),
     .grant_active         (grant_active),
     .grant_process        (grant_busy_process),

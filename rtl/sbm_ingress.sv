@@ -19,6 +19,7 @@ module sbm_ingress (
   output logic         out_first,
   output logic         out_last,
   output logic [255:0] out_llr,
+  output logic [1:0]   beats,
 
   output logic         idle
 );
@@ -102,6 +103,7 @@ module sbm_ingress (
   assign out_word = main_beat[271:264];
   assign out_first = main_beat[272];
   assign out_last = main_beat[273];
+  assign beats = 2'(main_valid) + 2'(skid_valid);
 
   assign idle = !ready_q & !main_valid & !skid_valid;
 

@@ -68,6 +68,7 @@ module sbm_top (
   logic         ingress_first;
   logic         ingress_last;
   logic [255:0] ingress_llr;
+  logic [1:0]   ingress_beats;
   logic         ingress_idle;
   logic         translate_valid;
   logic         translate_ready;
@@ -98,6 +99,8 @@ module sbm_top (
   logic [127:0] pm_wr_data;
   logic         pm_wr_proc_valid;
   logic         tr_invalidate;
+  logic         grant_start;
+  logic         grant_passed;
   logic         grant_busy;
   logic [7:0]   grant_busy_process;
 
@@ -272,6 +275,7 @@ module sbm_top (
     .out_first   (ingress_first),
     .out_last    (ingress_last),
     .out_llr     (ingress_llr),
+    .beats       (ingress_beats),
     .idle        (ingress_idle)
   );
 
@@ -287,6 +291,7 @@ module sbm_top (
     .in_first           (ingress_first),
     .in_last            (ingress_last),
     .in_llr             (ingress_llr),
+    .in_beats           (ingress_beats),
     .pm_rd_en           (pm_rd_en),
     .pm_rd_process      (pm_rd_process),
     .pm_rd_data         (pm_rd_data),
@@ -296,6 +301,8 @@ module sbm_top (
     .pm_wr_data         (pm_wr_data),
     .pm_wr_proc_valid   (pm_wr_proc_valid),
     .tr_invalidate      (tr_invalidate),
+    .grant_start        (grant_start),
+    .grant_passed       (grant_passed),
     .grant_busy         (grant_busy),
     .grant_busy_process (grant_busy_process),
     .out_valid          (translate_valid),
@@ -445,6 +452,8 @@ module sbm_top (
     .tr_invalidate      (tr_invalidate),
     .issue              (issue),
     .comb_done          (comb_done),
+    .grant_start        (grant_start),
+    .grant_passed       (grant_passed),
     .grant_busy         (grant_busy),
     .grant_busy_process (grant_busy_process),
     .hc_cmd_data        (cmd_data),

@@ -13,6 +13,7 @@ module sbm_translate
   input  logic         in_first,
   input  logic         in_last,
   input  logic [255:0] in_llr,
+  input  logic [1:0]   in_beats,
 
   output logic         pm_rd_en,
   output logic [7:0]   pm_rd_process,
@@ -24,8 +25,10 @@ module sbm_translate
   input  logic         pm_wr_proc_valid,
   input  logic         tr_invalidate,
 
+  input  logic         grant_start,
   input  logic         grant_busy,
   input  logic [7:0]   grant_busy_process,
+  output logic         grant_passed,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -65,6 +68,7 @@ module sbm_translate
   logic         tr_proc_valid;
 
   logic         hold;
+  logic [2:0]   ahead_of_grant;
   logic         held_match;
   logic         busy_seen;
   logic         s3_exit;
@@ -98,8 +102,23 @@ module sbm_translate
     held_match <= grant_busy_process == (tr_load ? s2_process : tr_process);
   end
 
+  // Beats already in the ingress, stage 2 or stage 3 as a grant starts were accepted before it,
+  // so they pass with the old pages. They leave stage 3 first, and the count of those still to
+  // leave tells the allocator when to take its drain snapshot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_of_grant <= '0;
+    end else if (grant_start) begin
+      ahead_of_grant <= 3'(in_beats) + 3'(s2_valid) + 3'(s3_valid) - 3'(s3_exit);
+    end else if (s3_exit & (ahead_of_grant != '0)) begin
+      ahead_of_grant <= ahead_of_grant - 3'd1;
+    end
+  end
+
+  assign grant_passed = ahead_of_grant == '0;
+
   // handshakes
-  assign hold = grant_busy & (held_match | !busy_seen);
+  assign hold = grant_busy & grant_passed & (held_match | !busy_seen);
   assign out_valid = s3_valid & !hold;
   assign s3_exit = out_valid & out_ready;
   assign s3_free = !s3_valid | s3_exit;
