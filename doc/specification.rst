@@ -205,7 +205,9 @@ Translation
 ^^^^^^^^^^^
 
 Stage 2 reads the page-map word of a beat's process when that process differs from the one held in the translation register.
-The read has first claim on the page-map port and is never refused, so a change of process costs no cycle.
+The read has first claim on the page-map port, so a change of process costs no cycle.
+When a translation read takes the port from a request of the planner or the allocator, translation starts no read in the next two cycles, and a beat that needs one waits in stage 2 until they have passed.
+The planner's switch needs two cycles in a row, and without the pause beats that change process on every cycle would keep both clients off the port.
 Stage 3 holds the process, its page-map word and a valid bit, and turns (process, word) into slice ``w[1:0]``, local bank ``w[3:2]``, the row of page index ``w[7:4]``, and a kind.
 
 .. list-table:: Request kinds

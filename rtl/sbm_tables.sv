@@ -9,6 +9,7 @@ module sbm_tables (
   input  logic [7:0]   pm_rd_process,
   output logic [127:0] pm_rd_data,
   output logic         pm_rd_proc_valid,
+  output logic         pm_rd_pause,
   output logic         pm_wr_en,
   output logic [7:0]   pm_wr_process,
   output logic [127:0] pm_wr_data,
@@ -67,6 +68,7 @@ module sbm_tables (
   logic         map_we;
   logic [7:0]   map_addr;
   logic [7:0]   map_addr_last;
+  logic [1:0]   map_yield;
   logic [127:0] map_wdata;
   logic         owner_ce;
   logic [7:0]   owner_addr;
@@ -87,6 +89,19 @@ module sbm_tables (
   // page-map port: translation read, then planner, then allocator
   assign plan_map_gnt = plan_map_req & ~pm_rd_en;
   assign alloc_map_gnt = alloc_map_req & ~pm_rd_en & ~plan_map_req;
+
+  // A request refused for a translation read keeps translation off the port for the next two
+  // cycles. The planner's switch needs two cycles in a row, and beats that change process on
+  // every cycle would otherwise hold the planner and the allocator off for good.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_yield <= 2'd0;
+    end else begin
+      map_yield <= {map_yield[0], pm_rd_en & (plan_map_req | alloc_map_req)};
+    end
+  end
+
+  assign pm_rd_pause = |map_yield;
 
   assign map_ce = pm_rd_en | plan_map_req | alloc_map_req;
   assign map_we = ~pm_rd_en & (plan_map_req ? plan_map_write : alloc_map_write);

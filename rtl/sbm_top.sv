@@ -94,6 +94,7 @@ module sbm_top (
   logic [7:0]   pm_rd_process;
   logic [127:0] pm_rd_data;
   logic         pm_rd_proc_valid;
+  logic         pm_rd_pause;
   logic         pm_wr_pending;
   logic [7:0]   pm_wr_target;
   logic [127:0] pm_wr_data;
@@ -296,6 +297,7 @@ module sbm_top (
     .pm_rd_process      (pm_rd_process),
     .pm_rd_data         (pm_rd_data),
     .pm_rd_proc_valid   (pm_rd_proc_valid),
+    .pm_rd_pause        (pm_rd_pause),
     .pm_wr_pending      (pm_wr_pending),
     .pm_wr_target       (pm_wr_target),
     .pm_wr_data         (pm_wr_data),
@@ -445,6 +447,7 @@ module sbm_top (
     .pm_rd_process      (pm_rd_process),
     .pm_rd_data         (pm_rd_data),
     .pm_rd_proc_valid   (pm_rd_proc_valid),
+    .pm_rd_pause        (pm_rd_pause),
     .pm_wr_pending      (pm_wr_pending),
     .pm_wr_target       (pm_wr_target),
     .pm_wr_data         (pm_wr_data),

@@ -19,6 +19,7 @@ module sbm_translate
   output logic [7:0]   pm_rd_process,
   input  logic [127:0] pm_rd_data,
   input  logic         pm_rd_proc_valid,
+  input  logic         pm_rd_pause,
   input  logic         pm_wr_pending,
   input  logic [7:0]   pm_wr_target,
   input  logic [127:0] pm_wr_data,
@@ -133,8 +134,9 @@ module sbm_translate
   assign in_read = !ahead_known | (in_process != ahead_process);
 
   // the read data lasts one cycle, so a stage 2 beat that could not move on reads again once stage 3 frees
+  // a beat that arrives during a pause enters stage 2 unread and reads the same way
   assign reread = s2_valid & s2_read & !s2_fresh & s3_free;
-  assign pm_rd_en = (s2_load & in_read) | reread;
+  assign pm_rd_en = ((s2_load & in_read) | reread) & !pm_rd_pause;
   assign pm_rd_process = (s2_valid & s2_read & !s2_fresh) ? s2_process : in_process;
 
   always_ff @(posedge clk) begin
