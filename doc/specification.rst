@@ -230,7 +230,7 @@ Every page-map write is snooped by translation.
 When it writes the held process, or the process whose read is in stage 2, the written word and the process-valid value after the write are loaded into the translation register in that cycle, in place of the SRAM data.
 Without the second comparison a map write that lost the port to a stage-2 read would leave the register holding the old row.
 A core reset and the start of BIST clear the register's valid bit.
-When a grant starts, the beats in the ingress, stage 2 and stage 3 are counted, and they leave with the old map because they were accepted before the grant.
+When a grant starts, any beat of its process in the ingress, stage 2 or stage 3 was accepted before it, so the beats up to the last of them are counted and leave with the old map.
 Later beats of the grant's process are held in stage 3 until the grant ends, and every later beat waits behind them.
 When a request leaves stage 3 it raises its bank's bit of ``issue[15:0]`` for the drain tracker.
 

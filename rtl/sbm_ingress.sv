@@ -19,7 +19,8 @@ module sbm_ingress (
   output logic         out_first,
   output logic         out_last,
   output logic [255:0] out_llr,
-  output logic [1:0]   beats,
+  output logic         next_valid,
+  output logic [7:0]   next_process,
 
   output logic         idle
 );
@@ -103,7 +104,8 @@ module sbm_ingress (
   assign out_word = main_beat[271:264];
   assign out_first = main_beat[272];
   assign out_last = main_beat[273];
-  assign beats = 2'(main_valid) + 2'(skid_valid);
+  assign next_valid = skid_valid;
+  assign next_process = skid_beat[263:256];
 
   assign idle = !ready_q & !main_valid & !skid_valid;
 

@@ -13,7 +13,8 @@ module sbm_translate
   input  logic         in_first,
   input  logic         in_last,
   input  logic [255:0] in_llr,
-  input  logic [1:0]   in_beats,
+  input  logic         in_next_valid,
+  input  logic [7:0]   in_next_process,
 
   output logic         pm_rd_en,
   output logic [7:0]   pm_rd_process,
@@ -27,6 +28,7 @@ module sbm_translate
   input  logic         tr_invalidate,
 
   input  logic         grant_start,
+  input  logic [7:0]   grant_start_process,
   input  logic         grant_busy,
   input  logic [7:0]   grant_busy_process,
   output logic         grant_passed,
@@ -69,6 +71,8 @@ module sbm_translate
   logic         tr_proc_valid;
 
   logic         hold;
+  logic [3:0]   of_grant;
+  logic [2:0]   ahead_start;
   logic [2:0]   ahead_of_grant;
   logic         held_match;
   logic         busy_seen;
@@ -103,14 +107,33 @@ module sbm_translate
     held_match <= grant_busy_process == (tr_load ? s2_process : tr_process);
   end
 
-  // Beats already in the ingress, stage 2 or stage 3 as a grant starts were accepted before it,
-  // so they pass with the old pages. They leave stage 3 first, and the count of those still to
-  // leave tells the allocator when to take its drain snapshot.
+  // Beats of the process already in stage 3, stage 2 or the ingress as a grant starts were accepted
+  // before it, so they pass with the old pages. The beats up to the last of them are counted as they
+  // leave stage 3, and the allocator takes its drain snapshot once all have gone.
+  assign of_grant[0] = s3_valid & (tr_process == grant_start_process);
+  assign of_grant[1] = s2_valid & (s2_process == grant_start_process);
+  assign of_grant[2] = in_valid & (in_process == grant_start_process);
+  assign of_grant[3] = in_next_valid & (in_next_process == grant_start_process);
+
+  always_comb begin
+    if (of_grant[3]) begin
+      ahead_start = 3'(s3_valid) + 3'(s2_valid) + 3'd2;
+    end else if (of_grant[2]) begin
+      ahead_start = 3'(s3_valid) + 3'(s2_valid) + 3'd1;
+    end else if (of_grant[1]) begin
+      ahead_start = 3'(s3_valid) + 3'd1;
+    end else if (of_grant[0]) begin
+      ahead_start = 3'd1;
+    end else begin
+      ahead_start = 3'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_of_grant <= '0;
     end else if (grant_start) begin
-      ahead_of_grant <= 3'(in_beats) + 3'(s2_valid) + 3'(s3_valid) - 3'(s3_exit);
+      ahead_of_grant <= ahead_start - 3'(s3_exit & (|of_grant));
     end else if (s3_exit & (ahead_of_grant != '0)) begin
       ahead_of_grant <= ahead_of_grant - 3'd1;
     end
