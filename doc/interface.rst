@@ -317,7 +317,8 @@ Grants
 
 Commands are executed one at a time, in order, and each gets exactly one response, in order.
 A refusal is answered without waiting for any page to be freed or moved.
-A grant that raises the page count takes the new rows from free rows in the carrier's region, lowest row first.
+The Specification gives the response time of each kind of grant and what lengthens it (Grants and allocation, Grant timing).
+A grant that raises the page count gives the added page indices, in ascending order, the lowest free rows of the carrier's region, in ascending order.
 A grant that lowers it releases the highest page indices.
 Every page that a grant adds is zero-filled, and with ``new_block`` every page of the process is zero-filled, before the response and before any beat can reach the page.
 A beat of process ``p`` accepted on ``dm_`` before a grant for ``p`` is accepted is combined with the pages that it was sent for.
@@ -400,6 +401,9 @@ It completes with ``apb_pslverr`` if it starts when ``rst_n`` has been low for 3
      - bits 8:0, pages held by carrier ``c``
 
 A region is rows ``base`` to ``base + size - 1``, and its size is the carrier's quota.
+A grant uses ``REGION[c]`` as it stands when it reads its process's page count. That is the third ``clk`` edge after the command is accepted when no earlier command is in progress, or up to two edges later when the page-map port is busy.
+A later write applies from the next grant of the carrier.
+The planner uses a new ``REGION[c]`` for every row whose owner it reads after the write, while the few rows it has already read keep the region they were read with.
 Software keeps ``base + size`` at 256 or less.
 Regions should not overlap; where they do, rows stay owned one at a time and nothing is corrupted.
 

@@ -378,18 +378,59 @@ Each carrier owns a contiguous range of rows, its region, set in ``REGION[c]``, 
 The allocator (``sbm_allocator``) executes one grant at a time:
 
 #. Hold the beats of process ``p`` that reach stage 3 after the beats counted at the start (``grant_busy``).
+#. Read ``p``'s page count from the page map, and take ``REGION[c]`` and ``USED[c]`` as they stand in that cycle.
+#. Check the grant. A grant that raises the carrier's total above its quota is refused with ``QUOTA``. A grant that leaves the page count as it is, without ``new_block``, is answered with ``OK``. A grant that adds pages counts the free rows of the region and is refused with ``NOSPACE`` if there are fewer than it adds. A refusal changes nothing.
 #. Once the counted beats have left stage 3, take a drain slot, and wait until every request translated before it is done and no move of ``p`` is open.
-#. Read ``p``'s page-map word.
-#. Check the grant. A grant that raises the carrier's total above its quota is refused with ``QUOTA``. Otherwise a grant that adds more pages than the region has free rows is refused with ``NOSPACE``. A refusal changes nothing and is answered at once.
-#. Take the added rows from the free rows of the region, lowest first, set their page-valid bits and write their owner-table words.
+#. Read ``p``'s page-map word again.
+#. Give the added page indices, in ascending order, the lowest free rows of the region, in ascending order, set their page-valid bits and write their owner-table words.
 #. Zero-fill every added page, or every page of ``p`` for a grant with ``new_block``, and wait for ``zero_written`` from all 16 banks.
-#. Write ``p``'s page-map word (translation snoops it).
+#. Write ``p``'s page-map word (translation snoops it) and ``USED[c]``.
 #. For a shrink, release the highest page indices by clearing their page-valid bits.
-#. Update ``USED[c]`` and respond on ``hc_rsp_``.
+#. Respond on ``hc_rsp_``.
 
 Zero-fill covers every page that a grant adds, not only those of a new transport block, because a first transmission does not carry every word.
 A page added in the middle of a block would otherwise keep the LLRs of its previous owner, and the next retransmission would combine with them.
 Beats of ``p`` that arrive after the grant starts are held until it ends, so no beat reaches a page before it is zero-filled.
+
+Grant timing
+^^^^^^^^^^^^
+
+The table gives the time ``T`` from the edge at which ``hc_cmd_`` accepts a command to the edge at which the HARQ controller can take its response, for a command that finds no earlier command in progress, with ``hc_rsp_ready`` high.
+The figures were measured in simulation at ``QUEUE_DEPTH`` 4, once without other traffic and once under each of these patterns of other processes: full rate, a change of process on every beat, every beat to one bank, ``dec_tready`` high in about one cycle in ten, and compaction of another carrier at ``MOVE_INTERVAL`` 2.
+
+.. list-table:: Grant response time ``T`` in ``clk`` cycles, ``QUEUE_DEPTH`` 4
+   :header-rows: 1
+
+   * - command
+     - without other traffic
+     - longest with other traffic
+   * - refused with ``QUOTA``, or page count unchanged
+     - 7
+     - 8
+   * - refused with ``NOSPACE``
+     - 26
+     - 28
+   * - shrink that releases ``k`` pages
+     - 14 + ``k``
+     - 30 + ``k``
+   * - ``new_block`` that zero-fills ``n`` pages and adds none
+     - ``Z`` = 20 + ``n`` + 3 floor((``n`` - 1) / 3), 47 for 15 pages
+     - 72 for 15 pages
+   * - grant that adds ``a`` pages and zero-fills ``n`` (``n`` = ``a`` without ``new_block``)
+     - ``Z`` + 18 + 2 ``a``, 95 for 15 pages
+     - 119 for 15 pages
+
+A grant that zero-fills and releases takes ``Z`` + ``k``.
+Each of the three page-map accesses of a grant waits at most 2 cycles for the port (see Translation), and a refusal waits for nothing else, so a ``QUOTA`` refusal is answered within 9 cycles and a ``NOSPACE`` refusal within 28 under any traffic.
+The zero-fill sends one page per cycle while every bank holds a maintenance credit, and a spent credit returns after 6 cycles, so at ``QUEUE_DEPTH`` ``d`` the zero-fill term is ``Z`` = 20 + ``n`` + (7 - ``d``) floor((``n`` - 1) / (``d`` - 1)).
+With other traffic the longest measured time of a grant that adds 15 pages is 188, 136, 119, 111 and 110 cycles at ``QUEUE_DEPTH`` 2 to 6.
+
+Other traffic lengthens a grant that is not refused, because the drain waits for the requests of every process already at the banks and the zero-fill writes get only the bank-port cycles that combining leaves.
+The following lengthen a grant beyond the table:
+
+* Beats of ``p`` accepted before the grant. The grant waits until they have left stage 3 and been written back, and they leave stage 3 only as the reorder window frees slots, so with ``dec_tready`` low the grant waits for the decoder.
+* An open move of ``p``. The grant waits until it closes, about 18 cycles after its issue without contention (see Defragmentation and page moves).
+* An earlier command. A command waits in the port stage until the allocator has finished the one before and its response has been taken.
 
 Defragmentation and page moves
 ------------------------------
