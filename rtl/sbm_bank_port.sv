@@ -197,7 +197,7 @@ module sbm_bank_port
 
   sbm_shift_queue #(
     .WIDTH (MAINT_BITS),
-    .DEPTH (QUEUE_DEPTH - 1)
+    .DEPTH (MAINT_ENTRIES)
   ) u_maint_queue (
     .clk       (clk),
     .rst       (rst),

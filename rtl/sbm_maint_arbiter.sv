@@ -26,7 +26,7 @@ module sbm_maint_arbiter
   output logic [2:0]  maint_index
 );
 
-  localparam int CREDITS = QUEUE_DEPTH - 1;
+  localparam int CREDITS = MAINT_ENTRIES;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   logic [CREDIT_BITS-1:0] credit [16];

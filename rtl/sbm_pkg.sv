@@ -2,6 +2,7 @@ package sbm_pkg;
 
   // sizing
   localparam int QUEUE_DEPTH = 4;
+  localparam int MAINT_ENTRIES = 3;
   localparam int MOVE_ENTRIES = 8;
   localparam int TAG_BITS = 4;
   localparam int SLOTS = 1 << TAG_BITS;
