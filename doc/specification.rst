@@ -44,7 +44,10 @@ The slices are instantiated without parameter overrides, so every size comes fro
      - meaning
    * - ``QUEUE_DEPTH``
      - 4
-     - entries of each bank's combining queue and port queue, allowed from 2 to 6
+     - entries of each bank's combining queue, allowed from 2 to 6
+   * - ``MAINT_ENTRIES``
+     - 3
+     - maintenance entries of each bank's port queue, and the planner's maintenance credits per bank
    * - ``MOVE_ENTRIES``
      - 8
      - entries of each bank's open-move table
@@ -284,7 +287,7 @@ Each bank has one port (``sbm_bank_port``), shared by combining reads and write-
      - row, 128-bit requantized word
      - stage 8
    * - maintenance entries
-     - ``QUEUE_DEPTH`` - 1 entries of the port queue
+     - ``MAINT_ENTRIES`` (3) entries of the port queue
      - move (source, destination, table index) or zero-fill (row)
      - slice input register, in order
    * - open-move table
@@ -475,7 +478,16 @@ Zero-fills and moves both need a maintenance credit in all 16 banks.
 Compaction rate
 ^^^^^^^^^^^^^^^
 
-In the workload (``test=workload``) combining runs at full rate and the planner at ``MOVE_INTERVAL`` 2, and compaction must reach one move every 4 cycles.
+Compaction must reach one move every 4 cycles or fewer at ``MOVE_INTERVAL`` 2 while combining runs at full rate, at every ``QUEUE_DEPTH`` from 2 to 6.
+The rate is the number of cycles between two reads of ``MOVE_COUNT``, divided by the number of moves closed between them (the rise of ``MOVE_COUNT``).
+Moves must be owed in every cycle between the two reads, so that the figure is set by the design and not by the supply of rows to move.
+
+The workload run (``test=workload``) measures the rate in this way and prints it as ``FIGURE cycles_per_move``.
+It sets ``CTRL.CG_OPEN`` and ``PLANNER_EN`` and combines at full rate on the moving processes, with words alternating between all-zero and all-one LLRs.
+Carriers 0 and 1 hold 120 rows in eight processes of 15 pages, and the region of each moves between two ranges of 64 rows about every 300 cycles.
+The window opens 400 cycles after compaction is enabled and lasts about 2,670 cycles.
+A temporary probe of the valid rows lying outside their carrier's region found at least 34 moves owed in every cycle of the window.
+
 Each resource limits the move rate as follows:
 
 .. list-table::
@@ -505,16 +517,26 @@ Each resource limits the move rate as follows:
      - one entry for about 18 cycles
      -
      - 2.25
-   * - maintenance credits, ``QUEUE_DEPTH`` - 1 per bank
-     - one credit for about 5 cycles (issue to read)
+   * - maintenance credits, ``MAINT_ENTRIES`` (3) per bank
+     - one credit for 6 cycles, about 8 under full-rate combining
      -
-     - 5 / (``QUEUE_DEPTH`` - 1)
+     - 2.7
 
-The bank port sets the rate, at about one move every 2.3 cycles.
+Of the shared ports, the bank port is the tightest, at about one move every 2.3 cycles.
 The table size follows from it.
 With a life of about 18 cycles, 8 entries allow one move every 2.25 cycles, which matches the bank port, and at the required rate of one move every 4 cycles they hold moves whose life has stretched to 32 cycles under contention.
-At ``QUEUE_DEPTH`` 2 the single maintenance credit per bank limits compaction to about one move every 5 cycles, below the required rate, so the workload at that depth is expected to miss the move-rate target.
-From ``QUEUE_DEPTH`` 3 the credits allow one move every 2.5 cycles or better.
+
+A maintenance credit is spent when the arbiter grants a move or a zero-fill, and without contention it is back in the arbiter's count 6 cycles later.
+The operation passes the maintenance bus register, the hub register and the slice input register into the port queue.
+The move read frees its entry and raises ``maint_credit``, the slice output register carries the pulse to the top, and the arbiter counts it at the next edge.
+A move needs a credit in all 16 banks, and under full-rate combining some bank usually has its move read delayed by a combining access, so the loop lasts about 8 cycles.
+One credit per bank would allow a move every 8 cycles, and two a move every 4 with no margin.
+``MAINT_ENTRIES`` is therefore 3, independent of ``QUEUE_DEPTH``.
+Three credits allow a move every 2.7 cycles.
+The workload keeps a move open for about 20 cycles, so the 8 table entries allow one every 2.5 cycles, and the planner issues at most one every 2 cycles because its request drops for a cycle after each issue.
+Each of these holds the planner for part of the time, and a fourth credit would only move the wait to the open-move table.
+
+The workload reaches 2.78 cycles per move and 32 LLRs per cycle at every ``QUEUE_DEPTH`` from 2 to 6.
 
 Drain tracking
 --------------
@@ -1055,7 +1077,8 @@ Size plan
 The block is planned at about 209,000 cells after synthesis at ``QUEUE_DEPTH`` 4, with about 39,400 in each slice and 51,400 in the top's own logic.
 These are the synthesized figures of run r08, rounded.
 They replace the first estimates of 24,000, 17,000 and 113,000, which were made before any synthesis (Architecture, Revisions after the first full pass), and which run r08 exceeds 1.85 times for the block.
-``QUEUE_DEPTH`` stays at 4, the lowest depth that meets the move rate, because 2 and 3 miss the move-rate goal in the workload run (4.05 cycles per move at 3, run r02), so the plan follows the synthesized size rather than a cut in function.
+``QUEUE_DEPTH`` is 4, the depth at which both levels are synthesized and laid out.
+Depths 2 and 3 also meet the move rate (see Compaction rate) and hold 8,640 and 4,320 fewer flip-flops in the combining queues, but neither has been laid out.
 
 .. list-table::
    :header-rows: 1
@@ -1097,38 +1120,33 @@ These settings are the plan's ceilings, set at twice each level's first estimate
 It counted 36,624 cells in the slice in the sign-off of run r16 and 47,985 in the top in that of run r13.
 
 ``QUEUE_DEPTH`` moves the size most, by 270 flip-flops per bank for each step, 4,320 over the 16 banks with their selection logic.
-It changes the credits and the latency under contention, and at 2 it limits the move rate (see Compaction rate). It does not change the full-rate throughput or the uncontended latency.
+It changes the combining credits and the latency under contention.
+It does not change the maintenance entries, the full-rate throughput, the uncontended latency or the move rate.
 
 .. list-table:: Effect of ``QUEUE_DEPTH``
    :header-rows: 1
 
    * - ``QUEUE_DEPTH``
      - combining credits per bank
-     - maintenance credits per bank
      - combining-queue flip-flops (16 banks)
-     - least cycles per move from the credits
+     - cycles per move in the workload
    * - 2
      - 2
-     - 1
      - 8,640
-     - 5
+     - 2.78
    * - 3
      - 3
-     - 2
      - 12,960
-     - 2.5
+     - 2.78
    * - 4
      - 4
-     - 3
      - 17,280
-     - 1.7
+     - 2.78
    * - 5
      - 5
-     - 4
      - 21,600
-     - 1.25
+     - 2.78
    * - 6
      - 6
-     - 5
      - 25,920
-     - 1
+     - 2.78
