@@ -79,6 +79,7 @@
       "+test=contention",
       "+test=grants",
       "+test=races",
+      "+test=early_beats,map_port",
       "+test=bist",
       "+test=reset_core",
       "+test=reset_both +verilator+rand+reset+2",

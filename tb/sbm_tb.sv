@@ -32,6 +32,7 @@ module sbm_tb;
     int          id;
     longint      order;
     bit          race;
+    int          behind;
   } command_t;
 
   // run settings
@@ -195,6 +196,9 @@ module sbm_tb;
   int response_status [int];
   longint command_accept_edge [int];
   longint response_edge [int];
+  longint command_beat_distance [int];
+  int command_beats_in_flight [int];
+  longint last_beat_edge = -1;
   longint queue_order = 0;
   int next_command_id = 0;
   bit hold_beats = 1'b0;
@@ -303,7 +307,7 @@ module sbm_tb;
     return !command[12] && index < model.page_count(process) && index < int'(command[11:8]);
   endfunction
 
-  function automatic bit command_may_start(logic [63:0] command, longint order, bit race, bit beat_taken);
+  function automatic bit command_may_start(logic [63:0] command, longint order, bit race, int behind, bit beat_taken);
     int process;
     process = command[7:0];
     if (grant_busy[process] > 0) begin
@@ -317,6 +321,12 @@ module sbm_tb;
     end
     if (race) begin
       return 1'b1;
+    end
+
+    // A grant sent behind beats of its process is accepted a set number of
+    // cycles after the last of them, however far they have got.
+    if (behind > 0) begin
+      return edge_count + 1 >= last_beat_edge + behind;
     end
     foreach (output_queue[i]) begin
       if (output_queue[i].user[7:0] == command[7:0]
@@ -505,10 +515,20 @@ module sbm_tb;
       result.nopage_either = 1'b0;
       output_queue.push_back(result);
       beats_accepted++;
+      last_beat_edge = edge_count;
     end
     if (command_taken) begin
+      int in_flight;
+      in_flight = 0;
+      foreach (output_queue[i]) begin
+        if (output_queue[i].user[7:0] == command_shown.data[7:0]) begin
+          in_flight++;
+        end
+      end
       command_pending.push_back(command_shown);
       command_accept_edge[command_shown.id] = edge_count;
+      command_beat_distance[command_shown.id] = edge_count - last_beat_edge;
+      command_beats_in_flight[command_shown.id] = in_flight;
     end
     if (count_stalls && dm_tvalid && !dm_tready) begin
       stall_edges++;
@@ -520,7 +540,8 @@ module sbm_tb;
       if (command_queue.size() > 0 && !hold_commands) begin
         if (command_queue[0].gap > 0) begin
           command_queue[0].gap--;
-        end else if (command_may_start(command_queue[0].data, command_queue[0].order, command_queue[0].race, beat_taken)) begin
+        end else if (command_may_start(command_queue[0].data, command_queue[0].order, command_queue[0].race,
+                                       command_queue[0].behind, beat_taken)) begin
           command_shown = command_queue.pop_front();
           grant_busy[command_shown.data[7:0]]++;
           if (command_shown.race) begin
@@ -593,20 +614,41 @@ module sbm_tb;
     bench = new();
     settings_ready = 1'b1;
 
+    // +test takes a list separated by commas, with a core reset between tests
     bench.power_up();
-    case (test_name)
-      "workload": bench.test_workload();
-      "latency": bench.test_latency();
-      "moves": bench.test_moves();
-      "contention": bench.test_contention();
-      "grants": bench.test_grants();
-      "races": bench.test_races();
-      "bist": bench.test_bist();
-      "reset_core": bench.test_reset_core();
-      "reset_both": bench.test_reset_both();
-      "random": bench.test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          bench.wait_quiet();
+          bench.pulse_core_reset(8.3);
+          bench.wait_ready(40);
+        end
+        case (names[i])
+          "workload": bench.test_workload();
+          "latency": bench.test_latency();
+          "moves": bench.test_moves();
+          "contention": bench.test_contention();
+          "grants": bench.test_grants();
+          "races": bench.test_races();
+          "bist": bench.test_bist();
+          "reset_core": bench.test_reset_core();
+          "reset_both": bench.test_reset_both();
+          "random": bench.test_random();
+          "early_beats": bench.test_early_beats();
+          "map_port": bench.test_map_port();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
+    end
     finish_bench();
   end
 

@@ -175,11 +175,12 @@
     end
   endtask
 
-  function int queue_grant(int process, int pages, bit new_block, int gap = 0, bit race = 1'b0);
+  function int queue_grant(int process, int pages, bit new_block, int gap = 0, bit race = 1'b0, int behind = 0);
     command_t command;
     command.data = {32'(random32()), 16'(random32()), 3'(random32()), new_block, 4'(pages), 8'(process)};
     command.gap = gap;
     command.race = race;
+    command.behind = behind;
     command.id = next_command_id;
     command.order = queue_order;
     next_command_id++;

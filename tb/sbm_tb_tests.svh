@@ -198,57 +198,95 @@
 
   // power virus: full rate, all-zero and all-one words, moves at MOVE_INTERVAL 2, gates open
   task test_workload();
-    logic [31:0] moves_start;
-    logic [31:0] moves_end;
+    logic [31:0] count;
+    logic [31:0] batch_start;
     longint edge_start;
     longint edge_end;
     longint beats_start;
     longint beats_end;
-    int moves;
+    longint window_cycles;
+    int window_moves;
     real llr_per_cycle;
     real cycles_per_move;
 
     set_control(1'b1, 1'b0);
     write_register(ADDR_MOVE_INTERVAL, 32'd2);
-    plan_flip(0, 0, 128, 64);
-    plan_flip(1, 64, 192, 64);
-    for (int k = 0; k < 4; k++) begin
+    set_region(0, 0, 128);
+    for (int k = 0; k < 8; k++) begin
       grant_expect(k, 15, 1'b1, STATUS_OK);
-      grant_expect(16 + k, 15, 1'b1, STATUS_OK);
-    end
-    for (int k = 0; k < 4; k++) begin
       produce(k, 15);
-      produce(16 + k, 15);
     end
 
     start_producer(1'b1);
     set_control(1'b1, 1'b1);
-    start_flips();
     wait_cycles(400);
 
-    // steady window
-    read_register(ADDR_MOVE_COUNT, moves_start);
+    // The 120 rows change region four times, each time once the last batch of
+    // moves has closed. The rate is taken only between reads at which at
+    // least 8 moves of the batch have closed and at least 16 are still to
+    // close, so that more moves were owed throughout than the 8 that can be open.
+    read_register(ADDR_MOVE_COUNT, batch_start);
     edge_start = edge_count;
     beats_start = beats_accepted;
-    wait_cycles(2500);
-    read_register(ADDR_MOVE_COUNT, moves_end);
+    window_cycles = 0;
+    window_moves = 0;
+    for (int batch = 0; batch < 4; batch++) begin
+      longint flip_edge;
+      longint first_edge;
+      longint last_edge;
+      int first_moves;
+      int last_moves;
+      int moves;
+      set_region(0, (batch % 2) ? 0 : 128, 128, 1'b0);
+      flip_edge = edge_count;
+      first_edge = -1;
+      last_edge = -1;
+      first_moves = 0;
+      last_moves = 0;
+      moves = 0;
+      while (moves < 120) begin
+        read_register(ADDR_MOVE_COUNT, count);
+        moves = int'(16'(count - batch_start));
+        if (moves >= 8 && moves <= 104) begin
+          if (first_edge < 0) begin
+            first_edge = edge_count;
+            first_moves = moves;
+          end
+          last_edge = edge_count;
+          last_moves = moves;
+        end
+        if (edge_count - flip_edge > 5000) begin
+          fail($sformatf("batch %0d: %0d of 120 moves closed in 5000 cycles", batch, moves));
+          break;
+        end
+      end
+      batch_start = count;
+      if (last_moves > first_moves) begin
+        window_cycles += last_edge - first_edge;
+        window_moves += last_moves - first_moves;
+        $display("batch %0d: %0d moves in %0d cycles", batch, last_moves - first_moves, last_edge - first_edge);
+      end else begin
+        fail($sformatf("batch %0d: no two reads with moves owed between them", batch));
+      end
+    end
     edge_end = edge_count;
     beats_end = beats_accepted;
 
-    stop_flips();
     stop_producer();
     wait_quiet();
 
-    moves = int'(16'(moves_end - moves_start));
-    if (moves == 0) begin
-      fail("MOVE_COUNT did not move during the workload");
-      moves = 1;
+    if (window_moves == 0) begin
+      window_moves = 1;
     end
     llr_per_cycle = 32.0 * real'(beats_end - beats_start) / real'(edge_end - edge_start);
-    cycles_per_move = real'(edge_end - edge_start) / real'(moves);
-    $display("window of %0d cycles: %0d beats, %0d moves", edge_end - edge_start, beats_end - beats_start, moves);
+    cycles_per_move = real'(window_cycles) / real'(window_moves);
+    $display("window of %0d cycles: %0d beats", edge_end - edge_start, beats_end - beats_start);
+    $display("windows of %0d cycles in all: %0d moves", window_cycles, window_moves);
     $display("FIGURE llr_per_cycle %0.2f", llr_per_cycle);
     $display("FIGURE cycles_per_move %0.2f", cycles_per_move);
+    if (cycles_per_move > 4.0) begin
+      fail($sformatf("%0.2f cycles per move with moves owed, required 4 or fewer", cycles_per_move));
+    end
 
     settle();
     check_usage();
@@ -699,6 +737,195 @@
     wait_quiet();
     check_usage();
     release_all();
+    check_usage();
+    check_nopage_count();
+  endtask
+
+  // Process 3 holds four pages in which every stored LLR is 5.
+  task fill_process_three();
+    grant_expect(8'h03, 4, 1'b1, STATUS_OK);
+    for (int w = 0; w < 64; w++) begin
+      queue_beat(8'h03, w, 1'b1, {32{8'd80}});
+    end
+    wait_quiet();
+  endtask
+
+  // every word with zero LLRs, so that each output shows what is stored
+  task read_back(int process, int words);
+    for (int w = 0; w < words; w++) begin
+      queue_beat(process, w, 1'b0, '0);
+    end
+    wait_quiet();
+  endtask
+
+  task grant_behind(int process, int pages, bit new_block, int distance);
+    int id;
+    int status;
+    id = queue_grant(process, pages, new_block, 0, 1'b0, distance);
+    wait_response(id, status);
+    if (command_beat_distance[id] != distance || command_beats_in_flight[id] == 0) begin
+      fail($sformatf("bench: grant accepted %0d cycles after the last beat, with %0d beats of its process in flight; expected %0d cycles",
+                     command_beat_distance[id], command_beats_in_flight[id], distance));
+    end
+  endtask
+
+  // beats accepted before a grant of their process, combined with the pages they were sent to
+  task test_early_beats();
+    int distances [3] = '{4, 10, 16};
+
+    set_region(0, 0, 64);
+
+    // one beat a cycle ahead of a new block: 16 * 5 + 1 in every lane, and the block zero after it
+    fill_process_three();
+    queue_beat(8'h03, 20, 1'b0, {32{8'd1}});
+    grant_behind(8'h03, 4, 1'b1, 1);
+    read_back(8'h03, 64);
+
+    // the same beat ahead of a shrink to one page still has its page
+    fill_process_three();
+    queue_beat(8'h03, 20, 1'b0, {32{8'd1}});
+    grant_behind(8'h03, 1, 1'b0, 1);
+    read_back(8'h03, 64);
+
+    // beats waiting behind beats to one bank, the last one accepted well before the grant
+    foreach (distances[i]) begin
+      fill_process_three();
+      for (int k = 0; k < 20; k++) begin
+        queue_beat(8'h03, 16 * (k % 4), 1'b0, random_llrs());
+      end
+      queue_beat(8'h03, 20 + i, 1'b0, {32{8'd80}});
+      grant_behind(8'h03, 4, 1'b1, distances[i]);
+      read_back(8'h03, 64);
+    end
+    check_usage();
+    check_nopage_count();
+  endtask
+
+  // one beat a cycle to consecutive words, the process going round 0 to 3 every run_length beats
+  bit rotation_on = 1'b0;
+  bit rotation_running = 1'b0;
+
+  task run_rotation(int run_length);
+    int beat;
+    beat = 0;
+    rotation_running = 1'b1;
+    while (rotation_on) begin
+      if (beat_queue.size() < 2) begin
+        queue_beat((beat / run_length) % 4, beat % 240, 1'b0, random_llrs());
+        beat++;
+      end
+      @(posedge clk);
+    end
+    rotation_running = 1'b0;
+  endtask
+
+  task start_rotation(int run_length);
+    rotation_on = 1'b1;
+    fork
+      run_rotation(run_length);
+    join_none
+    wait_cycles(1);
+  endtask
+
+  task stop_rotation();
+    rotation_on = 1'b0;
+    while (rotation_running) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A change of process on every beat makes a translation read on every
+  // cycle, and the allocator and the planner must still get the page-map port.
+  task test_map_port();
+    int response_limit;
+    int move_limit;
+    int run_lengths [2] = '{1, 2};
+    int id;
+    longint beats_before;
+
+    // Five new pages are answered in 56 cycles without beats. 400 allow for a
+    // lower beat rate, but not for a grant that waits until the beats stop.
+    response_limit = 400;
+
+    // Ten times the 240 cycles that 60 moves take at the required rate.
+    move_limit = 2400;
+
+    set_region(0, 0, 64);
+    set_region(6, 64, 64);
+    for (int k = 0; k < 4; k++) begin
+      grant_expect(k, 15, 1'b1, STATUS_OK);
+    end
+
+    // grant at cycle 100 of the beats
+    start_rotation(1);
+    wait_cycles(98);
+    id = queue_grant(8'h60, 5, 1'b1);
+    while (!command_accept_edge.exists(id)) begin
+      @(posedge clk);
+    end
+    beats_before = beats_accepted;
+    while (!response_status.exists(id) && edge_count - command_accept_edge[id] < response_limit) begin
+      @(posedge clk);
+    end
+    if (response_status.exists(id)) begin
+      $display("grant answered %0d cycles after its acceptance, %0d beats accepted meanwhile",
+               response_edge[id] - command_accept_edge[id], beats_accepted - beats_before);
+    end else begin
+      fail($sformatf("no response to the grant of process 60 within %0d cycles, while %0d beats were accepted with a change of process on every beat",
+                     response_limit, beats_accepted - beats_before));
+    end
+    stop_rotation();
+    wait_quiet();
+    read_back(8'h60, 80);
+
+    // 60 moves owed while the process changes every beat, then every second beat
+    grant_expect(8'h60, 15, 1'b0, STATUS_OK);
+    for (int k = 1; k < 4; k++) begin
+      grant_expect(8'h60 + k, 15, 1'b1, STATUS_OK);
+    end
+    for (int k = 0; k < 4; k++) begin
+      queue_block(8'h60 + k, 240, 1'b1);
+    end
+    wait_quiet();
+    write_register(ADDR_MOVE_INTERVAL, 32'd2);
+    set_control(1'b0, 1'b1);
+    foreach (run_lengths[i]) begin
+      logic [31:0] moves_before;
+      logic [31:0] moves_now;
+      longint start;
+      int moves;
+      string pattern;
+      pattern = (run_lengths[i] == 1) ? "on every beat" : "every second beat";
+      read_register(ADDR_MOVE_COUNT, moves_before);
+      start_rotation(run_lengths[i]);
+      wait_cycles(100);
+      beats_before = beats_accepted;
+      set_region(6, (i % 2) ? 64 : 128, 64, 1'b0);
+      start = edge_count;
+      moves = 0;
+      while (moves < 60 && edge_count - start < move_limit) begin
+        read_register(ADDR_MOVE_COUNT, moves_now);
+        moves = int'(16'(moves_now - moves_before));
+      end
+      if (moves < 60) begin
+        fail($sformatf("%0d of 60 moves closed in %0d cycles, while %0d beats were accepted with a change of process %s",
+                       moves, edge_count - start, beats_accepted - beats_before, pattern));
+      end else begin
+        $display("60 moves closed within %0d cycles, with a change of process %s", edge_count - start, pattern);
+      end
+      stop_rotation();
+      wait_quiet();
+      settle(3);
+      read_register(ADDR_MOVE_COUNT, moves_now);
+      moves = int'(16'(moves_now - moves_before));
+      if (moves != 60) begin
+        fail($sformatf("%0d moves for 60 pages outside their region", moves));
+      end
+      for (int k = 0; k < 4; k++) begin
+        queue_block(8'h60 + k, 240, 1'b0);
+      end
+      wait_quiet();
+    end
     check_usage();
     check_nopage_count();
   endtask
