@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth-slice synth-top floorplan-slice place-slice abstract-slice floorplan-top place-top \
-  libs model bench early ci ci-function check-floorplan check-floorplan-cases signoff sources \
+  libs model bench depths early ci ci-function check-floorplan check-floorplan-cases signoff sources \
   own-checks own-checks-cases scan-shift four-state eco-slew-top
 
 all: place-slice place-top
@@ -174,6 +174,10 @@ model:
 bench:
 	signoff run signoff/sbm_top.toml -j $(THREADS) --only lock,design,bench --out $(B)/signoff-bench-top
 
+# workload at every accepted QUEUE_DEPTH
+depths:
+	tb/run_depths.sh
+
 # continuous integration
 # The slice is tested where it stands, so its bench check runs the top's bench.
 ci-function:
@@ -190,7 +194,7 @@ check-floorplan: $(B)/sbm_slice/place.odb
 check-floorplan-cases: $(B)/sbm_slice/place.odb
 	tests/check_floorplan_cases.sh
 
-ci: ci-function early check-floorplan check-floorplan-cases own-checks-cases handoff-cases
+ci: ci-function depths early check-floorplan check-floorplan-cases own-checks-cases handoff-cases
 
 # The top's IR check reads the bump feed points that its grid script writes. The copy under
 # signoff/ is committed, so a configuration can be read before anything is built.

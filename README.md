@@ -99,7 +99,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it; about 13 minutes here): lock, design, bench, coverage and mutants at the top, lock, design and bench for the slice, the slice flow through placement, the early checks of both levels, the floorplan check, the own checks and the hand-off check with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it; about 13 minutes here): lock, design, bench, coverage and mutants at the top, lock, design and bench for the slice, the workload at every queue depth, the slice flow through placement, the early checks of both levels, the floorplan check, the own checks and the hand-off check with their bad inputs |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
@@ -112,7 +112,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make bist-gatesim` | March C- through the registers on the final netlists of the top and the four slices, with a fault in a bank and in the owner table (outside CI, about six minutes) |
 | `make ir-maps` | per-rail IR maps of both levels on the virus workload, at virus power and 1.25 times (`scripts/ir_maps.py`) |
 | `make signoff` | both levels to GDS, `signoff run` of the slice and then the top, the own checks, the scan shift simulation and the four-state check (hours) |
-| `DEPTHS="2 3 6" tb/run_depths.sh` | the workload at other queue depths |
+| `make depths` | the workload at `QUEUE_DEPTH` 2 to 6 (`tb/run_depths.sh`, `DEPTHS="2 3"` for fewer), failing on any `BENCH FAIL` |
 
 `build/` is created on first use and holds every generated file; a stage reruns only when the content of its inputs changes.
 `make B=DIR ...` builds under another folder.
