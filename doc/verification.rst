@@ -17,6 +17,7 @@ Both resets are asserted at arbitrary times between clock edges, as an asynchron
 The demapper driver presents beats from a queue and holds each beat until it is accepted.
 The HARQ controller driver presents grants from a queue and keeps to the controller's rules of the Interface document (Grants): no beat of a process is presented from the presentation of its grant until the response is taken, and a grant waits until every beat of its process still in flight goes to a page that the grant leaves as it is.
 A command also waits until every beat queued before it has been presented, so that beats and commands keep the order of the test.
+A test can instead send a grant a set number of cycles after the last beat of its process, with that beat and those before it still in flight, as the Interface document allows.
 The decoder and the response port take their transfers with a ready that is always high, toggling or random, as each run sets.
 The APB master performs AMBA 3 transfers and is itself reset by ``presetn``, which abandons its access in progress.
 The SRAM macros are simulated by behavioural models with the kit's module names and pins. A read takes one cycle, a write replaces the word, and the contents start random, so that no test can depend on SRAM contents after reset.
@@ -25,7 +26,8 @@ The fault is off except while ``bist`` runs its fault passes.
 
 Every transfer is checked at the clock edge where it happens.
 An accepted beat is combined by the reference model at once, and the expected output beat is queued.
-A grant is applied when its response is taken, which gives the same result because no beat of its process is in flight to a page that it changes.
+A grant is applied when its response is taken.
+By then every beat of its process accepted before the grant has been combined with the pages it was sent for, and no later beat of the process has been presented, which is the order that the Interface document requires.
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -85,7 +87,8 @@ Checks in every run
 Runs
 ----
 
-Each run is selected with ``+test=NAME``.
+Each run is selected with ``+test=NAME``, or with a list of names separated by commas, which run in turn with a core reset between them.
+``early_beats`` and ``map_port`` run together in this way, because the sign-off allows twelve runs.
 Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and the protocol-model counterexamples as in the Models document (Counterexamples), in their order there (A to D).
 
 .. list-table::
@@ -96,7 +99,7 @@ Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and 
      - stimulus and checks
      - covers
    * - ``workload``
-     - The power virus. Eight processes of two carriers hold 15 pages each, ``CTRL.CG_OPEN`` is set, ``MOVE_INTERVAL`` is 2 and ``PLANNER_EN`` is set. The regions of both carriers swap between two areas every 150 cycles, so that about half of the rows are always outside their region. Beats arrive on every cycle, 16 consecutive words of one process and then the next, alternating between all-zero and all-one LLRs. Over a window of about 2,700 cycles between two reads of ``MOVE_COUNT`` the run measures the LLRs accepted per cycle and the cycles per completed move, and fails if no page moved.
+     - The power virus. Eight processes of carrier 0 hold 15 pages each, ``CTRL.CG_OPEN`` is set, ``MOVE_INTERVAL`` is 2 and ``PLANNER_EN`` is set. Beats arrive on every cycle, 16 consecutive words of one process and then the next, alternating between all-zero and all-one LLRs. The region of carrier 0 then changes four times between rows 0 to 127 and rows 128 to 255, each time once the 120 moves of the last change have closed. The run measures the LLRs accepted per cycle and the cycles per move while moves are owed, and fails above 4 cycles per move or if a batch of moves takes more than 5,000 cycles.
      - R7, R8, m4
    * - ``latency``
      - Register reset values, read and write of every writable register, unlisted and read-only addresses. Isolated beats and back-to-back consecutive words, each of which must take exactly 10 cycles, then 600 beats of extreme, small and rounding-edge LLRs to two processes with words beyond their pages. ``NOPAGE_COUNT`` is read and cleared.
@@ -113,6 +116,12 @@ Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and 
    * - ``races``
      - A: a shrink to 0 pages is accepted one to four cycles after a first transmission to the released page, with a beat without a page behind it, and the released row is granted to another process whose retransmission must combine with zero; the same with a move in place of the shrink. A grant that grows a process while one of its beats waits behind beats to one bank, at 48 offsets. B: one page outside its region with beats to one word queued, and exactly one move must follow. C: a page moved out of its region and back at five delays, with 0 or 2 moves and its data intact. D: a region change races a grant of a process of the same carrier at ten offsets, and both processes keep their data.
      - counterexamples A to D, case 2
+   * - ``early_beats``
+     - Process 3 holds four pages in which every stored LLR is 5. A retransmission of 1 in every lane is accepted one cycle before a ``new_block`` grant of the same four pages, and must leave with 81 in every lane, after which every word of the block must read zero. The same beat ahead of a shrink to one page must leave with its page (``dec_tuser[16]`` 0). Then 20 beats to one bank are followed by a beat of 80 in every lane to another bank, and the ``new_block`` grant is accepted 4, 10 and 16 cycles after that beat, which must combine with the old pages and leave the new block zero.
+     - beats accepted before a grant
+   * - ``map_port``
+     - Beats on every cycle to consecutive words, the process going round 0 to 3 on every beat, so that translation reads the page map on every cycle. A ``new_block`` grant of five pages accepted at about cycle 100 must be answered within 400 cycles (56 without beats), and its pages must then read zero. Four processes of carrier 6 with 15 pages each then have their region moved at ``MOVE_INTERVAL`` 2, once with the process changing on every beat and once on every second beat, and the 60 moves must close within 2,400 cycles, ten times their time at one move every 4 cycles. Every word of the moved processes is combined afterwards.
+     - page-map port shared with the planner and the allocator
    * - ``bist``
      - BIST started with beats and a grant waiting at the ports: no transfer is accepted while ``BIST_STATUS`` shows busy, the verdict is done without fail and ``BIST_FAIL`` is 0. Afterwards every ``USED[c]`` is 0, ``REGION`` and ``CTRL`` keep their values, old processes have no page, and the whole memory can be granted again. Five BIST passes follow with a read fault in a different set of macros each time (see below), each of which must end done with fail. After a clean BIST, which must clear the flags of the faulty passes, a region change with the planner on must move nothing, because no row is held.
      - case 6
@@ -150,22 +159,25 @@ Figures
      - definition
    * - ``llr_per_cycle``
      - ``workload``
-     - 32 times the beats accepted over the window, divided by the window's cycles
+     - 32 times the beats accepted from the first change of region to the end of the fourth batch, divided by the cycles between them
    * - ``cycles_per_move``
      - ``workload``
-     - the window's cycles divided by the rise of ``MOVE_COUNT`` across it
+     - the cycles between two reads of ``MOVE_COUNT`` in each batch, taken at reads at which at least 8 moves of the batch have closed and at least 16 are still to close, summed over the four batches and divided by the moves closed between those reads
    * - ``combine_latency``
      - ``latency``
      - the largest number of cycles from the edge that accepts an uncontended beat to the edge at which the decoder can take it
 
-The window of ``workload`` runs between the completions of two ``MOVE_COUNT`` reads, so the count is sampled a few ``pclk`` cycles before each end, which moves the figure by well under 1%.
+At most 8 moves are open at once, so at least 8 moves that had not yet issued were owed throughout each window.
+The ``MOVE_COUNT`` reads of ``workload`` complete 7 ``pclk`` cycles (about 74 ``clk`` cycles) apart, so a window spans a few reads, and whether it takes in a pause of the planner depends on where the reads fall.
+Each count is sampled a few ``pclk`` cycles before its read completes, by nearly the same amount at both ends of a window.
 
 Queue depths
 ^^^^^^^^^^^^
 
 ``QUEUE_DEPTH`` is a package constant, so the testbench cannot change it.
-``tb/run_depths.sh`` builds the testbench with copies of the package at ``QUEUE_DEPTH`` 2 and 6, runs ``workload`` at each and fails on any failure of the testbench.
-It is run by hand and is not part of the sign-off runs.
+``tb/run_depths.sh`` (``make depths``) builds the testbench with copies of the package at ``QUEUE_DEPTH`` 2 to 6, runs ``workload`` at each and fails on any failure of the testbench.
+The five copies are compiled under one ``make`` with four jobs, which takes about 100 s.
+``make ci`` runs it, and it is not part of the sign-off runs.
 
 Coverage and mutants
 --------------------
@@ -243,7 +255,8 @@ What is not covered
 * Scan shift: ``scan_en`` and ``test_mode`` are held at 0. The chains exist only in the netlists after placement, and their shift is simulated there (``make scan-shift``, see the Scan document).
 * Which bank each of ``BIST_FAIL`` bits 0 to 16 reports. The fault passes show that each collar reports its own distinct bit, but not that bit ``4 * local + slice`` belongs to that bank.
 * The saturation of ``NOPAGE_COUNT`` at 65,535 and the wrap of ``MOVE_COUNT``, which need more beats or moves than a run allows.
-* Beats that break the controller's rule by arriving while a grant of their process is in progress, and beats in flight that a grant would change, apart from the shrink under first transmissions of ``races``.
+* Beats that break the controller's rule by arriving while a grant of their process is in progress.
+* Beats in flight that a grant would change, apart from those of ``early_beats`` and the shrink under first transmissions of ``races``.
 * ``NOSPACE`` while pages are being moved, which is accepted in either outcome.
 * Overlapping regions and word offsets of 240 and above.
 * Rules internal to the bank port, such as the order of ``comb_done`` and the bound on passing over a maintenance access. They are held by the bank-port model, and the testbench sees only their effect on the data.
