@@ -425,8 +425,7 @@ The figures were measured in simulation at ``QUEUE_DEPTH`` 4, once without other
 
 A grant that zero-fills and releases takes ``Z`` + ``k``.
 Each of the three page-map accesses of a grant waits at most 2 cycles for the port (see Translation), and a refusal waits for nothing else, so a ``QUOTA`` refusal is answered within 9 cycles and a ``NOSPACE`` refusal within 28 under any traffic.
-The zero-fill sends one page per cycle while every bank holds a maintenance credit, and a spent credit returns after 6 cycles, so at ``QUEUE_DEPTH`` ``d`` the zero-fill term is ``Z`` = 20 + ``n`` + (7 - ``d``) floor((``n`` - 1) / (``d`` - 1)).
-With other traffic the longest measured time of a grant that adds 15 pages is 188, 136, 119, 111 and 110 cycles at ``QUEUE_DEPTH`` 2 to 6.
+The zero-fill sends one page per cycle while every bank holds a maintenance credit, and each bank has ``MAINT_ENTRIES`` (3) credits at every ``QUEUE_DEPTH``, each returning 6 cycles after it is spent, which gives the term 3 floor((``n`` - 1) / 3) in ``Z``.
 
 Other traffic lengthens a grant that is not refused, because the drain waits for the requests of every process already at the banks and the zero-fill writes get only the bank-port cycles that combining leaves.
 The following lengthen a grant beyond the table:

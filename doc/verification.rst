@@ -99,7 +99,7 @@ Review findings are named as in the Design review (R1 to R8, cases 1 to 6), and 
      - stimulus and checks
      - covers
    * - ``workload``
-     - The power virus. Eight processes of carrier 0 hold 15 pages each, ``CTRL.CG_OPEN`` is set, ``MOVE_INTERVAL`` is 2 and ``PLANNER_EN`` is set. Beats arrive on every cycle, 16 consecutive words of one process and then the next, alternating between all-zero and all-one LLRs. The region of carrier 0 then changes four times between rows 0 to 127 and rows 128 to 255, each time once the 120 moves of the last change have closed. The run measures the LLRs accepted per cycle and the cycles per move while moves are owed, and fails above 4 cycles per move or if a batch of moves takes more than 5,000 cycles.
+     - The power virus. Eight processes of two carriers hold 15 pages each, ``CTRL.CG_OPEN`` is set, ``MOVE_INTERVAL`` is 2 and ``PLANNER_EN`` is set. The regions of both carriers swap between two areas every 150 cycles, so that about half of the rows are always outside their region. Beats arrive on every cycle, 16 consecutive words of one process and then the next, alternating between all-zero and all-one LLRs. Over a window of about 2,700 cycles between two reads of ``MOVE_COUNT`` the run measures the LLRs accepted per cycle and the cycles per completed move, and fails above 4 cycles per move or if no page moved.
      - R7, R8, m4
    * - ``latency``
      - Register reset values, read and write of every writable register, unlisted and read-only addresses. Isolated beats and back-to-back consecutive words, each of which must take exactly 10 cycles, then 600 beats of extreme, small and rounding-edge LLRs to two processes with words beyond their pages. ``NOPAGE_COUNT`` is read and cleared.
@@ -159,17 +159,16 @@ Figures
      - definition
    * - ``llr_per_cycle``
      - ``workload``
-     - 32 times the beats accepted from the first change of region to the end of the fourth batch, divided by the cycles between them
+     - 32 times the beats accepted over the window, divided by the window's cycles
    * - ``cycles_per_move``
      - ``workload``
-     - the cycles between two reads of ``MOVE_COUNT`` in each batch, taken at reads at which at least 8 moves of the batch have closed and at least 16 are still to close, summed over the four batches and divided by the moves closed between those reads
+     - the window's cycles divided by the rise of ``MOVE_COUNT`` across it
    * - ``combine_latency``
      - ``latency``
      - the largest number of cycles from the edge that accepts an uncontended beat to the edge at which the decoder can take it
 
-At most 8 moves are open at once, so at least 8 moves that had not yet issued were owed throughout each window.
-The ``MOVE_COUNT`` reads of ``workload`` complete 7 ``pclk`` cycles (about 74 ``clk`` cycles) apart, so a window spans a few reads, and whether it takes in a pause of the planner depends on where the reads fall.
-Each count is sampled a few ``pclk`` cycles before its read completes, by nearly the same amount at both ends of a window.
+The window of ``workload`` runs between the completions of two ``MOVE_COUNT`` reads, so the count is sampled a few ``pclk`` cycles before each end, which moves the figure by well under 1%.
+About half of the rows lie outside their region after every swap, so moves are owed throughout the window.
 
 Queue depths
 ^^^^^^^^^^^^

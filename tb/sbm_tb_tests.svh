@@ -198,94 +198,59 @@
 
   // power virus: full rate, all-zero and all-one words, moves at MOVE_INTERVAL 2, gates open
   task test_workload();
-    logic [31:0] count;
-    logic [31:0] batch_start;
+    logic [31:0] moves_start;
+    logic [31:0] moves_end;
     longint edge_start;
     longint edge_end;
     longint beats_start;
     longint beats_end;
-    longint window_cycles;
-    int window_moves;
+    int moves;
     real llr_per_cycle;
     real cycles_per_move;
 
     set_control(1'b1, 1'b0);
     write_register(ADDR_MOVE_INTERVAL, 32'd2);
-    set_region(0, 0, 128);
-    for (int k = 0; k < 8; k++) begin
+    plan_flip(0, 0, 128, 64);
+    plan_flip(1, 64, 192, 64);
+    for (int k = 0; k < 4; k++) begin
       grant_expect(k, 15, 1'b1, STATUS_OK);
+      grant_expect(16 + k, 15, 1'b1, STATUS_OK);
+    end
+    for (int k = 0; k < 4; k++) begin
       produce(k, 15);
+      produce(16 + k, 15);
     end
 
     start_producer(1'b1);
     set_control(1'b1, 1'b1);
+    start_flips();
     wait_cycles(400);
 
-    // The 120 rows change region four times, each time once the last batch of
-    // moves has closed. The rate is taken only between reads at which at
-    // least 8 moves of the batch have closed and at least 16 are still to
-    // close, so that more moves were owed throughout than the 8 that can be open.
-    read_register(ADDR_MOVE_COUNT, batch_start);
+    // steady window
+    read_register(ADDR_MOVE_COUNT, moves_start);
     edge_start = edge_count;
     beats_start = beats_accepted;
-    window_cycles = 0;
-    window_moves = 0;
-    for (int batch = 0; batch < 4; batch++) begin
-      longint flip_edge;
-      longint first_edge;
-      longint last_edge;
-      int first_moves;
-      int last_moves;
-      int moves;
-      set_region(0, (batch % 2) ? 0 : 128, 128, 1'b0);
-      flip_edge = edge_count;
-      first_edge = -1;
-      last_edge = -1;
-      first_moves = 0;
-      last_moves = 0;
-      moves = 0;
-      while (moves < 120) begin
-        read_register(ADDR_MOVE_COUNT, count);
-        moves = int'(16'(count - batch_start));
-        if (moves >= 8 && moves <= 104) begin
-          if (first_edge < 0) begin
-            first_edge = edge_count;
-            first_moves = moves;
-          end
-          last_edge = edge_count;
-          last_moves = moves;
-        end
-        if (edge_count - flip_edge > 5000) begin
-          fail($sformatf("batch %0d: %0d of 120 moves closed in 5000 cycles", batch, moves));
-          break;
-        end
-      end
-      batch_start = count;
-      if (last_moves > first_moves) begin
-        window_cycles += last_edge - first_edge;
-        window_moves += last_moves - first_moves;
-        $display("batch %0d: %0d moves in %0d cycles", batch, last_moves - first_moves, last_edge - first_edge);
-      end else begin
-        fail($sformatf("batch %0d: no two reads with moves owed between them", batch));
-      end
-    end
+    wait_cycles(2500);
+    read_register(ADDR_MOVE_COUNT, moves_end);
     edge_end = edge_count;
     beats_end = beats_accepted;
 
+    stop_flips();
     stop_producer();
     wait_quiet();
 
-    if (window_moves == 0) begin
-      window_moves = 1;
+    moves = int'(16'(moves_end - moves_start));
+    if (moves == 0) begin
+      fail("MOVE_COUNT did not move during the workload");
+      moves = 1;
     end
     llr_per_cycle = 32.0 * real'(beats_end - beats_start) / real'(edge_end - edge_start);
-    cycles_per_move = real'(window_cycles) / real'(window_moves);
-    $display("window of %0d cycles: %0d beats", edge_end - edge_start, beats_end - beats_start);
-    $display("windows of %0d cycles in all: %0d moves", window_cycles, window_moves);
+    cycles_per_move = real'(edge_end - edge_start) / real'(moves);
+    $display("window of %0d cycles: %0d beats, %0d moves", edge_end - edge_start, beats_end - beats_start, moves);
     $display("FIGURE llr_per_cycle %0.2f", llr_per_cycle);
     $display("FIGURE cycles_per_move %0.2f", cycles_per_move);
     if (cycles_per_move > 4.0) begin
-      fail($sformatf("%0.2f cycles per move with moves owed, required 4 or fewer", cycles_per_move));
+      fail($sformatf("%0.2f cycles per move, required 4 or fewer", cycles_per_move));
     end
 
     settle();
