@@ -50,12 +50,12 @@ First review
    * - R7
      - At ``MOVE_INTERVAL`` 2 moves need every bank port fully. A full flag seen through registered boundaries arrives at least four cycles late, so moves or beats reach a full queue and are lost or stalled.
      - serious
-     - One port-queue entry is kept for write-backs. Moves and zero-fills use at most ``QUEUE_DEPTH`` - 1 entries, counted by per-bank credits at the planner.
-     - ``test=workload`` built at ``QUEUE_DEPTH`` 2 and 6, ``test=contention``
+     - Moves and zero-fills use at most ``MAINT_ENTRIES`` (3) entries of each bank port, counted by per-bank credits at the planner and sized from the credit's round trip, so compaction keeps its rate at every ``QUEUE_DEPTH``.
+     - ``test=workload`` built at ``QUEUE_DEPTH`` 2 to 6 (``make depths``), ``test=contention``
    * - R8
      - The page-map read on a change of process had no stage of its own, so each change cost a cycle: 30.1 LLRs per cycle at 16 beats per process, 28.4 with planner updates on the port.
      - serious
-     - A page-map read stage ahead of translation with first claim on the port. Latency 10 cycles against the limit of 11.
+     - A page-map read stage ahead of translation with first claim on the port, except for two cycles after it has refused the planner or the allocator. Latency 10 cycles against the limit of 11.
      - ``test=workload`` (change of process every 16 beats, ``FIGURE llr_per_cycle``), ``test=latency`` (``FIGURE combine_latency``)
    * - R9
      - The spine at x 104 had to carry ``dm_`` east, the slice bus west and the results of ``u_slice0`` and a mirrored ``u_slice3`` east, about 1,070 wires against about 750 tracks in 12 um.
