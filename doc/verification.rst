@@ -290,6 +290,15 @@ Changes after the freeze:
    * - the allocator registers the 16 ``zero_written`` bits as they arrive and counts them in the next cycle, instead of counting them and registering the count; ``zero_seen`` takes the count in the same cycle as before
      - the top's global route of run r20 left setup at -67.4 ps on three endpoints, ``zero_pulses_q[2]`` to ``[4]``, from ``u_slice2/zero_written[3]``: 573 ps from the slice's clock pin to its port, 122 ps of wire buffers across the die and 440 ps of adder tree ahead of the register
      - the top only: 52,258 cells after synthesis (52,373 before); the slice's netlist is unchanged byte for byte. ``bench`` (15 of 15) and ``coverage`` passed on the changed RTL; run r21 is built on it
+   * - at a grant's acceptance, translation counts the beats of its process already in the ingress, stage 2 and stage 3 and passes them with the old map, and the drain snapshot waits until they have left stage 3
+     - a beat accepted one to a few cycles before a grant for its process was held and translated with the grant's new pages (``test=early_beats`` failed)
+     - the top only
+   * - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port
+     - with a change of process on every beat, a grant got no response and no move closed (``test=map_port`` failed)
+     - the top only: 53,053 cells after synthesis with the change above (52,258 before)
+   * - the maintenance queue of each bank port and the planner's credits for it are sized by ``MAINT_ENTRIES`` (3) instead of ``QUEUE_DEPTH`` - 1
+     - at ``QUEUE_DEPTH`` 2 and 3 compaction took 8.00 and 4.04 cycles per move (``test=workload`` built by ``make depths`` failed)
+     - none at ``QUEUE_DEPTH`` 4, where both sizes are 3; the slice's synthesized netlist is unchanged byte for byte. ``bench`` (16 of 16) and ``make depths`` passed on the changed RTL
 
 BIST on the final netlists
 --------------------------
