@@ -104,9 +104,10 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 	$(call OPENROAD,$*,route)
 
 # ECO on the routed database: hold below 8 ps at FF and input ports that meet logic. The
-# top's fill stage reads the patched database.
+# fill stage of both levels reads the patched database.
 eco-%: $(B)/%/eco.odb ;
 $(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco.odb
+$(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/eco.odb
 
 $(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS))

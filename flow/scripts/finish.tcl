@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The top's last setup and hold misses are patched on its routed database (eco.tcl), and
-# the fill goes into the patched one.
-read_stage [expr {$level eq "sbm_top" ? "eco" : "route"}]
+# The last setup and hold misses are patched on the routed database (eco.tcl), and the
+# fill goes into the patched one.
+read_stage eco
 
 # nets that share a name with an instance take a suffix, or the netlist does not read
 source [file join [file dirname [info script]] net_names.tcl]
