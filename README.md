@@ -11,10 +11,16 @@ The routed top of run r23, after its ECO, is in `runs/route_top.png` (M2 to M7 o
 
 ## Status
 
-The design is **not signed off** as a whole: the slice passes its sign-off, and the top does not yet.
+The design is **not signed off**. Three RTL defects were mended after the top's last layout, so every routed top (runs r13 to r28) was built from the RTL before the mends. At `QUEUE_DEPTH` 4 the mends leave the slice's synthesized netlist as it was, byte for byte, and change the top's.
 
-- **Slice.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
-- **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
+- **RTL mends** (commits 37bbd13, 26329b2, 159b3c7 and ee569a5), each with a testbench run that fails on the RTL before it (`doc/verification.rst`, Changes after the freeze):
+  - a beat accepted just before a grant for its process now combines with the pages it was sent for, and the new block reads zero after the response (`test=early_beats`);
+  - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port, so grants are answered and moves close while every beat changes process (`test=map_port`: the grant answered in 66 cycles, 60 moves within about 330 cycles, where none had closed);
+  - each bank port's maintenance entries and the planner's credits for them are `MAINT_ENTRIES` (3) at every `QUEUE_DEPTH`, so compaction takes 2.78 cycles per move at every depth from 2 to 6 (8.00 at depth 2 and 4.04 at depth 3 before; `test=workload` through `make depths`, now in `make ci`).
+  - The top has 53,053 cells after synthesis (52,258 before). Its layout on the mended RTL has not been built to a routed database, so the top's figures below are those of run r25 on the RTL before the mends.
+- **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before). Its sign-off, in a checkout of commit 93bee25, ends **SIGNOFF FAIL** with 26 groups passed: clock slew at TT is met at 40.9 ps (run r27: 63.9 ps), port-register skew 39.1 ps, IR 0.584% of VDD and 0.603% of VSS, but setup misses by 0.03 ps at one endpoint and hold at FF by 1.9 ps at three. The own checks read a register skew of **95.2 ps at SS** against 80 ps and a routed utilization of **55.1%**, 0.1 point over the plan's band. `make` from this commit builds this slice and then its ECO, which the slice's fill stage now reads.
+- **Slice, run r18.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
+- **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice and the RTL before the mends) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
   - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% with the slices' power, the **rule deck** on its 345 windows of the die's 1,722 (every marker in rules that stock blocks break too), LVS (7 of 7), levels, clocks (16 of 16), gate-level simulation (22 of 22), equivalence, crossings, power, bench, coverage and mutants;
   - open: **13 slew pins** (worst 828 ps at `wire19056/A`, the input of a BUFx2 of the ECO's slew repair whose net the route made far longer than repair reckoned), and the **routing check's two markers**, the router's own: an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge. `signoff/pending` lists the slew item of each mode and corner (`slew/func/SS` and so on, since sign-off names no pin in an item) and the two routing items (`rules/Metal_Spacing/M2` and `rules/Metal_Spacing/M4`), so a miss in any other item fails. A new slew pin, or a new `Metal_Spacing` marker on M2 or M4, still falls under these rows and shows only in the item's text.
   - The own checks ran on run r24, whose netlist is the same file as run r25's (`final.v` 0c51ec358c54) and whose wires differ only in the router's patch shapes: flat timing passes (setup +3.8 ps, hold +1.0 ps), skew across the hierarchy 93.3 ps at SS and 87.1 ps at FF, SLVT 0.0%, scan shift (41,247 flops on 11 chains), four-state and `make bist-gatesim` pass; slice utilization 56.1% is missed. `make handoff` builds and checks the hand-off folder from run r25 and the run r18 slice.
@@ -22,51 +28,56 @@ The design is **not signed off** as a whole: the slice passes its sign-off, and 
 - **Slice, run r27** (`runs/r27_slice_sram_clock.rst`), the third attempt at the slice's utilization: each SRAM now takes its clock two levels up the register tree, since 4,529 of run r18's 5,539 hold buffers stood in front of the SRAMs' write data, whose clock came 49 to 86 ps after the launching registers. From run r18's placement the tree stage needed 1,717 hold buffers, and the routed slice stands at **54.9%**, within the plan's 53% plus 2 points (run r18: 56.1%), with setup +15.2 ps and hold +5.6 ps in its sign-off. That sign-off ends SIGNOFF FAIL with 27 groups passed on one miss: clock slew at TT is 63.9 ps at three register clock pins against 60 ps (run r18: 58.5 ps), and the port-register skew rose to 42.5 ps of its 47.15 ps. This change is confined to the slice in `cts.tcl`, and the top's page map and owner table are still clocked from the net that feeds their nearest register's leaf buffer, as in run r25. `make` from this commit therefore builds the run r27 slice and a new top on it; the top has not been built on it yet.
 - **Top, run r28** (`runs/r28_top_slew_patch.rst`): a slew patch on run r25's routed ECO database, with a local route of 140 nets, the two of the router's last markers among them. Its route went over the whole block at about 45 minutes a pass (1,242 violations after the first) and was stopped in the second, so its database is not used.
 - Release 1.0 has not been made, because the top is not signed off.
-- The RTL is frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), and simulation-only assertions and the testbench changed.
+- The RTL was frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), the three mends above went in, and simulation-only assertions and the testbench changed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload), commit 57ef311 |
-| compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move | `make bench` (test=workload), commit 57ef311 |
-| combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 57ef311 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 16 of 20; slice 27 of 30, 16 of 20 | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
-| line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | `make ci-function` at commit 57ef311 (top); r18 sign-off (slice) |
+| combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload), commit 20228ec |
+| compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move, at every `QUEUE_DEPTH` from 2 to 6 | `make bench` and `make depths` (test=workload), commit 20228ec |
+| combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 20228ec |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 16 of 20; slice 27 of 30, 16 of 20 | `make ci` on a fresh clone of commit 20228ec (top); r29 sign-off (slice) |
+| line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | `make ci` on a fresh clone of commit 20228ec (top); r29 sign-off (slice) |
 | no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r24 |
 | setup in both modes at SS and FF, slice, routed | closed | +12.2 ps (func SS), met in every mode and corner | r18 sign-off, again at commit 8a17bff |
 | hold in both modes at SS and FF, slice, routed | closed | +6.7 ps (FF), met | r18 sign-off, again at commit 8a17bff |
 | setup and hold, top | closed | setup +3.8 ps (func SS) and hold +0.9 ps (FF), met in every mode and corner, after the ECO's threshold swap on the routed wires (run r23: -43.4 ps and +3.3 ps; run r13: -64.4 ps and -18.2 ps) | r25 sign-off |
 | flat timing across the hierarchy | closed | setup +3.8 ps (func SS), +15.9 ps across the boundary; hold +1.0 ps (FF), also across the boundary; met in both modes at SS and FF, with the top's constraints as sign-off resolved them (run r23 with the same script: -43.4 ps and +3.3 ps, as its sign-off) | r24, `scripts/flat_timing.tcl` of commit 32c90f8 |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.15% of VDD and 1.63% of VSS, met, with M7 straps over the owner table (run r23: 1.748% of VDD at the owner table; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r25 sign-off |
-| clock skew in a slice | 80 ps or less | 67.0 ps at SS (sign-off's figure), met | r18 sign-off |
+| clock skew in a slice | 80 ps or less | run r29 95.2 ps at SS and 70.3 ps at FF, missed; run r18 67.0 ps at SS, met | r29 and r18, `scripts/clock_skew.tcl` |
 | clock skew across the hierarchy | 100 ps or less | 93.3 ps at SS, 87.1 ps at FF, met (run r23: 92.0 ps and 86.0 ps; run r13: 167.6 and 107.1) | r24, `scripts/clock_skew.tcl` |
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.7 ps, met (run r22: 52.5 ps) | r18 and r24 sign-off; clocks passes in r25's |
-| clock slew at every clock pin, TT | 60 ps | slice 58.5 ps, top 55.1 ps, met | r18 and r24 sign-off; clocks passes in r25's |
+| clock slew at every clock pin, TT | 60 ps | slice 40.9 ps in run r29 (run r27: 63.9 ps, missed; run r18: 58.5 ps), top 55.1 ps, met | r29, r27, r18 and r24 sign-off; clocks passes in r25's |
 | data slew at SS | 320 ps | slice met; top 13 pins over, worst 828 ps at the input of a BUFx2 of the ECO's slew repair, missed (run r23: 20 pins, 508 ps; run r13: 345 pins) | r18 and r25 sign-off |
 | SLVT share | 25% of cells or less | 0.0% of 247,892 cells in the whole design (LVT 24.1%, RVT 75.9%) | r24, `make own-checks` |
-| slice utilization | 53% within 2 points | run r27 54.9% routed, met, in a slice whose sign-off misses the clock slew limit; run r18, under the present top, 56.1%, missed (57.8% in r16) | r27 and r18, `utilization.tcl` |
+| slice utilization | 53% within 2 points | run r29 55.1% routed, missed by 0.1 point; run r27 54.9%, met, in a slice whose sign-off misses the clock slew limit; run r18, under the present top, 56.1%, missed (57.8% in r16) | r27 and r18, `utilization.tcl` |
 | hold cells in the slice | hundreds | run r27 1,717 hold buffers at the tree and 105 at global route; run r18 5,585 hold cells (10,613 in r16) | r27, r18 |
 | DRC and LVS, slice | clean | pass (the DRC deck on 47 of 234 windows, drawn by sign-off) | r18 sign-off |
 | DRC and LVS, top | clean | rule deck passed on run r25's GDS (345 windows, every marker in rules that stock blocks break too, as on run r23's), LVS 7 of 7; the routing check reads the router's own two markers, open | r25 sign-off |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r18 sign-off |
-| cells, top | about 51,400 (first estimate about 17,000) | 52,258 after synthesis | r21 synthesis |
-| cells, all levels | about 209,000 (requirements about 113,000) | 211,793 after synthesis, 1.3% over the plan | r18 and r13 sign-off |
+| cells, top | about 51,400 (first estimate about 17,000) | 53,053 after synthesis (52,258 before the mends) | synthesis at commit 20228ec |
+| cells, all levels | about 209,000 (requirements about 113,000) | 212,473 after synthesis, 1.7% over the plan | r29 sign-off, synthesis at commit 20228ec |
 | memory BIST on the final netlists | every macro passes, a fault is found at its macro | pass, and faults in a bank and in the owner table reported at their macros | `make bist-gatesim` on the r24 top and r18 slice (`runs/bist_gatesim.rst`) |
 
 The locked `cells` settings (48,000 for the slice and 34,000 for the top) are the plan's ceilings at twice each level's first estimate, not a misstatement.
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
-The bench figures and the top's coverage and mutants come from commit 57ef311 (the retimed allocator); the slice's mutants come from the sign-off of run r18 with the testbench of commit efcab2a.
-CI (`make ci` through `.ci/run`, bench, coverage and mutants included) passed on a fresh clone of commit 145485b in 12.7 minutes with an empty environment (only `PATH` and an empty `HOME` set), and on commits 062b636, 69c2b41, 2f9cbfc, f39e0ca and 3a0b681 in 13.6, 14.8, 14.7, 15.6 and 13.2 minutes; it has not run on the later commits, which keep the SRAM clock walk of `cts.tcl` to the slice and name the top's `clk` budget reference in its SDC files, which time the flat check on those files as delivered, and which key the top's pending rows to their items.
-The slice's layout and sign-off figures come from run r18, built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16; run r27's from the scripts of commit bcd3f61 from the same placement, and `runs/signoff.csv` holds run r27's slice figures and run r25's top figures.
+The bench figures and the top's coverage and mutants come from `make ci` on a fresh clone of commit 20228ec, the mended RTL; the slice's come from run r29's sign-off in a checkout of commit 93bee25.
+CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 20228ec in 12.3 minutes with an empty environment (only `PATH` and an empty `HOME` set), and earlier on commits 145485b, 062b636 and 69c2b41 in 12.7, 13.6 and 14.8 minutes; the later commits change documents, run records and the slice's fill stage, which CI does not reach.
+The slice's layout figures come from run r18 (the slice under run r25), built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16, and from runs r27 (scripts of commit bcd3f61) and r29 (scripts of commit 9e68f24, route at six threads, signed off in a checkout of 93bee25); `runs/signoff.csv` holds run r29's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
-The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r27 slice and a new top on it; the top has not been built on it yet, and whether that register still lies within 1% of the new top's mean is judged by its sign-off.
+The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed and run r29's leaf clusters; at the top the SRAMs are fed as in run r25), in the slice's fill stage, which reads the ECO database, and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r29 slice, its ECO and a new top on the mended RTL; that top has not been routed, and whether the named register still lies within 1% of the new top's mean is judged by its sign-off.
 
 ## Open items
 
+- **A new layout of both levels on the mended RTL.** The three RTL mends, the top's SRAM clock feed (back to run r25's, from the net that drives the nearest register's leaf buffer) and the named port-budget reference all wait for a routed top on the mended RTL and its whole sign-off, with the slice's sign-off beside it. Neither has been built to the end: the slice of run r29 misses register skew and utilization, and the top was not routed.
+- **Slice clock tree** (run r29). Clusters of 16 within 30 um meet the clock slew limit (40.9 ps at TT) but spread the register arrivals to 95.2 ps at SS against 80 ps, and the 284 more hold buffers take the utilization to 55.1%, 0.1 point over the band. Clusters of 20 within 40 um (run r27) met the utilization and missed the slew limit (63.9 ps). The leaf wires need a slew target without the smaller clusters, not yet tried.
+- **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
+- **Flat timing on the delivered SDC** and the reference register have not run on a routed top, since no top on the mended RTL is routed (Flat timing on the delivered constraints, below).
+- **Models and documents behind the mends.** The bank-port model (`doc/models.rst`, `model/`) still has one maintenance entry at `QUEUE_DEPTH` 2 and has not been run again. The Specification's bank-port arbiter table says combining goes first at every bank port, while a held move write goes ahead of a combining read by one cycle; the Defragmentation section orders the maintenance bus as close, zero-fill, move, while the arbiter serves the close last; `BIST_STATUS` keeps the previous verdict while a second BIST runs, which no document says. `STATUS` bit 1 clears when the response is queued for `hc_rsp_`, which can be before it is taken, and the Interface now says so.
+- **Test reach.** `test=early_beats` covers process 3 with four pages; the grant times "with traffic" in the Specification (Grant timing) were measured over five traffic patterns and are not a proof; with a change of process on every beat while moves run, translation gives up cycles to the port (211 beats in 331 cycles).
 - **Top slew** (13 pins at SS, worst 828 ps, run r25 sign-off). The ECO's slew repair works before the whole-block route, which makes some nets far longer than repair reckoned; most pins sit behind BUFx2 repair buffers. The placement's estimate ahead of the SPEF did not clear the worst pins (run r26). A repair on the extracted wires of the routed database with a local route of the touched nets (run r28) put most of its buffers off the rows and its route went over the whole block at about 45 minutes a pass; the buffers need sites on the rows beside the slices and the spine.
 - **Top routing** (run r25). The routing check reads only the router's own two markers, an M2 via enclosure 13 nm from `u_slice1`'s west edge and an M4 via end at the notch's edge, the same in runs r23 to r25. Keep-out bands along those edges for the whole-block route (run r26) moved them into 16 violations at `u_slice0`'s northeast corner. Routing the two nets again on the routed database was part of run r28, which was stopped in its route.
 - **Spine.** 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
-- **Slice utilization and clock slew.** The third attempt, run r27, meets the utilization (54.9% routed, against run r18's 56.1%) with 1,717 hold buffers at the tree instead of 5,539, but its sign-off misses the clock slew limit at TT at three register clock pins (63.9 ps against 60 ps), at the end of a leaf net's wire (the worst, 59.9 ps at TT in an own session, is 35.3 ps at its BUFx8 leaf buffer's output). The leaf nets need a slew margin or a repair after the route, and the top must then be built again on that slice.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
 - **Flat timing on the delivered constraints.** `scripts/flat_timing.tcl` now times the top flat with its SDC files as `make handoff` delivers them, which name the `clk` budget reference, in both modes at SS, TT and FF. It has not run on a routed top since run r24, whose figures above come from sign-off's resolved constraints at SS and FF.
