@@ -92,5 +92,5 @@ Result
 The smaller clusters meet the clock slew limit with 19 ps to spare and lower the port-register skew, but the register skew at SS rose to 95.2 ps, over the 80 ps target, between the combining sum registers (earliest) and the BIST compare register beside ``g_port[0]``'s SRAM (latest).
 The 284 more hold buffers (345 more at the tree, 61 fewer at global route) took the utilization 0.1 point over the plan's band.
 The setup and hold misses are a few picoseconds at four endpoints, the kind that the ECO stage patches; the slice's fill stage now reads the ECO database (commit after 93bee25, the ECO below).
-Run r29 is not used for a top.
+Run r30 used its views for a top taken only to global route.
 The tree needs leaves that meet the slew limit without spreading the arrivals, for example the old clusters with a slew target on the leaf wires, and this has not been tried.

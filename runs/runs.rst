@@ -677,3 +677,23 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - 1,242 after the first pass, 377 at 80% of the second
      -
      - r28_top_slew_patch.rst
+   * - r29
+     - slice
+     - synthesis to GDS with leaf clusters of 16 sinks within 30 um (2,062 hold buffers at the tree, 44 at global route), route at six threads in 48 minutes, sign-off: SIGNOFF FAIL on slack only, 26 groups pass; clock slew at TT 40.9 ps; own checks: register skew 95.2 ps at SS (missed), utilization 55.1% (missed)
+     - -0.03 ps (sign-off, func SS)
+     - -0.03 ps
+     - -1.9 ps (sign-off, FF)
+     -
+     - 0 router markers
+     - 6,312 um2 cells, 55.1% routed
+     - r29_slice_leaf_clusters.rst
+   * - r30
+     - top
+     - synthesis to global route on the mended RTL and the run r29 slice's views: balance target 710.5 ps with 856 delay buffers, 2,256 hold buffers at the tree; stopped at global route
+     - -53.9 ps after the tree, met at global route
+     -
+     - -5.5 ps at global route (FF)
+     -
+     - no congestion report
+     -
+     - r30_top_mended_rtl.rst
