@@ -19,6 +19,7 @@ The design is **not signed off**. Three RTL defects were mended after the top's 
   - each bank port's maintenance entries and the planner's credits for them are `MAINT_ENTRIES` (3) at every `QUEUE_DEPTH`, so compaction takes 2.78 cycles per move at every depth from 2 to 6 (8.00 at depth 2 and 4.04 at depth 3 before; `test=workload` through `make depths`, now in `make ci`).
   - The top has 53,053 cells after synthesis (52,258 before). Its layout on the mended RTL has not been built to a routed database, so the top's figures below are those of run r25 on the RTL before the mends.
 - **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before). Its sign-off, in a checkout of commit 93bee25, ends **SIGNOFF FAIL** with 26 groups passed: clock slew at TT is met at 40.9 ps (run r27: 63.9 ps), port-register skew 39.1 ps, IR 0.584% of VDD and 0.603% of VSS, but setup misses by 0.03 ps at one endpoint and hold at FF by 1.9 ps at three. The own checks read a register skew of **95.2 ps at SS** against 80 ps and a routed utilization of **55.1%**, 0.1 point over the plan's band. `make` from this commit builds this slice and then its ECO, which the slice's fill stage now reads.
+- **Top, run r30** (`runs/r30_top_mended_rtl.rst`): the top on the mended RTL and the run r29 slice's views, taken to global route only. After repair there, setup is met and hold at FF is -5.5 ps (run r23: met and -24.4 ps); the balance target of the tree is 710.5 ps with 856 delay buffers (run r23: 782.8 ps and 1,361). It has no detailed route and no sign-off.
 - **Slice, run r18.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
 - **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice and the RTL before the mends) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
   - met: **setup +3.8 ps** at SS and **hold +0.9 ps** at FF in every mode and corner, **IR 1.15% of VDD and 1.63% of VSS** against 1.7% with the slices' power, the **rule deck** on its 345 windows of the die's 1,722 (every marker in rules that stock blocks break too), LVS (7 of 7), levels, clocks (16 of 16), gate-level simulation (22 of 22), equivalence, crossings, power, bench, coverage and mutants;
@@ -69,7 +70,7 @@ The scripts at this commit differ from run r25's in `eco.tcl` (the placement's e
 
 ## Open items
 
-- **A new layout of both levels on the mended RTL.** The three RTL mends, the top's SRAM clock feed (back to run r25's, from the net that drives the nearest register's leaf buffer) and the named port-budget reference all wait for a routed top on the mended RTL and its whole sign-off, with the slice's sign-off beside it. Neither has been built to the end: the slice of run r29 misses register skew and utilization, and the top was not routed.
+- **A new layout of both levels on the mended RTL.** The three RTL mends, the top's SRAM clock feed (back to run r25's, from the net that drives the nearest register's leaf buffer) and the named port-budget reference all wait for a routed top on the mended RTL and its whole sign-off, with the slice's sign-off beside it. Neither has been built to the end: the slice of run r29 misses register skew and utilization, and the top of run r30 stops at global route.
 - **Slice clock tree** (run r29). Clusters of 16 within 30 um meet the clock slew limit (40.9 ps at TT) but spread the register arrivals to 95.2 ps at SS against 80 ps, and the 284 more hold buffers take the utilization to 55.1%, 0.1 point over the band. Clusters of 20 within 40 um (run r27) met the utilization and missed the slew limit (63.9 ps). The leaf wires need a slew target without the smaller clusters, not yet tried.
 - **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
 - **Flat timing on the delivered SDC** and the reference register have not run on a routed top, since no top on the mended RTL is routed (Flat timing on the delivered constraints, below).
