@@ -92,5 +92,23 @@ Result
 The smaller clusters meet the clock slew limit with 19 ps to spare and lower the port-register skew, but the register skew at SS rose to 95.2 ps, over the 80 ps target, between the combining sum registers (earliest) and the BIST compare register beside ``g_port[0]``'s SRAM (latest).
 The 284 more hold buffers (345 more at the tree, 61 fewer at global route) took the utilization 0.1 point over the plan's band.
 The setup and hold misses are a few picoseconds at four endpoints, the kind that the ECO stage patches; the slice's fill stage now reads the ECO database (commit after 93bee25, the ECO below).
-Run r30 used its views for a top taken only to global route.
+Run r30 used its views, from before the ECO, for a top taken only to global route.
 The tree needs leaves that meet the slew limit without spreading the arrivals, for example the old clusters with a slew target on the leaf wires, and this has not been tried.
+
+ECO and sign-off again
+----------------------
+
+The ECO stage (``make eco-sbm_slice final-sbm_slice abstract-slice ROUTE_THREADS=6``, scripts of commit 8f5d231, which make the slice's fill stage read the ECO database) found 8 nets with endpoints below its 8 ps margin, added 9 cells and sized 1, and routed 312 nets again to no violations.
+``signoff run signoff/sbm_slice.toml -j 10 --record`` in a checkout of 8f5d231 then ended **SIGNOFF PASS** with 27 groups:
+
+.. code-block:: text
+
+   slack setup/func/SS pass 0.003473 ns (at least 0), req_bank_q[1]$_DFF_P_/QN to g_port[3].u_port.u_llr_queue.g_entry[0].u_gate.u_icg/ENA
+   slack hold/func/FF pass 0.007574 ns (at least 0), bist_expect to bist_expect_q$_DFF_P_/D
+   clocks slew/func/TT pass 40.899 ps (at most 60), g_port[0].u_port.req_llr[246]$_DFF_P_/CLK; 0 of 7798 pins over
+   clocks port_skew/func/SS/clk pass 0.038971 ns (at most 0.04715)
+   ir drop/VDD pass 0.58314 % (at most 0.7)
+   ir drop/VSS pass 0.60271 % (at most 0.7)
+   mutants all pass 90 % (at least 85), 27 of 30 caught
+
+The own checks on the patched slice read the same as before it: register skew 95.2 ps at SS (missed) and 70.3 ps at FF, utilization 55.1% (11,995 of 21,781 um2, missed by 0.1 point).

@@ -18,7 +18,7 @@ The design is **not signed off**. Three RTL defects were mended after the top's 
   - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port, so grants are answered and moves close while every beat changes process (`test=map_port`: the grant answered in 66 cycles, 60 moves within about 330 cycles, where none had closed);
   - each bank port's maintenance entries and the planner's credits for them are `MAINT_ENTRIES` (3) at every `QUEUE_DEPTH`, so compaction takes 2.78 cycles per move at every depth from 2 to 6 (8.00 at depth 2 and 4.04 at depth 3 before; `test=workload` through `make depths`, now in `make ci`).
   - The top has 53,053 cells after synthesis (52,258 before). Its layout on the mended RTL has not been built to a routed database, so the top's figures below are those of run r25 on the RTL before the mends.
-- **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before). Its sign-off, in a checkout of commit 93bee25, ends **SIGNOFF FAIL** with 26 groups passed: clock slew at TT is met at 40.9 ps (run r27: 63.9 ps), port-register skew 39.1 ps, IR 0.584% of VDD and 0.603% of VSS, but setup misses by 0.03 ps at one endpoint and hold at FF by 1.9 ps at three. The own checks read a register skew of **95.2 ps at SS** against 80 ps and a routed utilization of **55.1%**, 0.1 point over the plan's band. `make` from this commit builds this slice and then its ECO, which the slice's fill stage now reads.
+- **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before), then the ECO stage, which the slice's fill stage now reads. Its sign-off, in a checkout of commit 8f5d231, ends **SIGNOFF PASS** with 27 groups: setup +3.5 ps, hold +7.6 ps at FF, clock slew at TT 40.9 ps (run r27: 63.9 ps, missed), port-register skew 39.0 ps, IR 0.583% of VDD and 0.603% of VSS, mutants 27 of 30. The own checks read a register skew of **95.2 ps at SS** against 80 ps (70.3 ps at FF) and a routed utilization of **55.1%**, 0.1 point over the plan's band, both missed. `make` from this commit builds this slice.
 - **Top, run r30** (`runs/r30_top_mended_rtl.rst`): the top on the mended RTL and the run r29 slice's views, taken to global route only. After repair there, setup is met and hold at FF is -5.5 ps (run r23: met and -24.4 ps); the balance target of the tree is 710.5 ps with 856 delay buffers (run r23: 782.8 ps and 1,361). It has no detailed route and no sign-off.
 - **Slice, run r18.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
 - **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice and the RTL before the mends) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
@@ -64,7 +64,7 @@ The specification gives the corrected plan and its derivation (Specification, Si
 
 The bench figures and the top's coverage and mutants come from `make ci` on a fresh clone of commit 20228ec, the mended RTL; the slice's come from run r29's sign-off in a checkout of commit 93bee25.
 CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 20228ec in 12.3 minutes with an empty environment (only `PATH` and an empty `HOME` set), and earlier on commits 145485b, 062b636 and 69c2b41 in 12.7, 13.6 and 14.8 minutes; the later commits change documents, run records and the slice's fill stage, which CI does not reach.
-The slice's layout figures come from run r18 (the slice under run r25), built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16, and from runs r27 (scripts of commit bcd3f61) and r29 (scripts of commit 9e68f24, route at six threads, signed off in a checkout of 93bee25); `runs/signoff.csv` holds run r29's slice figures and run r25's top figures.
+The slice's layout figures come from run r18 (the slice under run r25), built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16, and from runs r27 (scripts of commit bcd3f61) and r29 (scripts of commit 9e68f24 and its ECO by 8f5d231, routes at six threads, signed off in a checkout of 8f5d231); `runs/signoff.csv` holds run r29's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
 The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed and run r29's leaf clusters; at the top the SRAMs are fed as in run r25), in the slice's fill stage, which reads the ECO database, and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r29 slice, its ECO and a new top on the mended RTL; that top has not been routed, and whether the named register still lies within 1% of the new top's mean is judged by its sign-off.
 
