@@ -679,10 +679,10 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - r28_top_slew_patch.rst
    * - r29
      - slice
-     - synthesis to GDS with leaf clusters of 16 sinks within 30 um (2,062 hold buffers at the tree, 44 at global route), route at six threads in 48 minutes, sign-off: SIGNOFF FAIL on slack only, 26 groups pass; clock slew at TT 40.9 ps; own checks: register skew 95.2 ps at SS (missed), utilization 55.1% (missed)
-     - -0.03 ps (sign-off, func SS)
-     - -0.03 ps
-     - -1.9 ps (sign-off, FF)
+     - synthesis to GDS with leaf clusters of 16 sinks within 30 um (2,062 hold buffers at the tree, 44 at global route), route at six threads in 48 minutes, sign-off: SIGNOFF FAIL on slack only, 26 groups pass; after the ECO (9 cells added, 1 sized, 312 nets routed again) SIGNOFF PASS, 27 groups; clock slew at TT 40.9 ps; own checks: register skew 95.2 ps at SS (missed), utilization 55.1% (missed)
+     - -0.03 ps before the ECO, +3.5 ps after (sign-off, func SS)
+     - 0 after the ECO
+     - -1.9 ps before the ECO, +7.6 ps after (sign-off, FF)
      -
      - 0 router markers
      - 6,312 um2 cells, 55.1% routed
