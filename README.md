@@ -63,7 +63,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures and the top's coverage and mutants come from `make ci` on a fresh clone of commit 20228ec, the mended RTL; the slice's come from run r29's sign-off after its ECO, in a checkout of commit 8f5d231.
-CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 20228ec in 12.3 minutes with an empty environment (only `PATH` and an empty `HOME` set), and earlier on commits 145485b, 062b636 and 69c2b41 in 12.7, 13.6 and 14.8 minutes; the later commits change documents, run records and the slice's fill stage, which CI does not reach.
+CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 987c7d1 in 12.4 minutes and of commit 20228ec in 12.3 minutes, with an empty environment (only `PATH` and an empty `HOME` set); the commit after 987c7d1 changes only this README.
 The slice's layout figures come from run r18 (the slice under run r25), built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16, and from runs r27 (scripts of commit bcd3f61) and r29 (scripts of commit 9e68f24 and its ECO by 8f5d231, routes at six threads, signed off in a checkout of 8f5d231); `runs/signoff.csv` holds run r29's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
 The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed and run r29's leaf clusters; at the top the SRAMs are fed as in run r25), in the slice's fill stage, which reads the ECO database, and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r29 slice, its ECO and a new top on the mended RTL; that top has not been routed, and whether the named register still lies within 1% of the new top's mean is judged by its sign-off.
