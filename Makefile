@@ -49,7 +49,7 @@ $(B)/%/synth.v: $(B)/%/synth.sha256 | libs
 # physical stages
 # Each script reads the previous stage's database under BUILD and writes its own.
 OPENROAD = LEVEL=$(1) BUILD=$(B)/$(1) SDC_FUNC=flow/constraints/$(1).func.sdc \
-  SDC_SHIFT=flow/constraints/$(1).shift.sdc \
+  SDC_SHIFT=flow/constraints/$(1).shift.sdc ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
   openroad -exit -threads $(THREADS) -log $(B)/$(1)/$(2).log flow/scripts/$(2).tcl
 
 SDC_FILES = flow/constraints/%.func.sdc flow/constraints/%.shift.sdc
@@ -98,19 +98,25 @@ $(B)/%/groute.odb: $(B)/%/groute.sha256 | libs
 	$(call OPENROAD,$*,groute)
 
 $(B)/%/route.sha256: $(B)/%/groute.odb flow/scripts/route.tcl flow/scripts/common.tcl FORCE
-	$(call digest,$(ROUTE_THREADS))
+	$(call digest,$(ROUTE_THREADS_$*))
 
 $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 	$(call OPENROAD,$*,route)
 
-# ECO on the routed database: hold below 8 ps at FF and input ports that meet logic. The
-# fill stage of both levels reads the patched database.
+# ECO: hold below 8 ps at FF and input ports that meet logic, on the slice's routed
+# database and on the top's global route. The fill stage of both levels reads the patched
+# database.
 eco-%: $(B)/%/eco.odb ;
 $(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco.odb
 $(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/eco.odb
 
 $(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
-	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS))
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS_$*))
+
+# The top's ECO starts from the global route and routes the whole block itself (eco.tcl),
+# so the top has no detailed route ahead of it.
+$(B)/sbm_top/eco.sha256: $(B)/sbm_top/groute.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS_sbm_top))
 
 $(B)/%/eco.odb: $(B)/%/eco.sha256 | libs
 	$(call OPENROAD,$*,eco)

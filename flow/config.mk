@@ -4,7 +4,10 @@ export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export LIB_BUILD = $(B)/lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export THREADS = 4
-export ROUTE_THREADS = 10
+# Detailed routing takes more threads than the other stages, and repeats exactly only at
+# a fixed count, so each level has its own: the slice of run r29 was routed at six.
+ROUTE_THREADS_sbm_slice = 6
+ROUTE_THREADS_sbm_top = 10
 
 # clocks
 export CLOCK_PERIOD_PS = 943

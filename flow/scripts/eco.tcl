@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage route
+# The top's ECO routes the whole block again from its guides (below), so a detailed route
+# ahead of it serves only the parasitics that its repairs read, and those wires are thrown
+# away: in runs r23 to r25 that first route took about two hours and moved every net that
+# the ECO then routed anew. The top's ECO therefore runs on the global route and reads the
+# global route's parasitics, which come from the guides that its own route follows. The
+# slice's ECO patches its routed database and keeps the wires that it does not touch.
+set source_stage [expr {$level eq "sbm_top" ? "groute" : "route"}]
+read_stage $source_stage
 
 # Nets that share a name with an instance take a suffix here and in the extraction's
 # session alike, so that the SPEF names them apart (net_names.tcl).
@@ -12,14 +19,16 @@ puts "eco: [rename_clashing_nets] nets renamed"
 # extract_parasitics rewrites every wire of the database that it runs on and drops the
 # detailed router's patch shapes (about 80,000 on the slice), which the router would then
 # repair all over the block. The routed database is therefore extracted in a session of its own.
-set spef [file join $build route.spef]
-exec openroad -no_init -exit -threads $::env(THREADS) -log [file join $build eco_extract.log] << "
-  read_db [file join $build route.odb]
-  source $names
-  rename_clashing_nets
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-" >@ stdout 2>@ stderr
+if {$source_stage eq "route"} {
+  set spef [file join $build route.spef]
+  exec openroad -no_init -exit -threads $::env(THREADS) -log [file join $build eco_extract.log] << "
+    read_db [file join $build route.odb]
+    source $names
+    rename_clashing_nets
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  " >@ stdout 2>@ stderr
+}
 
 read_corners
 set ::clock_tree_built 1
@@ -32,9 +41,13 @@ set_propagated_clock [all_clocks]
 # slew-repair buffer within reach of a row read 828 ps at its input once routed. Tried on run
 # r24's routed database, the estimate left the routed nets' figures as they were (-39.67 ps
 # before repair either way), and repair put in 234 buffers in 243 nets instead of 225 in 248.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+if {$source_stage eq "route"} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -global_routing
 }
 report_worst_slack -max
 report_worst_slack -min
