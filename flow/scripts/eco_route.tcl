@@ -109,6 +109,49 @@ for {set round 1} {$round <= 10} {incr round} {
     [dict size $picked] cells to the low threshold"
 }
 puts "eco: $swapped cells to the low threshold on the routed wires"
+
+# slew on the routed wires
+# The ECO's slew repair reckons new nets from the global route, and the detailed route
+# makes some of them longer (run r25: 13 pins over the limit at SS after the route, the
+# worst at 828 ps). A regular-threshold driver of such a net takes the low threshold, which
+# drives harder from the same footprint, so no wire changes here either. A driver with less
+# than 15 ps of hold at the fast corner at its output keeps its threshold.
+set violators [file join $build eco_slew_violators.rpt]
+report_check_types -max_slew -violators > $violators
+set file [open $violators]
+set lines [split [read $file] "\n"]
+close $file
+set drivers [dict create]
+foreach line $lines {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+      dict set drivers [$inst getName] [list [get_full_name $driver] ${base}_ASAP7_75t_L]
+    }
+  }
+}
+set slew_swapped 0
+dict for {name entry} $drivers {
+  lassign $entry pin_name faster
+  set hold [get_property [get_pins $pin_name] slack_min]
+  if {($hold eq "INF" || $hold >= $swap_hold) && [llength [get_lib_cells -quiet */$faster]] > 0} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    incr slew_swapped
+  }
+}
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit after $slew_swapped drivers of\
+  [dict size $drivers] on such nets took the low threshold"
 write_db [file join $build eco.odb]
 set report [file join $build eco_timing.rpt]
 report_worst_slack -max > $report
