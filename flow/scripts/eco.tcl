@@ -71,8 +71,12 @@ if {$level eq "sbm_top"} {
   check_power_grid -net VSS
 }
 
-# The global router records the edits only while the incremental session is open, so it
-# is opened before the first buffer goes in. Otherwise new nets get no guides.
+# The global router records the edits only while the incremental session is open, so on
+# the routed slice it is opened before the first buffer goes in. Otherwise new nets get no
+# guides. On the top's global route, every parasitic update inside the session routes the
+# changed nets again and legalizes the block: repair took 25 minutes there for its first
+# eleven updates. The top's session is therefore opened for the legalization below, and
+# the nets edited before it are marked for the router there.
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 if {$level eq "sbm_slice"} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -80,7 +84,9 @@ if {$level eq "sbm_slice"} {
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
 }
-global_route -start_incremental
+if {$source_stage eq "route"} {
+  global_route -start_incremental
+}
 set original [dict create]
 foreach inst [[block] getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
@@ -423,6 +429,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # legalize the new and the sized cells only
+if {$source_stage eq "groute"} {
+  global_route -start_incremental
+}
 # A new cell keeps a site free on either side, which leaves the pins of the cells beside
 # it their access.
 set locked {}
@@ -508,6 +517,17 @@ set changed_nets [lsort -unique [concat $changed_nets $merged_nets]]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+# A net edited before the session opened is marked for the router by taking one of its
+# pins off and back.
+if {$source_stage eq "groute"} {
+  foreach net $changed_nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 }
 puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
