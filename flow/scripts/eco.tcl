@@ -46,11 +46,9 @@ if {$source_stage eq "route"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-} else {
-  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
 }
-report_worst_slack -max
-report_worst_slack -min
 
 # supply straps over the owner table
 # The owner table stands at the top column's east edge with no VDD strap of M7 over it. Its
@@ -73,10 +71,10 @@ if {$level eq "sbm_top"} {
 
 # The global router records the edits only while the incremental session is open, so on
 # the routed slice it is opened before the first buffer goes in. Otherwise new nets get no
-# guides. On the top's global route, every parasitic update inside the session routes the
-# changed nets again and legalizes the block: repair took 25 minutes there for its first
-# eleven updates. The top's session is therefore opened for the legalization below, and
-# the nets edited before it are marked for the router there.
+# guides. At the top, every parasitic update inside the session routed the changed nets
+# again and legalized the whole block (repair took 25 minutes for its first eleven
+# updates), so the top's session opens for the legalization below, and the nets edited
+# before it are marked for the router there.
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 if {$level eq "sbm_slice"} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -84,7 +82,22 @@ if {$level eq "sbm_slice"} {
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
 }
-if {$source_stage eq "route"} {
+# On the top's global route, the router is run again in this session, after the straps
+# and with groute.tcl's settings, and repair reads its parasitics. On the routes read from
+# the database, every parasitic update of repair routed the changed nets again and
+# legalized the whole top, about two minutes each.
+if {$source_stage eq "groute"} {
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$top_layer 0.0
+  set_global_routing_layer_adjustment M8 1.0
+  pin_access
+  global_route -congestion_report_file [file join $build eco_congestion.rpt] -congestion_iterations 50 \
+    -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
   global_route -start_incremental
 }
 set original [dict create]
