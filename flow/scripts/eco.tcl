@@ -351,6 +351,33 @@ if {[llength $unplaced] > 0} {
     }
   }
 }
+# On the top's global route, a net that lost a buffer, or whose buffer moved, keeps a
+# route that no longer joins its pins, and the router stops on it at the next parasitic
+# update ([ERROR GRT-0267] Net res_llr\[0\] has disconnected segments). Those nets are
+# routed again here.
+if {$source_stage eq "groute"} {
+  set stale $merged_nets
+  foreach name $misplaced {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend stale [$iterm getNet]
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $stale] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength [lsort -unique $stale]] nets of moved or removed buffers routed globally again"
+}
 report_worst_slack -max
 
 # setup
