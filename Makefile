@@ -108,7 +108,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 # database.
 eco-%: $(B)/%/eco.odb ;
 $(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco.odb
-$(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/eco.odb
+$(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/$(SLICE_FILL_SOURCE).odb
 
 $(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
 	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS_$*))
@@ -120,6 +120,17 @@ $(B)/sbm_top/eco.sha256: $(B)/sbm_top/groute.odb flow/scripts/eco.tcl flow/scrip
 
 $(B)/%/eco.odb: $(B)/%/eco.sha256 | libs
 	$(call OPENROAD,$*,eco)
+
+# Clock patch on the slice's ECO database: a register more than 72 ps before the latest
+# gets a clock buffer of its own (run r32). It feeds the fill stage only with
+# SLICE_FILL_SOURCE=eco_clock, since it changes the views under the routed top.
+eco-clock-slice: $(B)/sbm_slice/eco_clock.odb ;
+
+$(B)/sbm_slice/eco_clock.sha256: $(B)/sbm_slice/eco.odb flow/scripts/eco_clock.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_slice.func.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(ROUTE_THREADS_sbm_slice))
+
+$(B)/sbm_slice/eco_clock.odb: $(B)/sbm_slice/eco_clock.sha256 | libs
+	$(call OPENROAD,sbm_slice,eco_clock)
 
 # Slew patch on the top's ECO database, on the extracted wires, with a local route of the
 # touched nets (run r28). It is run by hand and feeds no later stage yet.

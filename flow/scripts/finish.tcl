@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The last setup and hold misses are patched on the routed database (eco.tcl), and the
-# fill goes into the patched one.
-read_stage eco
+# fill goes into the patched one. The slice's can be the clock patch after it instead
+# (eco_clock.tcl, SLICE_FILL_SOURCE).
+read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco"}]
 
 # nets that share a name with an instance take a suffix, or the netlist does not read
 source [file join [file dirname [info script]] net_names.tcl]
