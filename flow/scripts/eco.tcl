@@ -330,6 +330,14 @@ for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
 puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows,\
   [expr {[llength $misplaced] - [llength $unplaced]}] moved onto a row of an L-shaped path"
 
+# On the top's global route, the rest of the ECO reads the placement's estimate. A net that
+# loses a buffer keeps a global route that no longer joins its pins, and the router stopped
+# on it at the next parasitic update ([ERROR GRT-0267] Net res_llr\[0\] has disconnected
+# segments). Every net that the ECO changes is routed globally again with the
+# legalization below.
+if {$source_stage eq "groute"} {
+  estimate_parasitics -placement
+}
 set merged_nets {}
 if {[llength $unplaced] > 0} {
   puts "eco: [llength $unplaced] taken out: [join $unplaced {, }]"
@@ -350,33 +358,6 @@ if {[llength $unplaced] > 0} {
       lappend merged_nets $net
     }
   }
-}
-# On the top's global route, a net that lost a buffer, or whose buffer moved, keeps a
-# route that no longer joins its pins, and the router stops on it at the next parasitic
-# update ([ERROR GRT-0267] Net res_llr\[0\] has disconnected segments). Those nets are
-# routed again here.
-if {$source_stage eq "groute"} {
-  set stale $merged_nets
-  foreach name $misplaced {
-    set inst [[block] findInst $name]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend stale [$iterm getNet]
-        }
-      }
-    }
-  }
-  global_route -start_incremental
-  foreach net [lsort -unique $stale] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  puts "eco: [llength [lsort -unique $stale]] nets of moved or removed buffers routed globally again"
 }
 report_worst_slack -max
 
