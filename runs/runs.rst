@@ -697,3 +697,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - no congestion report
      -
      - r30_top_mended_rtl.rst
+   * - r32
+     - slice
+     - clock patch on run r29's ECO database: a clock buffer each for the two registers more than 72 ps before the latest (2 cells added, 64 nets routed again), fill, GDS and views from it; sign-off SIGNOFF PASS, 28 groups; own checks: register skew 72.0 ps at SS (met), utilization 55.1% (missed); views differ from run r29's, so not under the top
+     - +3.9 ps (sign-off, func SS)
+     - 0
+     - +6.9 ps (sign-off, FF)
+     -
+     - 0 router markers
+     - 6,313 um2 cells, 55.1% routed
+     - r32_slice_clock_patch.rst
