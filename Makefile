@@ -107,7 +107,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 # database and on the top's global route. The fill stage of both levels reads the patched
 # database.
 eco-%: $(B)/%/eco.odb ;
-$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco.odb
+$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_hold.odb
 $(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/$(SLICE_FILL_SOURCE).odb
 
 $(B)/%/eco.sha256: $(B)/%/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl $(SDC_FILES) FORCE
@@ -120,6 +120,15 @@ $(B)/sbm_top/eco.sha256: $(B)/sbm_top/groute.odb flow/scripts/eco.tcl flow/scrip
 
 $(B)/%/eco.odb: $(B)/%/eco.sha256 | libs
 	$(call OPENROAD,$*,eco)
+
+# Hold on the top's routed wires: low-threshold cells on paths short of hold at FF take
+# the regular threshold, which changes no wire (eco_hold.tcl). The top's fill stage reads
+# its database.
+$(B)/sbm_top/eco_hold.sha256: $(B)/sbm_top/eco.odb flow/scripts/eco_hold.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(B)/sbm_top/eco_hold.odb: $(B)/sbm_top/eco_hold.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_hold)
 
 # Clock patch on the slice's ECO database: a register more than 72 ps before the latest
 # gets a clock buffer of its own (run r32). It feeds the fill stage only with

@@ -330,13 +330,24 @@ for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
 puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows,\
   [expr {[llength $misplaced] - [llength $unplaced]}] moved onto a row of an L-shaped path"
 
-# On the top's global route, the rest of the ECO reads the placement's estimate. A net that
-# loses a buffer keeps a global route that no longer joins its pins, and the router stopped
-# on it at the next parasitic update ([ERROR GRT-0267] Net res_llr\[0\] has disconnected
-# segments). Every net that the ECO changes is routed globally again with the
-# legalization below.
+# On the top's global route, buffers go out and in on the placement's estimate, inside an
+# incremental session of the router that routes their nets again, and timing reads the
+# global route's parasitics in between. A net that loses a buffer keeps a global route that
+# no longer joins its pins, and with the global route's parasitics remove_buffers stopped
+# on it ([ERROR GRT-0267] Net res_llr\[0\] has disconnected segments). The nets of the
+# buffers moved above are routed again with them.
+proc mark_for_router {nets} {
+  foreach net [lsort -unique $nets] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 if {$source_stage eq "groute"} {
   estimate_parasitics -placement
+  global_route -start_incremental
 }
 set merged_nets {}
 if {[llength $unplaced] > 0} {
@@ -358,6 +369,22 @@ if {[llength $unplaced] > 0} {
       lappend merged_nets $net
     }
   }
+}
+if {$source_stage eq "groute"} {
+  set moved_nets $merged_nets
+  foreach name $misplaced {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend moved_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  mark_for_router $moved_nets
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
 }
 report_worst_slack -max
 
@@ -440,10 +467,18 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
   puts "eco: round $round, [dict size $short] nets with endpoints below $hold_margin ps"
+  if {$source_stage eq "groute"} {
+    estimate_parasitics -placement
+    global_route -start_incremental
+  }
   dict for {net_name pins} $short {
     insert_buffer -buffer_cell $hold_buffer -load_pins [lsort -unique $pins] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
     incr count
+  }
+  if {$source_stage eq "groute"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
   }
 }
 report_worst_slack -max
@@ -451,6 +486,7 @@ report_worst_slack -min
 
 # legalize the new and the sized cells only
 if {$source_stage eq "groute"} {
+  estimate_parasitics -placement
   global_route -start_incremental
 }
 # A new cell keeps a site free on either side, which leaves the pins of the cells beside
@@ -543,13 +579,7 @@ foreach net $changed_nets {
 # A net edited before the session opened is marked for the router by taking one of its
 # pins off and back.
 if {$source_stage eq "groute"} {
-  foreach net $changed_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
+  mark_for_router $changed_nets
 }
 puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
 if {$level eq "sbm_slice"} {

@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# Hold on the top's routed wires
+# The top's ECO repairs hold on the placement's estimate and then routes the whole block
+# (eco.tcl, eco_route.tcl), and nothing repairs hold on the routed wires after it. At the
+# global route of run r31 the worst hold paths ran into the owner table's write data,
+# whose clock comes about 100 ps after the launching registers at FF, and read -3.1 ps
+# there, while the placement's estimate read +9.9 ps at the ECO. A buffer on the routed
+# block costs a route pass over the whole block (run r28), so here a low-threshold cell
+# on a path short of hold at the fast corner takes the regular threshold, which has the
+# same footprint and metal and is slower at every corner. The swap stops where the cell's
+# output has less than 25 ps of setup at the slow corner.
+if {$level ne "sbm_top"} {
+  error "the hold swap is the top's"
+}
+read_stage eco
+source [file join [file dirname [info script]] net_names.tcl]
+rename_clashing_nets
+read_corners
+set ::clock_tree_built 1
+set ::scan_stitched 1
+set_timing_environment
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build eco.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set hold_margin 2.0
+set setup_room 25.0
+set swapped 0
+set masters [dict create]
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
+    -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The path objects go stale at the first setup query, so the cells are gathered first, as
+  # pin and instance objects: get_cells misses the escaped names of the gather's registers.
+  # The path's pins run back from the endpoint; the walk stops at the launching register,
+  # whose flavour stays as it is, at a memory, a slice or a port.
+  set paths {}
+  foreach end $ends {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[get_property $pin is_port]} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        break
+      }
+      if {[get_property $pin direction] eq "output" &&
+          [regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+        lappend cells [list $pin [$pin instance] ${base}_ASAP7_75t_R]
+      }
+    }
+    lappend paths $cells
+  }
+  # On each path, the cell with the most setup room at its output goes first.
+  set picked [dict create]
+  foreach cells $paths {
+    set best ""
+    set best_room $setup_room
+    foreach entry $cells {
+      lassign $entry pin instance slower
+      if {[dict exists $picked $instance]} {
+        set best ""
+        break
+      }
+      set setup [get_property $pin slack_max]
+      if {($setup eq "INF" || $setup >= $best_room) && [llength [get_lib_cells -quiet */$slower]] > 0} {
+        set best [list $instance $slower]
+        set best_room [expr {$setup eq "INF" ? 1e9 : $setup}]
+      }
+    }
+    if {$best ne ""} {
+      dict set picked {*}$best
+    }
+  }
+  if {[dict size $picked] == 0} {
+    puts "eco_hold: round $round, [llength $ends] endpoints below $hold_margin ps and no cell to swap"
+    break
+  }
+  dict for {instance slower} $picked {
+    replace_cell $instance [lindex [get_lib_cells */$slower] 0]
+    dict incr masters $slower
+  }
+  incr swapped [dict size $picked]
+  puts "eco_hold: round $round, [llength $ends] endpoints below $hold_margin ps,\
+    [dict size $picked] cells to the regular threshold"
+}
+puts "eco_hold: $swapped cells to the regular threshold on the routed wires: $masters"
+report_worst_slack -max
+report_worst_slack -min
+write_db [file join $build eco_hold.odb]
+
+set report [file join $build eco_hold_timing.rpt]
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -violators >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
