@@ -97,6 +97,16 @@ if {$source_stage eq "groute"} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  # The hold repair below reads the placement's estimate (from the buffer removal on), which
+  # read +9.9 ps after it in a first run where these parasitics read -3.1 ps, at the owner
+  # table's write data, whose clock comes about 100 ps after the launching registers. The
+  # endpoints below its 8 ps margin here are therefore repaired whatever the estimate reads.
+  set routed_short {}
+  foreach end [find_timing_paths -path_delay min -slack_max 8.0 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    lappend routed_short [get_full_name [lindex [[$end path] pins] 0]]
+  }
+  puts "eco: [llength $routed_short] endpoints below 8 ps of hold on the global route's parasitics"
 } else {
   global_route -start_incremental
 }
@@ -330,24 +340,13 @@ for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
 puts "eco: [llength $misplaced] repair buffers more than 10 um from the rows,\
   [expr {[llength $misplaced] - [llength $unplaced]}] moved onto a row of an L-shaped path"
 
-# On the top's global route, buffers go out and in on the placement's estimate, inside an
-# incremental session of the router that routes their nets again, and timing reads the
-# global route's parasitics in between. A net that loses a buffer keeps a global route that
-# no longer joins its pins, and with the global route's parasitics remove_buffers stopped
-# on it ([ERROR GRT-0267] Net res_llr\[0\] has disconnected segments). The nets of the
-# buffers moved above are routed again with them.
-proc mark_for_router {nets} {
-  foreach net [lsort -unique $nets] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
+# On the top's global route, the rest of the ECO reads the placement's estimate. A net that
+# loses a buffer keeps a global route that no longer joins its pins, and the router stopped
+# on it at the next parasitic update ([ERROR GRT-0267] Net res_llr\[0\] has disconnected
+# segments). Every net that the ECO changes is routed globally again with the
+# legalization below.
 if {$source_stage eq "groute"} {
   estimate_parasitics -placement
-  global_route -start_incremental
 }
 set merged_nets {}
 if {[llength $unplaced] > 0} {
@@ -369,22 +368,6 @@ if {[llength $unplaced] > 0} {
       lappend merged_nets $net
     }
   }
-}
-if {$source_stage eq "groute"} {
-  set moved_nets $merged_nets
-  foreach name $misplaced {
-    set inst [[block] findInst $name]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend moved_nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  mark_for_router $moved_nets
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
 }
 report_worst_slack -max
 
@@ -436,14 +419,31 @@ proc branch_pin {endpoint setup_room} {
   return ""
 }
 
-proc short_endpoints {hold_margin setup_room} {
+# Endpoints named in forced get a buffer even where hold reads met.
+proc short_endpoints {hold_margin setup_room {forced {}}} {
   set short [dict create]
-  foreach pin [all_registers -data_pins] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "INF" || $hold >= $hold_margin} {
+  set candidates [all_registers -data_pins]
+  set forced_names [dict create]
+  foreach name $forced {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      lappend candidates $pin
+      dict set forced_names $name 1
+    } else {
+      puts "eco: endpoint $name not found"
+    }
+  }
+  set seen [dict create]
+  foreach pin $candidates {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
       continue
     }
-    set name [get_full_name $pin]
+    dict set seen $name 1
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || ($hold >= $hold_margin && ![dict exists $forced_names $name])} {
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup < $setup_room} {
       set branch [branch_pin $pin $setup_room]
@@ -462,23 +462,16 @@ proc short_endpoints {hold_margin setup_room} {
 }
 
 for {set round 1} {$round <= 6} {incr round} {
-  set short [short_endpoints $hold_margin $setup_room]
+  set forced [expr {$round == 1 && [info exists routed_short] ? $routed_short : {}}]
+  set short [short_endpoints $hold_margin $setup_room $forced]
   if {[dict size $short] == 0} {
     break
   }
   puts "eco: round $round, [dict size $short] nets with endpoints below $hold_margin ps"
-  if {$source_stage eq "groute"} {
-    estimate_parasitics -placement
-    global_route -start_incremental
-  }
   dict for {net_name pins} $short {
     insert_buffer -buffer_cell $hold_buffer -load_pins [lsort -unique $pins] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
     incr count
-  }
-  if {$source_stage eq "groute"} {
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
   }
 }
 report_worst_slack -max
@@ -486,7 +479,6 @@ report_worst_slack -min
 
 # legalize the new and the sized cells only
 if {$source_stage eq "groute"} {
-  estimate_parasitics -placement
   global_route -start_incremental
 }
 # A new cell keeps a site free on either side, which leaves the pins of the cells beside
@@ -579,7 +571,13 @@ foreach net $changed_nets {
 # A net edited before the session opened is marked for the router by taking one of its
 # pins off and back.
 if {$source_stage eq "groute"} {
-  mark_for_router $changed_nets
+  foreach net $changed_nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
 }
 puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
 if {$level eq "sbm_slice"} {
