@@ -7,7 +7,7 @@ export THREADS = 4
 # Detailed routing takes more threads than the other stages, and repeats exactly only at
 # a fixed count, so each level has its own: the slice of run r29 was routed at six.
 ROUTE_THREADS_sbm_slice = 6
-ROUTE_THREADS_sbm_top = 10
+ROUTE_THREADS_sbm_top = 14
 # The database that the slice's fill stage reads: eco, or eco_clock for the clock patch
 # of run r32.
 export SLICE_FILL_SOURCE ?= eco
