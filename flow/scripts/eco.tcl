@@ -71,10 +71,10 @@ if {$level eq "sbm_top"} {
 
 # The global router records the edits only while the incremental session is open, so on
 # the routed slice it is opened before the first buffer goes in. Otherwise new nets get no
-# guides. At the top, every parasitic update inside the session routed the changed nets
-# again and legalized the whole block (repair took 25 minutes for its first eleven
-# updates), so the top's session opens for the legalization below, and the nets edited
-# before it are marked for the router there.
+# guides. The top's ECO on its global route uses no incremental session: inside one, every
+# parasitic update of repair routed the changed nets again and legalized the whole block
+# (25 minutes for the first eleven updates), and the block is routed globally again after
+# the legalization instead.
 set top_layer [expr {$level eq "sbm_slice" ? $::env(SLICE_TOP_LAYER) : $::env(TOP_TOP_LAYER)}]
 if {$level eq "sbm_slice"} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -478,9 +478,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # legalize the new and the sized cells only
-if {$source_stage eq "groute"} {
-  global_route -start_incremental
-}
 # A new cell keeps a site free on either side, which leaves the pins of the cells beside
 # it their access.
 set locked {}
@@ -568,19 +565,16 @@ foreach net $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# A net edited before the session opened is marked for the router by taking one of its
-# pins off and back.
-if {$source_stage eq "groute"} {
-  foreach net $changed_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
 puts "eco: [llength $added] cells legalized, [llength $changed_nets] nets rerouted"
-if {$level eq "sbm_slice"} {
+# On the top's global route, the whole block is routed globally again once the new cells
+# are legal. The router's incremental session crashed there in the legalization
+# (grt::GlobalRouter::addDirtyNet from dpl::Opendp::updateDbInstLocations, signal 11),
+# after 165 cells had been added outside it.
+if {$source_stage eq "groute"} {
+  pin_access
+  global_route -congestion_report_file [file join $build eco_congestion_final.rpt] \
+    -congestion_iterations 50 -allow_congestion
+} elseif {$level eq "sbm_slice"} {
   global_route -end_incremental
 } else {
   global_route -end_incremental -allow_congestion
