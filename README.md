@@ -18,7 +18,9 @@ The design is **not signed off**. Three RTL defects were mended after the top's 
   - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port, so grants are answered and moves close while every beat changes process (`test=map_port`: the grant answered in 66 cycles, 60 moves within about 330 cycles, where none had closed);
   - each bank port's maintenance entries and the planner's credits for them are `MAINT_ENTRIES` (3) at every `QUEUE_DEPTH`, so compaction takes 2.78 cycles per move at every depth from 2 to 6 (8.00 at depth 2 and 4.04 at depth 3 before; `test=workload` through `make depths`, now in `make ci`).
   - The top has 53,053 cells after synthesis (52,258 before). Its layout on the mended RTL has not been built to a routed database, so the top's figures below are those of run r25 on the RTL before the mends.
-- **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before), then the ECO stage, which the slice's fill stage now reads. Its sign-off, in a checkout of commit 8f5d231, ends **SIGNOFF PASS** with 27 groups: setup +3.5 ps, hold +7.6 ps at FF, clock slew at TT 40.9 ps (run r27: 63.9 ps, missed), port-register skew 39.0 ps, IR 0.583% of VDD and 0.603% of VSS, mutants 27 of 30. The own checks read a register skew of **95.2 ps at SS** against 80 ps (70.3 ps at FF) and a routed utilization of **55.1%**, 0.1 point over the plan's band, both missed. `make` from this commit builds this slice.
+- **Slice, run r29** (`runs/r29_slice_leaf_clusters.rst`): the clock tree's leaf clusters are 16 sinks within 30 um (20 within 40 before), then the ECO stage, which the slice's fill stage now reads. Its sign-off, in a checkout of commit 8f5d231 and again at commit 2ddd617 on the same database, ends **SIGNOFF PASS** (28 groups at 2ddd617): setup +3.5 ps, hold +7.6 ps at FF, clock slew at TT 40.9 ps (run r27: 63.9 ps, missed), port-register skew 39.0 ps, IR 0.583% of VDD and 0.603% of VSS, mutants 27 of 30. The own checks read a register skew of **95.2 ps at SS** against 80 ps (70.3 ps at FF) and a routed utilization of **55.1%**, 0.1 point over the plan's band, both missed. `make` from this commit builds this slice, and it is the slice under the top of run r31.
+- **Slice, run r32** (`runs/r32_slice_clock_patch.rst`): a clock buffer each for the two registers that lay more than 72 ps before the latest (`sum_llr[12]` at 255.6 ps and the move table's `write_slot` at 265.4 ps, against 350.8 ps) on run r29's ECO database (`eco_clock.tcl`). The register skew falls to **72.0 ps at SS** (61.9 ps at FF), met, and its sign-off ends SIGNOFF PASS with 28 groups (setup +3.9 ps, hold +6.9 ps). Its views differ from run r29's by up to 5.2 ps, and the top of run r31 was already built on run r29's, so this slice is not under the top; `make SLICE_FILL_SOURCE=eco_clock` builds it.
+- **Top, run r31** (in progress, `runs/runs.rst`): the top on the mended RTL and run r29's slice after its ECO, with the top's ECO now starting from the global route, so that the whole-block route of the ECO is the top's only detailed route. Placement, tree and global route are done (balance target 695.2 ps with 745 delay buffers, 2,163 hold buffers at the tree; setup +5.0 ps and hold -2.6 ps at FF at global route); the ECO and its route are running.
 - **Top, run r30** (`runs/r30_top_mended_rtl.rst`): the top on the mended RTL and the run r29 slice's views, taken to global route only. After repair there, setup is met and hold at FF is -5.5 ps (run r23: met and -24.4 ps); the balance target of the tree is 710.5 ps with 856 delay buffers (run r23: 782.8 ps and 1,361). It has no detailed route and no sign-off.
 - **Slice, run r18.** The routed slice of run r18 (`runs/r18_slice_restitch.rst`) ends **SIGNOFF PASS** with 29 groups, last at commit 69c2b41 on its GDS streamed without timestamps (`runs/signoff_slice.rst`).
 - **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; on the run r18 slice and the RTL before the mends) is the top's best routed database: run r23's stages to its detailed route (scripts of commit 69bfa0c), run r24's ECO (scripts of commit 672ac36) and its whole-block route again with the extraction in a session of its own (commit 6945b8f). Its whole sign-off, run in a checkout of commit 6945b8f with its pending list less the drc row, ends **SIGNOFF OPEN** with 27 groups passed and two open, each on a row of `signoff/pending`:
@@ -44,7 +46,7 @@ The design is **not signed off**. Three RTL defects were mended after the top's 
 | setup and hold, top | closed | setup +3.8 ps (func SS) and hold +0.9 ps (FF), met in every mode and corner, after the ECO's threshold swap on the routed wires (run r23: -43.4 ps and +3.3 ps; run r13: -64.4 ps and -18.2 ps) | r25 sign-off |
 | flat timing across the hierarchy | closed | setup +3.8 ps (func SS), +15.9 ps across the boundary; hold +1.0 ps (FF), also across the boundary; met in both modes at SS and FF, with the top's constraints as sign-off resolved them (run r23 with the same script: -43.4 ps and +3.3 ps, as its sign-off) | r24, `scripts/flat_timing.tcl` of commit 32c90f8 |
 | static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.456% of VDD, and 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.15% of VDD and 1.63% of VSS, met, with M7 straps over the owner table (run r23: 1.748% of VDD at the owner table; run r13: 1.94%) | r18 sign-off, `make slice-ir-positions`, `runs/ir_maps.rst`; r25 sign-off |
-| clock skew in a slice | 80 ps or less | run r29 95.2 ps at SS and 70.3 ps at FF, missed; run r18 67.0 ps at SS, met | r29 and r18, `scripts/clock_skew.tcl` |
+| clock skew in a slice | 80 ps or less | run r29 (under the top) 95.2 ps at SS and 70.3 ps at FF, missed; run r32 (its clock patch, not under the top) 72.0 ps and 61.9 ps, met; run r18 67.0 ps at SS, met | r29, r32 and r18, `scripts/clock_skew.tcl` |
 | clock skew across the hierarchy | 100 ps or less | 93.3 ps at SS, 87.1 ps at FF, met (run r23: 92.0 ps and 86.0 ps; run r13: 167.6 and 107.1) | r24, `scripts/clock_skew.tcl` |
 | port-register skew (sign-off) | 47 ps of the mean | slice 33.3 ps, met; top 21.7 ps, met (run r22: 52.5 ps) | r18 and r24 sign-off; clocks passes in r25's |
 | clock slew at every clock pin, TT | 60 ps | slice 40.9 ps in run r29 (run r27: 63.9 ps, missed; run r18: 58.5 ps), top 55.1 ps, met | r29, r27, r18 and r24 sign-off; clocks passes in r25's |
@@ -66,12 +68,12 @@ The bench figures and the top's coverage and mutants come from `make ci` on a fr
 CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 987c7d1 in 12.4 minutes and of commit 20228ec in 12.3 minutes, with an empty environment (only `PATH` and an empty `HOME` set); the commit after 987c7d1 changes only this README.
 The slice's layout figures come from run r18 (the slice under run r25), built by the scripts of commit 99159cf (views by commit 22bad35) from the placement of run r16, and from runs r27 (scripts of commit bcd3f61) and r29 (scripts of commit 9e68f24 and its ECO by 8f5d231, routes at six threads, signed off in a checkout of 8f5d231); `runs/signoff.csv` holds run r29's slice figures and run r25's top figures.
 The top's sign-off figures come from run r25: run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, its route again and the fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Run r23's come from the scripts of commit 69bfa0c and 8a17bff, signed off at 8a17bff, and run r13's from commit 66bfce8. Each run record names its commit.
-The scripts at this commit differ from run r25's in `eco.tcl` (the placement's estimate ahead of the SPEF, run only in the failed run r26), in the slice's `cts.tcl` (run r27's SRAM clock feed and run r29's leaf clusters; at the top the SRAMs are fed as in run r25), in the slice's fill stage, which reads the ECO database, and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r29 slice, its ECO and a new top on the mended RTL; that top has not been routed, and whether the named register still lies within 1% of the new top's mean is judged by its sign-off.
+The scripts at this commit differ from run r25's in the top's ECO, which starts from the global route, routes it globally again, repairs on its parasitics and on the placement's estimate, and after its whole-block route swaps thresholds for setup, for slew and for hold (`eco.tcl`, `eco_route.tcl`, `eco_hold.tcl`; the top has no detailed route ahead of it), in the route threads, pinned for each level, in the slice's `cts.tcl` (run r27's SRAM clock feed and run r29's leaf clusters; at the top the SRAMs are fed as in run r25), in the slice's fill stage, which reads the ECO database (or run r32's clock patch with `SLICE_FILL_SOURCE=eco_clock`), and in the top's SDC files, which name the `clk` port-budget reference (`u_ingress.skid_beat[250]`, the top's mean clock arrival in run r23) where run r25's found it with `at_mean_arrival`. `make` from this commit builds the run r29 slice with its ECO and the top of run r31.
 
 ## Open items
 
 - **A new layout of both levels on the mended RTL.** The three RTL mends, the top's SRAM clock feed (back to run r25's, from the net that drives the nearest register's leaf buffer) and the named port-budget reference all wait for a routed top on the mended RTL and its whole sign-off, with the slice's sign-off beside it. Neither has been built to the end: the slice of run r29 misses register skew and utilization, and the top of run r30 stops at global route.
-- **Slice clock tree** (run r29). Clusters of 16 within 30 um meet the clock slew limit (40.9 ps at TT) but spread the register arrivals to 95.2 ps at SS against 80 ps, and the 284 more hold buffers take the utilization to 55.1%, 0.1 point over the band. Clusters of 20 within 40 um (run r27) met the utilization and missed the slew limit (63.9 ps). The leaf wires need a slew target without the smaller clusters, not yet tried.
+- **Slice clock tree.** Run r29's leaf clusters of 16 within 30 um meet the clock slew limit (40.9 ps at TT) and left two registers early, which spread the register arrivals to 95.2 ps at SS against 80 ps. Run r32's clock patch on that slice meets the target (72.0 ps) and signs off, but its views differ from those under the top of run r31, so the slice under the top still misses it; the next layout of both levels takes the patch (`SLICE_FILL_SOURCE=eco_clock`). The 284 more hold buffers of the smaller clusters keep the utilization at 55.1%, 0.1 point over the band.
 - **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
 - **Flat timing on the delivered SDC** and the reference register have not run on a routed top, since no top on the mended RTL is routed (Flat timing on the delivered constraints, below).
 - **Models and documents behind the mends.** The bank-port model (`doc/models.rst`, `model/`) still has one maintenance entry at `QUEUE_DEPTH` 2 and has not been run again. The Specification's bank-port arbiter table says combining goes first at every bank port, while a held move write goes ahead of a combining read by one cycle; the Defragmentation section orders the maintenance bus as close, zero-fill, move, while the arbiter serves the close last; `BIST_STATUS` keeps the previous verdict while a second BIST runs, which no document says. `STATUS` bit 1 clears when the response is queued for `hc_rsp_`, which can be before it is taken, and the Interface now says so.
@@ -116,7 +118,9 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
-| `make eco-LEVEL` | the ECO on the routed database (slew repair on the extracted wires, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers), legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, once more from the guides over the whole block if the router stops with DRT-1231; the top's fill stage reads it |
+| `make eco-LEVEL` | the ECO: on the slice's routed database, and on the top's global route, routed globally again in the ECO's session (slew repair, off-row repair buffers moved onto a row or taken out, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers); legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, at the top over the whole block from its guides, then threshold swaps on the extracted wires for setup and for the drivers of nets over the slew limit |
+| `make build/sbm_top/eco_hold.odb` | low-threshold cells on the top's paths short of hold at FF take the regular threshold where their output keeps 25 ps of setup, on the ECO's extracted wires (`eco_hold.tcl`); the top's fill stage reads it |
+| `make eco-clock-slice` | the slice's clock patch on its ECO database (`eco_clock.tcl`, run r32); the fill stage reads it with `SLICE_FILL_SOURCE=eco_clock` |
 | `make eco-slew-top` | a slew patch on the top's ECO database: repair on the extracted wires, new buffers that stand off the rows taken out again, the touched nets and those of the router's last markers routed again with the rest in place (`eco_slew.tcl`, `eco_slew_route.tcl`); run by hand, and no later stage reads it yet (run r28) |
 | `make abstract-slice` | the slice LEF and its timing views at slow, fast and typical, each in a session of its own, from the routed slice |
 | `make slice-ir-positions` | the slice's IR check fed only where the top's M7 straps cross its M6 pins, at all 25 alignments of the slice to the M7 pitch, five at a time (about 15 minutes a position, 65 in all), with a summary from `scripts/slice_ir_summary.py` |
