@@ -117,7 +117,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | both Rumur models (outside CI, about four minutes) |
 | `make place-slice`, `make place-top` | synthesis, floorplan with scan flops, power grid, placement and chain stitching |
-| `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top` |
+| `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top`; the top's fill stage follows its ECO on the global route, and its `route` stage is no longer in that chain |
 | `make eco-LEVEL` | the ECO: on the slice's routed database, and on the top's global route, routed globally again in the ECO's session (slew repair, off-row repair buffers moved onto a row or taken out, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers); legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, at the top over the whole block from its guides, then threshold swaps on the extracted wires for setup and for the drivers of nets over the slew limit |
 | `make build/sbm_top/eco_hold.odb` | low-threshold cells on the top's paths short of hold at FF take the regular threshold where their output keeps 25 ps of setup, on the ECO's extracted wires (`eco_hold.tcl`); the top's fill stage reads it |
 | `make eco-clock-slice` | the slice's clock patch on its ECO database (`eco_clock.tcl`, run r32); the fill stage reads it with `SLICE_FILL_SOURCE=eco_clock` |
