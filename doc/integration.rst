@@ -291,7 +291,7 @@ The check reads the merged GDS with KLayout and prints its cell and layer counts
 The kit's extraction rules have one RC corner, so each level has one SPEF, used at SS, TT and FF.
 The top's SDC files name the ``clk`` reference as ``bist_clear_valid$_SDFF_PP0_/CLK`` (see Port budgets) and place the ``pclk`` budgets with ``at_mean_arrival``, and the slice's place its ``clk`` budgets that way.
 Every SDC file sources ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival`` and guards OpenSTA against a crash when a delay with a reference pin is set again, so a tool that reads them needs that file or must replace the ``at_mean_arrival`` lines with a reference pin.
-OpenSTA passes no rising edge through such a gate until the condition of its falling arc is removed from the Liberty view, as the sign-off and the flat check do (Layout checks, Flat design), and without that the ``clk`` ports are not timed in ``shift``.
+OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1 until the condition of its falling arc is removed from the Liberty view, as the sign-off and the flat check do (Layout checks, Flat design), and without that the ports whose registers sit behind a gate are not timed in ``shift``: ``dm_tdata``, ``dm_tuser`` and ``dm_tlast`` behind ``u_ingress``'s ``u_main_gate`` and ``u_skid_gate``, and ``dec_tdata``, ``dec_tuser`` and ``dec_tlast`` behind ``u_gather``'s ``u_skid_gate`` and ``u_dec_gate``; ports with ungated registers, such as ``hc_cmd_``, ``dm_tready`` and ``dec_tvalid``, are timed.
 The block's own LEF abstract and Liberty view (``sbm_top`` as a macro) are not built yet.
 The IR maps of each level and rail are made by ``make ir-maps`` and the BIST simulation on the final netlists by ``make bist-gatesim``, each with its run record, and neither is copied into the hand-off folder.
 The slice views rest on the kit's typical-only SRAM views with a 10% derate, so the arcs of ports that reach an SRAM pin are estimates, and so are the power and IR figures of both levels.

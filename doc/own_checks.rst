@@ -89,7 +89,7 @@ Every driver of a loaded net must then be fully annotated.
 Drivers without loads, such as tied scan inputs and the dummy loads of the clock tree builder, are not counted.
 
 The clock gate ``ICGx1_ASAP7_75t_R`` has a falling arc whose condition depends on ``ENA`` and ``SE``.
-In ``shift``, where ``SE`` is held at 1, OpenSTA drops that arc and the gated registers lose their clock, the top's ``clk`` reference among them.
+In ``shift``, where ``SE`` is held at 1, OpenSTA drops that arc and the gated registers lose their clock, among them those of the ``dm_`` and ``dec_`` data ports.
 The scripts therefore time with copies of the sequential libraries in ``REPORTS/liberty`` from which that condition is removed.
 
 Every mode, corner and scope is timed in an sta session of its own, on one thread, and the script prints the figure lines from their logs in ``REPORTS``.
