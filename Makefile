@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all synth-slice synth-top floorplan-slice place-slice abstract-slice floorplan-top place-top \
   libs model bench depths early ci ci-function check-floorplan check-floorplan-cases signoff sources \
-  own-checks own-checks-cases scan-shift four-state eco-slew-top
+  own-checks own-checks-cases scan-shift four-state eco-slew-top close-top sdc-top
 
 all: place-slice place-top
 
@@ -18,7 +18,8 @@ $(B)/%/.dir:
 	@touch $@
 
 # liberty copies
-libs: $(filter $(LIB_BUILD)/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+libs: $(filter $(LIB_BUILD)/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
+  $(SLVT_SLOW_LIBS) $(SLVT_FAST_LIBS) $(SLVT_TYPICAL_LIBS))
 
 $(LIB_BUILD)/%.lib: | $(B)/lib/.dir
 	gzip -dc $(LIB_DIR)/$*.lib.gz > $@
@@ -109,7 +110,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 eco-%: $(B)/%/eco.odb ;
 # The top has no detailed route ahead of its ECO, so its fill stage has a rule of its own,
 # without the pattern rule's route.odb.
-$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_hold.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
+$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_swap.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
 	$(call digest,$(SLOW_LIBS))
 $(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/$(SLICE_FILL_SOURCE).odb
 
@@ -132,6 +133,32 @@ $(B)/sbm_top/eco_hold.sha256: $(B)/sbm_top/eco_slew.odb flow/scripts/eco_hold.tc
 
 $(B)/sbm_top/eco_hold.odb: $(B)/sbm_top/eco_hold.sha256 | libs
 	$(call OPENROAD,sbm_top,eco_hold)
+
+# The closing ECO on the hold swap's database: chains on long nets near the slew limit, guard
+# strips along the notch and a route of the whole block (eco_close.tcl), then threshold swaps
+# on its extracted wires (eco_swap.tcl), both with the clk and pclk budgets counted from the
+# mean clock arrival. The top's fill stage reads the swaps' database.
+close-top: $(B)/sbm_top/eco_swap.odb ;
+
+$(B)/sbm_top/eco_slew.spef: $(B)/sbm_top/eco_slew.odb ;
+
+$(B)/sbm_top/eco_close.sha256: $(B)/sbm_top/eco_hold.odb $(B)/sbm_top/eco_slew.spef flow/scripts/eco_close.tcl \
+  flow/scripts/eco_close_route.tcl flow/scripts/budget_reference.tcl flow/scripts/net_names.tcl \
+  flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(ROUTE_THREADS_sbm_top))
+
+$(B)/sbm_top/eco_close.odb: $(B)/sbm_top/eco_close.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_close)
+
+$(B)/sbm_top/eco_close.spef: $(B)/sbm_top/eco_close.odb ;
+
+$(B)/sbm_top/eco_swap.sha256: $(B)/sbm_top/eco_close.odb $(B)/sbm_top/eco_close.spef flow/scripts/eco_swap.tcl \
+  flow/scripts/slvt.tcl flow/scripts/budget_reference.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl \
+  flow/constraints/sbm_top.func.sdc flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(SLVT_SLOW_LIBS) $(SLVT_FAST_LIBS))
+
+$(B)/sbm_top/eco_swap.odb: $(B)/sbm_top/eco_swap.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_swap)
 
 # Clock patch on the slice's ECO database: a register more than 72 ps before the latest
 # gets a clock buffer of its own (run r32). It feeds the fill stage only with
@@ -165,7 +192,7 @@ $(B)/%/final.def $(B)/%/final.v $(B)/%/final.spef: $(B)/%/final.odb ;
 
 # GDS
 # The fakerams ship no layout, so their cells stay empty.
-GDS_CELLS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_CELLS = $(foreach vt,$(SYNTH_VT) SLVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(B)/sbm_slice/final.gds: $(B)/sbm_slice/final.def flow/scripts/gds.py
@@ -232,9 +259,22 @@ ci: ci-function depths early check-floorplan check-floorplan-cases own-checks-ca
 sources: $(B)/sbm_top/pdn.odb
 	cp $(B)/sbm_top/power_sources.toml signoff/sbm_top.sources.toml
 
+# The top's delivered SDC names the registers that at_mean_arrival chooses in the final
+# layout (reference.tcl), and sign-off reads the committed copy under signoff/.
+$(B)/sbm_top/sbm_top.func.sdc &: $(B)/sbm_top/final.odb flow/scripts/reference.tcl \
+  flow/scripts/budget_reference.tcl flow/scripts/slvt.tcl flow/constraints/sbm_top.func.sdc \
+  flow/constraints/sbm_top.shift.sdc | libs
+	$(call OPENROAD,sbm_top,reference)
+
+$(B)/sbm_top/sbm_top.shift.sdc: $(B)/sbm_top/sbm_top.func.sdc ;
+
+sdc-top: $(B)/sbm_top/sbm_top.func.sdc $(B)/sbm_top/sbm_top.shift.sdc
+	cp $(B)/sbm_top/sbm_top.func.sdc signoff/sbm_top.func.sdc
+	cp $(B)/sbm_top/sbm_top.shift.sdc signoff/sbm_top.shift.sdc
+
 # Sign-off of both levels, then the project's own layout checks on their results. Every
 # step runs, and the target fails if any of them failed.
-signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/final.gds sources
+signoff: $(B)/sbm_slice/final.gds $(B)/sbm_slice/sbm_slice.lef $(B)/sbm_top/final.gds sources sdc-top
 	@status=0; \
 	signoff run signoff/sbm_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/sbm_top.toml -j $(THREADS) || status=1; \

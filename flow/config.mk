@@ -62,3 +62,13 @@ export MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.li
 export CELL_LEFS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export PRIMARY_VT_TAG = $(call vt_tag,$(firstword $(SYNTH_VT)))
+
+# super-low threshold, for the top's closing swaps only
+export SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+slvt_libs = $(LIB_BUILD)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib \
+  $(LIB_BUILD)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib \
+  $(LIB_BUILD)/asap7sc7p5t_OA_SLVT_$(1)_nldm_211120.lib \
+  $(LIB_BUILD)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib
+export SLVT_SLOW_LIBS = $(strip $(call slvt_libs,SS))
+export SLVT_FAST_LIBS = $(strip $(call slvt_libs,FF))
+export SLVT_TYPICAL_LIBS = $(strip $(call slvt_libs,TT))

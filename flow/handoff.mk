@@ -16,8 +16,8 @@ HANDOFF_MAP = \
   sbm_top/sbm_top.gds=$(B)/sbm_top/final.gds \
   sbm_top/sbm_top.v=$(B)/sbm_top/final.v \
   sbm_top/sbm_top.spef=$(B)/sbm_top/final.spef \
-  sbm_top/sbm_top.func.sdc=flow/constraints/sbm_top.func.sdc \
-  sbm_top/sbm_top.shift.sdc=flow/constraints/sbm_top.shift.sdc
+  sbm_top/sbm_top.func.sdc=signoff/sbm_top.func.sdc \
+  sbm_top/sbm_top.shift.sdc=signoff/sbm_top.shift.sdc
 
 handoff_name = $(firstword $(subst =, ,$(1)))
 handoff_source = $(lastword $(subst =, ,$(1)))

@@ -1,5 +1,7 @@
 set signoff_root [expr {[info exists ::env(SIGNOFF_ROOT)] ? $::env(SIGNOFF_ROOT) : "build/signoff"}]
-set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "flow/constraints"}]
+# The top is timed with its delivered SDC, which names the budget references of the final
+# layout, and the slice with its own committed one.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : ""}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/own_checks"}]
 set slice_copies {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $reports
@@ -20,7 +22,7 @@ proc corner_libraries {corner} {
     error "corner $corner is not one of SS, TT and FF"
   }
   set libraries {}
-  foreach name [list [dict get $lists $corner] MACRO_LIBS] {
+  foreach name [list [dict get $lists $corner] SLVT_[dict get $lists $corner] MACRO_LIBS] {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
       error "$name is not set (run from make, which exports it)"
     }
@@ -76,7 +78,8 @@ proc load_design {level mode corner} {
   foreach part [lsort -unique [list sbm_slice $level]] {
     level_file $part parasitics $corner.spef
   }
-  set sdc [file join $constraints $level.$mode.sdc]
+  set folder [expr {$constraints ne "" ? $constraints : ($level eq "sbm_top" ? "signoff" : "flow/constraints")}]
+  set sdc [file join $folder $level.$mode.sdc]
   if {![file readable $sdc]} {
     error "no $sdc"
   }

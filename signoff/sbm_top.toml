@@ -11,11 +11,11 @@ gds = "build/sbm_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/sbm_top.func.sdc"]
+sdc = ["signoff/sbm_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/sbm_top.shift.sdc"]
+sdc = ["signoff/sbm_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The last setup and hold misses are patched on the routed database (eco.tcl), and the
-# fill goes into the patched one: at the top after the hold swap on the routed wires
-# (eco_hold.tcl); at the slice the ECO's, or the clock patch after it (eco_clock.tcl,
+# fill goes into the patched one: at the top after the closing ECO's threshold swaps
+# (eco_swap.tcl); at the slice the ECO's, or the clock patch after it (eco_clock.tcl,
 # SLICE_FILL_SOURCE).
-read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_hold"}]
+read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_swap"}]
 
 # nets that share a name with an instance take a suffix, or the netlist does not read
 source [file join [file dirname [info script]] net_names.tcl]

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: tests/scan/cell_models.sh OUT.v NETLIST...
 # Writes simulation models of the ASAP7 cells that the netlists use, from the SS
-# Liberty of both Vt flavours. The clock gate's statetable is not read, so its model
+# Liberty of the three Vt flavours. The clock gate's statetable is not read, so its model
 # comes from this folder, and taps and fillers become empty modules.
 set -euo pipefail
 
@@ -11,7 +11,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 
 commands=()
-for lib in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT}_SS_nldm_2*.lib.gz \
+for lib in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz \
   "$lib_dir"/asap7sc7p5t_SEQ_{LVT,RVT}_SS_nldm_220123.lib; do
   commands+=(-p "read_liberty -ignore_miss_func $lib")
 done
