@@ -231,8 +231,8 @@ Local bank ``n`` below is ``g_port[n]`` of every slice.
      - The scan still visits every valid row, in another order. Each move takes the lowest free row of the region when it issues, so the rows held at the end are the same and only the order of the moves differs, which the ports do not show.
    * - bank 15's destination-write count updated in every cycle (``sbm_planner``)
      - The planner then switches the page map without waiting for bank 15. A beat could only read the stale destination if bank 15 were still to read the source when the beat arrived, after the map read and write and stages 3 to 6. A temporary probe (not part of the testbench) saw bank 15 at most 6 cycles behind the other banks over about 1,700 moves of ``contention``, and no run holds it back for longer.
-   * - the owner-write term stuck at 0 in the planner's stale-candidate test (``sbm_planner``)
-     - The term marks a candidate stale when the owner entry of its row is written in the cycle in which the entry is captured. That happens only when the planner's own switch writes the owner of a destination in the cycle after the scan read it, and it shows only if the old entry names a process of a carrier whose region excludes the row. No run arranges that coincidence.
+   * - the owner-write term stuck at 0 in the planner's stale-candidate test (``sbm_planner``), caught
+     - Caught by the last part of ``races``. The term marks a candidate stale when the owner entry of its row is written in the cycle in which the entry is captured, which happens only when the planner's own switch writes the owner of a destination in the cycle after the scan read it. That part leaves rows 0 and 1 with the owner entries of a released process and moves two pages of carrier 12 into them twice, so that the scan reads row 0 in that cycle in the first pass and row 1 in the second. With the term stuck at 0 the planner takes the row again for the released process, and the read-back of the moved block fails (``dec_`` beats that do not match the model). With this part the top's mutant run (``signoff run signoff/sbm_top.toml -j 3 --only lock,design,bench,coverage,mutants``) catches 28 of 30 and 17 of 20, and the survivors are the other rows of the top above.
    * - ``sram_ce`` of local bank 3 stuck at 1 (``sbm_bank_port``), and ``ce`` stuck at 1 in the macro enable of local bank 1 (``sbm_sram_256x128``), slice sign-off
      - Only power changes. The macro then also reads in idle cycles, while writes still follow ``we``. Read data is used only in the cycle after a combining read (stage 7) or a move read (capture in ``READ``), and the mutant reads the same row in those cycles. At other times the new data can reach only the sum and result registers while ``res_valid`` is low, and the gather ignores a result that is not marked valid.
    * - bit 0 of the registered request tag stuck at 0 (``sbm_slice``), slice sign-off

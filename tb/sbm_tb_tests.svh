@@ -1052,6 +1052,31 @@
     queue_block(8'h91, 16, 1'b0);
     queue_block(8'h90, 48, 1'b0);
     wait_quiet();
+    release_all();
+    set_region(9, 0, 0);
+
+    // move destinations whose owner entries name a released process
+    // Rows 0 and 1 keep the owner entries of B0 after its release, and carrier 11's region then
+    // lies elsewhere. With the sources at rows 64 and 65 the scan reads row 0 in the cycle
+    // before the switch writes its owner, and with rows 48 and 49 it reads row 1 there. The
+    // planner must not take either row for one of B0's.
+    for (int i = 0; i < 2; i++) begin
+      set_region(11, 0, 8);
+      grant_expect(8'hB0, 2, 1'b0, STATUS_OK);
+      grant_expect(8'hB0, 0, 1'b0, STATUS_OK);
+      set_region(11, 128, 8);
+      set_region(12, 64 - 16 * i, 8);
+      grant_expect(8'hC0, 2, 1'b1, STATUS_OK);
+      queue_block(8'hC0, 32, 1'b1);
+      wait_quiet();
+      set_region(12, 0, 8);
+      wait_cycles(150);
+      grant_expect(8'hC1, 1, 1'b1, STATUS_OK);
+      read_back(8'hC0, 32);
+      release_all();
+    end
+    set_region(11, 0, 0);
+    set_region(12, 0, 0);
     check_usage();
     check_nopage_count();
   endtask
