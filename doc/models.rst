@@ -64,7 +64,8 @@ Bank-port model
 
 The bank-port model (``model/bankport.m``) steps one bank port a clock edge at a time through stages 4 to 8.
 It contains the distribution register and the combining credits, the slice input registers, the combining queue and its bypass, the port queue, the write-back slot, the read and sum registers, the open-move table and the SRAM output register that captures move data.
-The arbiter, its priority and the move check follow the Bank port section, and no other stall or bypass is modelled.
+The arbiter, its priority and the move check follow the RTL of ``sbm_bank_port`` and ``sbm_move_table``, which keeps the priority order of the Bank port section, and no other stall or bypass is modelled.
+Beyond that section, the port-queue head also waits while the write-back slot is full and in a cycle in which a combining read holds the port, even when the move check cancels that read.
 Another bank of the slice may take the datapath slot in any cycle.
 The top may translate a beat (combine, first transmission, or no page), allocate a row with its zero-fill, release a page after its drain, issue a move, switch the map after ``move_written`` and close a drained move, subject to the credits.
 Pulses reach the top in the cycle they are raised, which is earlier than in the RTL, so the model does not rely on the pulse latency.
@@ -79,7 +80,9 @@ Pulses reach the top in the cycle they are raised, which is earlier than in the 
    * - rows
      - 3
    * - ``QUEUE_DEPTH``
-     - 2 (one maintenance entry)
+     - 2
+   * - maintenance entries and credits (``MAINT_ENTRIES``)
+     - 3
    * - open-move table entries
      - 2
    * - requests in flight
@@ -90,7 +93,7 @@ Pulses reach the top in the cycle they are raised, which is earlier than in the 
 Results
 -------
 
-The figures below were measured by one run of ``make -C model`` with four verifier threads.
+The command model's figures were measured by one run of ``make -C model`` with four verifier threads, and the bank-port model's by ``make -C model bankport THREADS=2``.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +111,34 @@ The figures below were measured by one run of ``make -C model`` with four verifi
      - 2.0 GB
      - no error, no deadlock
    * - bank port
-     - 1,713,020
-     - 16,183,743
-     - 40 s
-     - 0.11 GB
+     - 1,987,496
+     - 18,638,445
+     - 70 s
+     - 0.12 GB
      - no error
 
+Copies of the bank-port model with ``QUEUE_DEPTH`` at 3 and at 4 explore the same 1,987,496 states without error, because the combining queue never holds more than the two requests in flight.
+
 Each of the following rules was taken out of a copy of the models, and each copy failed: the second snoop comparison of the translation register, the zero-fill of added pages, the wait of a grant for the process's open moves, the one-cycle wait of a write-back while its move is in READ, and the port cycle taken by a write-back that replaces held data.
-The bank-port model also fails with bounds of 1 maintenance cycle or 9 drain cycles, so the bounds above are tight for its sizes.
+The copies of the bank-port model fail as follows, and the two bound copies show that its bounds above are tight for its sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the bank-port model
+     - error
+   * - a write-back to ``s`` in READ replaces the move word at once
+     - ``move lost a write``
+   * - a write-back to ``s`` in READ is written to ``s``
+     - ``write-back off the page map``
+   * - the held move write issues in the cycle of a replacement
+     - ``move lost a write``
+   * - maintenance bound of 1 cycle
+     - ``maintenance starved``
+   * - drain bound of 9 cycles
+     - ``pending work does not drain``
+   * - one maintenance entry and two credits
+     - ``port queue overrun``
 
 Counterexamples
 ---------------
@@ -153,12 +176,11 @@ The models fix the following points, which the RTL keeps:
 
 * The write-back slot counts as busy from the arbiter cycle of a ``KIND_COMBINE`` or ``KIND_FIRST`` request until its write-back is issued or absorbed. A free slot therefore means an unreserved slot, and the single slot cannot be overrun at stage 8.
 * A ``KIND_FIRST`` or ``KIND_NOPAGE`` request makes no SRAM access, so the port may serve maintenance in its cycle.
-* A combining write-back to s while the move is in READ waits one cycle, and the port may serve maintenance in that cycle. The move data are captured from the SRAM output in the cycle after the read, and a replacement made earlier would be overwritten.
+* A combining write-back to s while the move is in READ waits one cycle, and the port serves no other access in that cycle. The move data are captured from the SRAM output in the cycle after the read, and a replacement made earlier would be overwritten. A write-back to s in HELD also waits while another entry is in READ, because the move buffer loads the SRAM output in that cycle.
 * A combining write-back to s while the move is in HELD replaces the held data and takes the port cycle. The entry's write of d sends its registered data, so a write of d in the same cycle would drop the replacement.
-* A combining read that the move check sends to d also waits while a table entry in HELD has d as source or destination.
+* No combining read is issued while a table entry is in HELD, so the held move write goes first and a read of s in HELD is held back as the Bank port section states. A combining read also waits while an entry in READ has its row as source or destination, and a read that the move check sends to d waits while any entry is in READ.
 * The drain snapshot taken after the planner's map write counts the requests issued in its own cycle, because they were translated with the old page-map word.
 * Row s is released in the cycle in which ``MAINT_CLOSE`` is sent. The close travels the maintenance bus ahead of any later zero-fill of s and frees the table entry at the slice input register, so no access to s is redirected after the release.
-* A combining read of s while the move is in HELD is held back as the Bank port section states, although the model shows that reading s would return the same data.
 
 What the models leave out
 -------------------------
@@ -166,4 +188,9 @@ What the models leave out
 The command model has one page per process, one carrier and one open move at a time, so the allocator's handling of several added pages and the queueing of moves behind each other are covered only by the bank-port model and the testbench.
 It merges the move phases READ and HELD and does not model latency.
 The bank-port model has one bank and two open moves, and with three rows the two entries are not both open at once.
+For the same reason its port queue never holds more than a zero-fill and a move, so the third maintenance entry and its credit are not used, and a copy with four credits passes.
+Two move reads in consecutive cycles are not reached either.
+Both are reached with three pages and five rows, but that run does not finish in five minutes.
+After 465 s and 10.5 million states with two verifier threads it stopped on the drain bound.
+Two moves and two combining requests queued together take more than 10 cycles, and the bound holds only at the sizes above.
 Neither model covers BIST, resets, quota and NOSPACE figures beyond the refusal itself, the gather and its reorder window, or a host that sends beats of a process during its grant.

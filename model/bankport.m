@@ -3,6 +3,7 @@ const
   PAGES: 2;
   ENTRIES: 2;
   QUEUE_DEPTH: 2;
+  MAINT_ENTRIES: 3;
   VERSIONS: 2;
   IN_FLIGHT: 2;
   STALL_LIMIT: 2;
@@ -15,7 +16,7 @@ type
   version_t: 0..VERSIONS-1;
   flight_t: 0..IN_FLIGHT;
   queued_t: 0..QUEUE_DEPTH;
-  ported_t: 0..QUEUE_DEPTH-1;
+  ported_t: 0..MAINT_ENTRIES;
   action_t: 0..2;
   stall_t: 0..STALL_LIMIT;
   quiet_t: 0..QUIET_LIMIT;
@@ -79,7 +80,7 @@ var
   slice_maint: maint_t;
   queue: array [0..QUEUE_DEPTH-1] of request_t;
   queued: queued_t;
-  port: array [0..QUEUE_DEPTH-2] of maint_t;
+  port: array [0..MAINT_ENTRIES-1] of maint_t;
   ported: ported_t;
   reading: result_t;
   summing: result_t;
@@ -152,10 +153,12 @@ begin
   return hit;
 end;
 
-function write_pending(row: row_t): boolean;
+-- move check of a combining read
+function read_wait(row: row_t): boolean;
 begin
   return exists e: entry_t do
-    table[e].phase = HELD & (table[e].src = row | table[e].dst = row)
+    (table[e].phase = READ | table[e].phase = HELD)
+    & (table[e].src = row | table[e].dst = row | move_hit(row))
   endexists;
 end;
 
@@ -275,7 +278,6 @@ var
   bypass: boolean;
   issue: boolean;
   row: row_t;
-  busy: boolean;
   leaving: boolean;
   maint_pending: boolean;
   maint_done: boolean;
@@ -286,11 +288,23 @@ var
   data: word_t;
   maint: maint_t;
   before: array [entry_t] of move_t;
+  sram_output: word_t;
+  slot_full: boolean;
+  held_ready: boolean;
+  capture: boolean;
+  comb_slot: boolean;
 begin
   before := table;
   for i: entry_t do was_read[i] := table[i].phase = READ; endfor;
   moving := distribute.valid & credits > 0;
-  maint_pending := ported > 0 | exists i: entry_t do table[i].phase = HELD endexists;
+  slot_full := writeback.valid;
+  held_ready := exists i: entry_t do table[i].phase = HELD endexists;
+  capture := exists i: entry_t do table[i].phase = READ endexists;
+  maint_pending := ported > 0 | held_ready;
+
+  -- move reads can come in consecutive cycles, so the first word is kept before the next read
+  sram_output := read_data;
+  undefine read_data;
 
   -- combining read
   if queued > 0 then
@@ -301,60 +315,60 @@ begin
     bypass := true;
   endif;
   issue := false;
-  if candidate.valid & datapath_free then
-    -- a page-less request also waits for a free write-back slot, so comb_done stays in issue order
-    if !reserved() then
-      if candidate.kind != COMBINE then
-        issue := true;
-      elsif !write_pending(candidate.row) then
-        if !move_hit(candidate.row) then
-          row := candidate.row;
-          issue := true;
-        elsif table[move_of(candidate.row)].phase = WRITTEN then
+  comb_slot := false;
+  -- a page-less request also waits for a free write-back slot, so comb_done stays in issue order
+  if candidate.valid & datapath_free & !reserved() & !(held_ready & candidate.kind = COMBINE) then
+    if candidate.kind != COMBINE then
+      issue := true;
+    else
+      -- a read that the move check cancels still holds the port cycle
+      comb_slot := true;
+      if !read_wait(candidate.row) then
+        if move_hit(candidate.row) then
           row := table[move_of(candidate.row)].dst;
-          issue := !write_pending(row);
+        else
+          row := candidate.row;
         endif;
+        issue := true;
       endif;
     endif;
   endif;
-  busy := issue & candidate.kind = COMBINE;
 
   -- combining write-back
+  -- a full slot holds the port cycle, also while it waits or replaces held data
   leaving := false;
-  if !busy & writeback.valid then
+  if slot_full then
     if move_hit(writeback.row) then
       e := move_of(writeback.row);
-      if table[e].phase = HELD then
-        -- the replacement takes the port cycle so that the entry cannot write stale data to d in it
+      if capture & (table[e].phase = READ | table[e].phase = HELD) then
+        -- the move buffer loads read data in this cycle
+      elsif table[e].phase = HELD then
         check_location(writeback.page, table[e].dst);
         table[e].data := writeback.data;
         latest[writeback.page] := writeback.data.version;
-        busy := true;
         leaving := true;
-      elsif table[e].phase = WRITTEN then
+      else
         check_location(writeback.page, table[e].dst);
         store(table[e].dst, writeback.data);
-        busy := true;
         leaving := true;
       endif;
     else
       check_location(writeback.page, writeback.row);
       store(writeback.row, writeback.data);
-      busy := true;
       leaving := true;
     endif;
     if leaving then comb_done(); endif;
   endif;
 
-  -- maintenance
+  -- held move write, then port queue head
   maint_done := false;
-  if !busy then
+  if held_ready & !slot_full then
     found := false;
     e := oldest_entry;
     for i: entry_t do
       if !found & table[e].phase = HELD then
         found := true;
-        -- the write of d sends the registered data, not a replacement made in the same cycle
+        -- the write of d sends the registered word
         if before[e].data.page != table[e].page | before[e].data.version != latest[table[e].page] then
           error "move lost a write";
         endif;
@@ -365,31 +379,30 @@ begin
       endif;
       if !found then e := after(e); endif;
     endfor;
-    if !found & ported > 0 then
-      maint := port[0];
-      if maint.op = MOVE then
-        if isundefined(sram[maint.src].page) then
-          error "move of an unwritten row";
-        endif;
-        table[maint.index].phase := READ;
-        read_data := sram[maint.src];
-      else
-        if move_hit(maint.src) then
-          error "zero-fill of a row under move";
-        endif;
-        data.page := maint.page;
-        data.version := 0;
-        store(maint.src, data);
-        zero_written(maint.src);
+  elsif !held_ready & !slot_full & !comb_slot & ported > 0 then
+    maint := port[0];
+    if maint.op = MOVE then
+      if isundefined(sram[maint.src].page) then
+        error "move of an unwritten row";
       endif;
-      for i := 0 to QUEUE_DEPTH-2 do
-        if i < QUEUE_DEPTH-2 then port[i] := port[i+1]; endif;
-      endfor;
-      clear_maint(port[QUEUE_DEPTH-2]);
-      ported := ported - 1;
-      maint_credit();
-      maint_done := true;
+      table[maint.index].phase := READ;
+      read_data := sram[maint.src];
+    else
+      if move_hit(maint.src) then
+        error "zero-fill of a row under move";
+      endif;
+      data.page := maint.page;
+      data.version := 0;
+      store(maint.src, data);
+      zero_written(maint.src);
     endif;
+    for i := 0 to MAINT_ENTRIES-1 do
+      if i < MAINT_ENTRIES-1 then port[i] := port[i+1]; endif;
+    endfor;
+    clear_maint(port[MAINT_ENTRIES-1]);
+    ported := ported - 1;
+    maint_credit();
+    maint_done := true;
   endif;
 
   -- bounded wait for maintenance
@@ -406,10 +419,9 @@ begin
   for i: entry_t do
     if was_read[i] then
       table[i].phase := HELD;
-      table[i].data := read_data;
+      table[i].data := sram_output;
     endif;
   endfor;
-  if exists i: entry_t do was_read[i] endexists then undefine read_data; endif;
 
   -- stages 7 and 8
   if summing.valid & summing.kind != NOPAGE then
@@ -483,7 +495,7 @@ begin
         table[slice_maint.index].dst := slice_maint.dst;
         table[slice_maint.index].page := slice_maint.page;
       endif;
-      if ported = QUEUE_DEPTH-1 then
+      if ported = MAINT_ENTRIES then
         error "port queue overrun";
       endif;
       port[ported] := slice_maint;
@@ -688,7 +700,7 @@ begin
   clear_maint(slice_maint);
   clear_maint(hub_maint);
   for i := 0 to QUEUE_DEPTH-1 do clear_request(queue[i]); endfor;
-  for i := 0 to QUEUE_DEPTH-2 do clear_maint(port[i]); endfor;
+  for i := 0 to MAINT_ENTRIES-1 do clear_maint(port[i]); endfor;
   queued := 0;
   ported := 0;
   clear_result(reading);
@@ -704,7 +716,7 @@ begin
   stall := 0;
   quiet := 0;
   credits := QUEUE_DEPTH;
-  maint_credits := QUEUE_DEPTH-1;
+  maint_credits := MAINT_ENTRIES;
   outstanding := 0;
   next_entry := 0;
   oldest_entry := 0;
