@@ -148,9 +148,11 @@ Port budgets
 ------------
 
 Every port budget is a share of the clock period outside the block, counted from the clock edge as it arrives at the block's registers.
-The reference for ``clk`` is the clock pin of ``bist_clear_valid``, a register of the top whose clock comes through no clock gate, so a flat reading of the constraints counts the budgets from the same edge as the sign-off.
-In the routed top of run r33 that clock arrives 7.2 ps before the mean arrival over the top's own registers at SS (0.639 ns), the mean against which the sign-off judges the budgets, so every ``clk`` budget as delivered is 7.2 ps off that mean.
-The reference for ``pclk``, which clocks only the top's registers, is the register whose clock arrival lies nearest the mean arrival of ``pclk`` (``at_mean_arrival`` in the constraints).
+The reference for each clock is the clock pin of the top's register whose arrival lies nearest the mean arrival over the top's own registers at SS, TT and FF, the mean against which the sign-off, which times the slices by their views, judges the budgets.
+The delivered SDC names both registers: ``make sdc-top`` finds them in the final layout with ``at_mean_arrival`` (``flow/scripts/reference.tcl``) and writes ``signoff/sbm_top.func.sdc`` and ``sbm_top.shift.sdc``, which the sign-off and the hand-off read.
+In run r34 they are @CLKREF@ for ``clk`` (@CLKFIG@) and @PCLKREF@ for ``pclk``.
+A flat session that placed the budgets with ``at_mean_arrival`` would count the slices' registers as well and move the ``clk`` reference (run r23: from 499.8 to 410.1 ps at FF), so the delivered files carry the names instead.
+The layout stages read the committed ``flow/constraints/sbm_top.func.sdc``, which names ``bist_clear_valid`` as the ``clk`` reference, and the closing ECO and its swaps count from ``at_mean_arrival``.
 A chip that launches or captures at its own clock edge must therefore add the block's insertion (see Clocks) to its own budget.
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with 4 fF in the sign-off.
 
@@ -268,7 +270,7 @@ The check reads the merged GDS with KLayout and prints its cell and layer counts
      - extraction of the routed top with the kit's RC rules
    * - ``sbm_top/sbm_top.func.sdc``, ``sbm_top.shift.sdc``
      - the constraints of each mode as signed off
-     - the committed files in ``flow/constraints``
+     - ``signoff/sbm_top.func.sdc`` and ``sbm_top.shift.sdc``, written by ``make sdc-top`` from the committed files in ``flow/constraints`` and the final layout
    * - ``sbm_slice/sbm_slice.lef``
      - abstract of the routed slice: 599 signal pins on M3 and M5 on its north edge, VDD and VSS on M6, M1 to M6 obstructed
      - ``write_abstract_lef`` on the routed slice
@@ -289,7 +291,7 @@ The check reads the merged GDS with KLayout and prints its cell and layer counts
      -
 
 The kit's extraction rules have one RC corner, so each level has one SPEF, used at SS, TT and FF.
-The top's SDC files name the ``clk`` reference as ``bist_clear_valid$_SDFF_PP0_/CLK`` (see Port budgets) and place the ``pclk`` budgets with ``at_mean_arrival``, and the slice's place its ``clk`` budgets that way.
+The top's delivered SDC files name the ``clk`` and ``pclk`` references (see Port budgets), and the slice's place its ``clk`` budgets with ``at_mean_arrival``.
 Every SDC file sources ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival`` and guards OpenSTA against a crash when a delay with a reference pin is set again, so a tool that reads them needs that file or must replace the ``at_mean_arrival`` lines with a reference pin.
 OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1 until the condition of its falling arc is removed from the Liberty view, as the sign-off and the flat check do (Layout checks, Flat design), and without that the ports whose registers sit behind a gate are not timed in ``shift``: ``dm_tdata``, ``dm_tuser`` and ``dm_tlast`` behind ``u_ingress``'s ``u_main_gate`` and ``u_skid_gate``, and ``dec_tdata``, ``dec_tuser`` and ``dec_tlast`` behind ``u_gather``'s ``u_skid_gate`` and ``u_dec_gate``; ports with ungated registers, such as ``hc_cmd_``, ``dm_tready`` and ``dec_tvalid``, are timed.
 The block's own LEF abstract and Liberty view (``sbm_top`` as a macro) are not built yet.

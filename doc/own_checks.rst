@@ -35,9 +35,9 @@ A missing file, an unreadable database or a netlist that the parasitics do not c
 Inputs
 ------
 
-The timing scripts read the sign-off's own output of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, and the committed SDC files in ``flow/constraints``, which are the files that ``make handoff`` delivers.
+The timing scripts read the sign-off's own output of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, and the SDC files that ``make handoff`` delivers: ``signoff/sbm_top.func.sdc`` and ``sbm_top.shift.sdc`` for the top, written by ``make sdc-top`` from the final layout, and the committed files in ``flow/constraints`` for the slice.
 The database scripts read ``build/LEVEL/final.odb``.
-The Liberty lists are make's ``SLOW_LIBS``, ``TYPICAL_LIBS``, ``FAST_LIBS`` and ``MACRO_LIBS``, which make exports to its recipes and which must be exported by hand outside make.
+The Liberty lists are make's ``SLOW_LIBS``, ``TYPICAL_LIBS``, ``FAST_LIBS``, their ``SLVT_`` counterparts and ``MACRO_LIBS``, which make exports to its recipes and which must be exported by hand outside make.
 Other inputs are chosen by environment variables.
 
 .. list-table:: Environment
@@ -50,7 +50,7 @@ Other inputs are chosen by environment variables.
      - ``build/signoff``
      - ``clock_skew.tcl``, ``flat_timing.tcl``
    * - ``CONSTRAINTS``
-     - ``flow/constraints``
+     - ``signoff`` for the top, ``flow/constraints`` for the slice
      - ``clock_skew.tcl``, ``flat_timing.tcl``
    * - ``CORNERS``
      - ``SS FF``
@@ -78,9 +78,9 @@ The top is linked with the slice netlist under every copy (``u_slice0`` to ``u_s
 OpenSTA joins a slice's port nets to the top nets that drive them, so a path across the boundary sees the wire on both sides.
 The top's SPEF must be read before the slices' SPEF, since reading it again later cuts the port nets off at the boundary.
 
-Each level is timed with its committed SDC of the mode, as the hand-off delivers it.
-The top's ``clk`` budgets count from the clock pin of the named register ``bist_clear_valid`` (Integration, Port budgets), so its ports are timed flat against the same reference as in the sign-off of the top.
-The top's ``pclk`` budgets and the slice's ``clk`` budgets count from ``at_mean_arrival``, which measures the registers that the session holds.
+Each level is timed with its SDC of the mode as the hand-off delivers it.
+The top's ``clk`` and ``pclk`` budgets count from the clock pins of the two registers that its delivered SDC names (Integration, Port budgets), so its ports are timed flat against the same reference as in the sign-off of the top.
+The slice's ``clk`` budgets count from ``at_mean_arrival``, which measures the registers that the session holds.
 The parasitics are therefore read once before the SDC, and once more after it, because a ``set_load`` made after a SPEF is timed wrongly until the SPEF is read again.
 Timing is updated between the two reads, since a second read with no timing between doubles the wire capacitance of the slice nets.
 An SDC that names a pin that the netlist lacks stops the session, and the figure fails.

@@ -25,10 +25,10 @@ source /opt/signoff/sdc.tcl
 # The budgets count from the registers nearest the mean clock arrival over the top's own
 # registers at SS, TT and FF, where sign-off, with the slices timed by their views, places
 # the reference. A flat reader's at_mean_arrival would count the slices' registers as well.
-# clk 639.7 ps against 639.3 ps at SS, 487.0 ps against 487.3 ps at TT, 399.9 ps against 400.1 ps at FF
-# pclk 211.9 ps against 212.2 ps at SS, 168.7 ps against 168.8 ps at TT, 143.9 ps against 143.7 ps at FF
-set outside [list -clock clk -reference_pin [get_pins {u_control.u_planner.slot_busy[2]$_SDFFE_PP0P_/CLK}]]
-set apb_outside [list -clock pclk -reference_pin [get_pins {apb_prdata[14]$_SDFFE_PP0P_/CLK}]]
+# clk 641.2 ps against 640.8 ps at SS, 488.0 ps against 488.2 ps at TT, 400.7 ps against 400.8 ps at FF
+# pclk 199.3 ps against 199.5 ps at SS, 157.2 ps against 157.4 ps at TT, 133.1 ps against 133.1 ps at FF
+set outside [list -clock clk -reference_pin [get_pins {u_control.close_index[2]$_SDFFE_PP0P_/CLK}]]
+set apb_outside [list -clock pclk -reference_pin [get_pins {apb_prdata[16]$_SDFFE_PP0P_/CLK}]]
 
 # functional ports
 # The tester drives and strobes every port at 40% of the shift period.

@@ -47,15 +47,19 @@ foreach inst [[block] getInsts] {
 # Each whole-block route moves the long nets between the slices and the top column: the
 # patch's route of run r33 left 8 pins over 320 ps at SS, up to 448.9 ps, behind drivers of
 # BUFx10 to BUFx16f at 170 to 240 um, where its chains were 80 um apart. Here a net with a
-# pin over 240 ps at SS and its late loads 50 um or more from its driver gets a chain of
-# buffers at most 50 um apart, along whichever L-shaped path from the driver to those loads
-# has each chain point on a row (within 10 um along the path). A slice output along the
-# channel between u_slice0 and u_slice3, which has no rows, gets one buffer at the first
-# row from the driver.
-set slew_threshold 240.0
+# pin over 290 ps at SS and its late loads 60 um or more from its driver gets a chain of
+# buffers at most 65 um apart, along whichever L-shaped path from the driver to those loads
+# has each chain point on a row (within 10 um along the path). A slice output that leaves
+# along the channel between u_slice0 and u_slice3, which has no rows, takes the same chain
+# from the row nearest its driver, or one buffer halfway along it, and a buffer on that
+# row too where the row is more than 40 um from the driver. With a threshold of
+# 240 ps and buffers 50 um apart (510 buffers, most of them where the channels meet the top
+# column), the global route was still removing overflow after 40 minutes and was stopped.
+set slew_threshold 290.0
 set chain_buffer BUFx6f_ASAP7_75t_L
-set chain_step 50.0
-set chain_shortest 50.0
+set chain_step 65.0
+set chain_shortest 60.0
+set entry_reach 40.0
 set row_boxes [lmap row [[block] getRows] {$row getBBox}]
 
 proc row_distance {boxes x y} {
@@ -125,21 +129,19 @@ proc chain_points {a b step} {
   return ""
 }
 
-proc first_row_point {a b} {
+# the point on a row nearest to a
+proc nearest_row_point {a} {
   global row_boxes
   lassign $a ax ay
-  lassign $b bx by
-  set length [expr {abs($bx - $ax) + abs($by - $ay)}]
   set best ""
-  set best_d $length
-  foreach corner [list [list $bx $ay] [list $ax $by]] {
-    for {set d 1.0} {$d < $best_d - 10.0} {set d [expr {$d + 1.0}]} {
-      lassign [path_at $a $corner $b $d] x y
-      if {[row_distance $row_boxes [dbu $x] [dbu $y]] == 0} {
-        set best [list $x $y]
-        set best_d $d
-        break
-      }
+  set best_d -1
+  foreach box $row_boxes {
+    set x [expr {min(max([dbu $ax], [$box xMin]), [$box xMax])}]
+    set y [expr {min(max([dbu $ay], [$box yMin]), [$box yMax])}]
+    set d [expr {abs($x - [dbu $ax]) + abs($y - [dbu $ay])}]
+    if {$best_d < 0 || $d < $best_d} {
+      set best [list [um $x] [um $y]]
+      set best_d $d
     }
   }
   return $best
@@ -192,12 +194,18 @@ dict for {net_name pins} $late {
   }
   set points [chain_points $a $b $chain_step]
   if {$points eq ""} {
-    set points [first_row_point $a $b]
+    set entry [nearest_row_point $a]
+    set rest [expr {abs([lindex $b 0] - [lindex $entry 0]) + abs([lindex $b 1] - [lindex $entry 1])}]
+    set points [chain_points $entry $b [expr {min($chain_step, $rest / 2.0 + 0.1)}]]
     if {$points eq ""} {
-      puts "eco_close: $net_name, [format %.0f $length] um, no point on a row between its ends"
+      puts "eco_close: $net_name, [format %.0f $length] um, no path on rows from [format %.1f [lindex $entry 0]],\
+        [format %.1f [lindex $entry 1]] um"
       continue
     }
-    set points [list $points]
+    set reach [expr {abs([lindex $entry 0] - [lindex $a 0]) + abs([lindex $entry 1] - [lindex $a 1])}]
+    if {$reach > $entry_reach} {
+      set points [linsert $points 0 $entry]
+    }
   }
   set loads $pins
   foreach point [lreverse $points] {
@@ -292,8 +300,9 @@ foreach net [[block] getNets] {
 }
 puts "eco_close: the wires of $count nets taken out"
 pin_access
+# Overflow that 20 rounds don't remove stops the stage rather than leave it to the detailed route.
 global_route -congestion_report_file [file join $build eco_close_congestion.rpt] \
-  -congestion_iterations 50 -allow_congestion
+  -congestion_iterations 20
 write_db [file join $build eco_close_place.odb]
 
 # detailed route, in a session of its own

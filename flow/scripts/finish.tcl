@@ -1,23 +1,26 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The last setup and hold misses are patched on the routed database (eco.tcl), and the
-# fill goes into the patched one: at the top after the closing ECO's threshold swaps
-# (eco_swap.tcl); at the slice the ECO's, or the clock patch after it (eco_clock.tcl,
-# SLICE_FILL_SOURCE).
-read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_swap"}]
+# fill goes into the patched one: at the top after the closing ECO, its threshold swaps
+# and the repair of its last slew pins and markers (eco_repair.tcl); at the slice the
+# ECO's, or the clock patch after it (eco_clock.tcl, SLICE_FILL_SOURCE).
+read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_repair"}]
 
 # nets that share a name with an instance take a suffix, or the netlist does not read
 source [file join [file dirname [info script]] net_names.tcl]
 puts "finish: [rename_clashing_nets] nets renamed"
 
 # fill
-# Fillers come in every threshold flavour that the cells use, so that each implant
-# row stays continuous.
+# Fillers come in every threshold flavour that the database holds, so that each implant
+# row stays continuous: the top's closing swaps bring in the super-low threshold.
 set fillers {}
-foreach vt $::env(SYNTH_VT) {
+foreach vt [concat $::env(SYNTH_VT) SLVT] {
   set tag [string map {VT ""} $vt]
   foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers [format %s_ASAP7_75t_%s $name $tag]
+    set master [format %s_ASAP7_75t_%s $name $tag]
+    if {[[ord::get_db] findMaster $master] ne "NULL"} {
+      lappend fillers $master
+    }
   }
 }
 filler_placement $fillers
