@@ -110,7 +110,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 eco-%: $(B)/%/eco.odb ;
 # The top has no detailed route ahead of its ECO, so its fill stage has a rule of its own,
 # without the pattern rule's route.odb.
-$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_repair.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
+$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_clock_slew.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
 	$(call digest,$(SLOW_LIBS))
 $(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/$(SLICE_FILL_SOURCE).odb
 
@@ -138,7 +138,7 @@ $(B)/sbm_top/eco_hold.odb: $(B)/sbm_top/eco_hold.sha256 | libs
 # strips along the notch and a route of the whole block (eco_close.tcl), then threshold swaps
 # on its extracted wires (eco_swap.tcl), both with the clk and pclk budgets counted from the
 # mean clock arrival. The top's fill stage reads the swaps' database.
-close-top: $(B)/sbm_top/eco_repair.odb ;
+close-top: $(B)/sbm_top/eco_clock_slew.odb ;
 
 $(B)/sbm_top/eco_slew.spef: $(B)/sbm_top/eco_slew.odb ;
 
@@ -161,7 +161,7 @@ $(B)/sbm_top/eco_swap.odb: $(B)/sbm_top/eco_swap.sha256 | libs
 	$(call OPENROAD,sbm_top,eco_swap)
 
 # The last slew pins and router markers, mended on the swaps' database with a local route
-# (eco_repair.tcl, eco_repair_route.tcl). The top's fill stage reads it.
+# (eco_repair.tcl, eco_repair_route.tcl).
 $(B)/sbm_top/eco_repair.sha256: $(B)/sbm_top/eco_swap.odb $(B)/sbm_top/eco_close.spef \
   $(B)/sbm_top/eco_close.odb flow/scripts/eco_repair.tcl flow/scripts/eco_repair_route.tcl \
   flow/scripts/slvt.tcl flow/scripts/budget_reference.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl \
@@ -170,6 +170,18 @@ $(B)/sbm_top/eco_repair.sha256: $(B)/sbm_top/eco_swap.odb $(B)/sbm_top/eco_close
 
 $(B)/sbm_top/eco_repair.odb: $(B)/sbm_top/eco_repair.sha256 | libs
 	$(call OPENROAD,sbm_top,eco_repair)
+
+$(B)/sbm_top/eco_repair.spef: $(B)/sbm_top/eco_repair.odb ;
+
+# Clock buffers that drive a register clock pin over 58 ps at TT step one threshold down
+# (eco_clock_slew.tcl). The top's fill stage reads it.
+$(B)/sbm_top/eco_clock_slew.sha256: $(B)/sbm_top/eco_repair.odb $(B)/sbm_top/eco_repair.spef \
+  flow/scripts/eco_clock_slew.tcl flow/scripts/slvt.tcl flow/scripts/budget_reference.tcl \
+  flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc FORCE
+	$(call digest,$(TYPICAL_LIBS) $(SLVT_TYPICAL_LIBS))
+
+$(B)/sbm_top/eco_clock_slew.odb: $(B)/sbm_top/eco_clock_slew.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_clock_slew)
 
 # Clock patch on the slice's ECO database: a register more than 72 ps before the latest
 # gets a clock buffer of its own (run r32). It feeds the fill stage only with
@@ -204,7 +216,7 @@ $(B)/%/final.def $(B)/%/final.v $(B)/%/final.spef: $(B)/%/final.odb ;
 # GDS
 # The fakerams ship no layout, so their cells stay empty.
 GDS_CELLS = $(foreach vt,$(SYNTH_VT) SLVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS)
 
 $(B)/sbm_slice/final.gds: $(B)/sbm_slice/final.def flow/scripts/gds.py
 	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY=fakeram \
