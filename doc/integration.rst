@@ -150,7 +150,7 @@ Port budgets
 Every port budget is a share of the clock period outside the block, counted from the clock edge as it arrives at the block's registers.
 The reference for each clock is the clock pin of the top's register whose arrival lies nearest the mean arrival over the top's own registers at SS, TT and FF, the mean against which the sign-off, which times the slices by their views, judges the budgets.
 The delivered SDC names both registers: ``make sdc-top`` finds them in the final layout with ``at_mean_arrival`` (``flow/scripts/reference.tcl``) and writes ``signoff/sbm_top.func.sdc`` and ``sbm_top.shift.sdc``, which the sign-off and the hand-off read.
-In run r34 they are ``u_control.close_index[2]`` for ``clk`` (641.2 ps against a mean of 640.8 ps at SS, 400.7 ps against 400.8 ps at FF) and ``apb_prdata[16]`` for ``pclk``.
+In run r34 they are ``u_control.u_planner.entry_valid[3]`` for ``clk`` (640.9 ps against a mean of 640.5 ps at SS, 400.4 ps against 400.6 ps at FF) and ``apb_prdata[16]`` for ``pclk``.
 A flat session that placed the budgets with ``at_mean_arrival`` would count the slices' registers as well and move the ``clk`` reference (run r23: from 499.8 to 410.1 ps at FF), so the delivered files carry the names instead.
 The layout stages read the committed ``flow/constraints/sbm_top.func.sdc``, which names ``bist_clear_valid`` as the ``clk`` reference, and the closing ECO and its swaps count from ``at_mean_arrival``.
 A chip that launches or captures at its own clock edge must therefore add the block's insertion (see Clocks) to its own budget.

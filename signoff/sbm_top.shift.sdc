@@ -25,9 +25,9 @@ source /opt/signoff/sdc.tcl
 # The budgets count from the registers nearest the mean clock arrival over the top's own
 # registers at SS, TT and FF, where sign-off, with the slices timed by their views, places
 # the reference. A flat reader's at_mean_arrival would count the slices' registers as well.
-# clk 641.2 ps against 640.8 ps at SS, 488.0 ps against 488.2 ps at TT, 400.7 ps against 400.8 ps at FF
+# clk 640.9 ps against 640.5 ps at SS, 487.7 ps against 488.0 ps at TT, 400.4 ps against 400.6 ps at FF
 # pclk 199.3 ps against 199.5 ps at SS, 157.2 ps against 157.4 ps at TT, 133.1 ps against 133.1 ps at FF
-set outside [list -clock clk -reference_pin [get_pins {u_control.close_index[2]$_SDFFE_PP0P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_control.u_planner.entry_valid[3]$_SDFFE_PP0P_/CLK}]]
 set apb_outside [list -clock pclk -reference_pin [get_pins {apb_prdata[16]$_SDFFE_PP0P_/CLK}]]
 
 # functional ports
