@@ -727,3 +727,13 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - slice 0; top 1 router marker
      - slice 6,315 um2, 55.1% routed; top 8,422 um2
      - r33_both_levels.rst
+   * - r34
+     - top
+     - closing stages on run r33's top from its hold swap, with the budgets from the mean clock arrival: 118 chain buffers and guard strips along the notch, whole-block route (3 markers), 111 cells one threshold step down (to SLVT among them), 12 slew buffers and a local route of 26 nets (0 markers), one clock leaf buffer to SLVT; SIGNOFF OPEN with 28 groups, open on one clock pin's slew at TT (60.8 ps)
+     - +0.6 ps (sign-off, func SS)
+     - 0
+     - +2.3 ps (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 8,441 um2
+     - r34_top_close.rst

@@ -7,20 +7,20 @@ The block is four hardened slice partitions (`sbm_slice`, four banks and a combi
 ![routed slice](runs/route_slice.png)
 
 The picture is the routed slice of run r18, with its routing and supply layers: the four banks in two columns under their M5 and M6 grid, and the logic column between them with its pins on the north edge.
-The routed top of run r33 is in `runs/route_top.png` (M2 to M7 of its final GDS with the slices merged, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. The clock tree of run r23's top is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`.
+The routed top of run r34 is in `runs/route_top.png` (M2 to M7 of its final GDS with the slices merged, from `flow/scripts/gds_picture.py`): the four slices, the top column and the strip under the notch, and the spine with its wires between `u_slice3` and the bottom row. The clock tree of run r23's top is drawn in `runs/clock_top.png` (`scripts/clock_picture.py`): the trunk up the first channel, the root at the junction and the branches to the four slice pins in red, the tree below the root in blue and the leaves in grey. The placed top level of runs r19 and r20 is in `runs/place_top.png`.
 
 ## Status
 
-The design is **not signed off**. Run r33 (`runs/r33_both_levels.rst`) builds both levels on the mended RTL from an empty build folder, with the scripts of commit 58d0297, and `make` from this commit builds it.
+The design is **not signed off**. The slice is run r33's (`runs/r33_both_levels.rst`), built by the scripts of commit 58d0297 from an empty build folder; the top is run r34 (`runs/r34_top_close.rst`), which takes run r33's top from its hold swap through the closing stages, and `make` from this commit builds both.
 
-- **Slice, run r33**: synthesis to GDS with its ECO and its clock patch (18 registers more than 72 ps before the latest given a clock buffer each). Its sign-off ends **SIGNOFF PASS** with 29 groups: setup +8.5 ps at SS, hold +1.8 ps at FF, clock slew at TT 40.7 ps, port-register skew 40.2 ps, IR 0.591% of VDD and 0.613% of VSS, mutants 27 of 30. The own checks read a register skew of **72.3 ps at SS** (61.2 ps at FF), met, and a routed utilization of **55.1%**, 0.1 point over the plan's band, missed.
-- **Top, run r33**: on run r33's slice, with the ECO from the global route, its whole-block route, the patch (slew repair with a 25% margin, chains of buffers on long nets, 219 hold buffers, and a second whole-block route) and the threshold swaps for setup, slew and hold. Its sign-off, in a checkout of commit 58d0297 with that commit's pending list, ends **SIGNOFF FAIL** with 25 groups passed: setup **-8.0 ps** at SS (2 endpoints, `u_slice0/comb_done[1]` to `translate_ready`), hold **-1.0 ps** at FF (2 endpoints, `hc_cmd_data` inputs), the port budgets 7.2 ps off the mean because the named reference register `bist_clear_valid` arrives that much before it, and one router marker on M2 at the notch's west edge; **8 slew pins** (worst 448.9 ps) are open. Clocks, IR (1.17% of VDD, 1.36% of VSS), the rule deck on 345 windows, LVS, equivalence, gate-level simulation, crossings, levels, coverage and mutants (28 of 30) pass. `signoff/pending` now lists each failing item with its figure, so the same database would read SIGNOFF OPEN; that run was not made.
+- **Slice, run r33**: synthesis to GDS with its ECO and its clock patch (18 registers more than 72 ps before the latest given a clock buffer each). Its sign-off, run again at commit 9cfcbe1 with the testbench of that commit, ends **SIGNOFF PASS** with 28 groups: setup +8.5 ps at SS, hold +1.8 ps at FF, clock slew at TT 40.7 ps, port-register skew 40.2 ps, IR 0.591% of VDD and 0.613% of VSS, mutants 27 of 30. The own checks read a register skew of **72.3 ps at SS** (61.2 ps at FF), met, and a routed utilization of **55.1%**, 0.1 point over the plan's band, missed.
+- **Top, run r34**: on run r33's slice and run r33's top up to its hold swap, the closing stages (`make close-top`): chains on 149 long nets, guard strips along the notch and a whole-block route, threshold swaps on its wires (111 cells one step down, to the super-low threshold among them), a buffer on each of 12 nets still over 300 ps with a local route of those nets and of the route's three marker nets, and one clock leaf buffer to the super-low threshold. The port budgets now count from the registers that lie at the mean clock arrival in this layout, which the delivered SDC names (`make sdc-top`). Its sign-off, in a checkout of commit 8578fef with that commit's pending list, ends **SIGNOFF OPEN** with 28 groups passed: setup **+0.6 ps** at SS and hold **+2.3 ps** at FF, the port budgets, slew, routing, LVS, IR (1.18% of VDD, 1.45% of VSS), equivalence, gate-level simulation, mutants (28 of 30, 17 of 20) and levels pass, and so does the rule deck with no marker outside the stock blocks' rules; open is the clock slew at TT, **60.8 ps** at one register clock pin (`req_llr[102]`) against 60 ps, after its leaf buffer took the super-low threshold.
 - **RTL mends** (commits 37bbd13, 26329b2, 159b3c7 and ee569a5), each with a testbench run that fails on the RTL before it (`doc/verification.rst`, Changes after the freeze):
   - a beat accepted just before a grant for its process combines with the pages it was sent for, and the new block reads zero after the response (`test=early_beats`);
   - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port, so grants are answered and moves close while every beat changes process (`test=map_port`: the grant answered in 66 cycles, 60 moves within about 330 cycles);
   - each bank port's maintenance entries and the planner's credits for them are `MAINT_ENTRIES` (3) at every `QUEUE_DEPTH`, so compaction takes 2.78 cycles per move at every depth from 2 to 6 (`test=workload` through `make depths`, in `make ci`).
-- The top's SRAMs take their clock from the net that drives their nearest register's leaf buffer, and the walk two levels up the register tree is the slice's alone (`cts.tcl`). The top's SDC files name the `clk` port-budget reference, the clock pin of `bist_clear_valid`, which the hand-off delivers as is.
-- **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; the run r18 slice and the RTL before the mends): SIGNOFF OPEN with 27 groups passed, open on 13 slew pins (worst 828 ps) and the router's own two markers, with setup +3.8 ps and hold +0.9 ps, IR 1.15% of VDD and 1.63% of VSS. Runs r26 to r32 and their results are in `runs/runs.rst`; run r31, the first top on the mended RTL, reached GDS, but its sign-off was stopped before it finished and its database was lost.
+- The top's SRAMs take their clock from the net that drives their nearest register's leaf buffer, and the walk two levels up the register tree is the slice's alone (`cts.tcl`). The layout stages read the committed `flow/constraints/sbm_top.func.sdc`, whose `clk` reference is `bist_clear_valid`; the closing stages count the budgets from `at_mean_arrival`, and the delivered SDC (`signoff/sbm_top.func.sdc`, `sbm_top.shift.sdc`) names `u_control.u_planner.entry_valid[3]` for `clk` (0.4 ps after the mean at SS) and `apb_prdata[16]` for `pclk`.
+- **Top, run r33** (`runs/r33_both_levels.rst`): SIGNOFF FAIL with setup -8.0 ps, hold -1.0 ps, the port budgets 7.2 ps off the mean, one router marker at the notch and 8 slew pins. **Top, run r25** (`runs/r24_top_eco.rst`, Run r25; the run r18 slice and the RTL before the mends): SIGNOFF OPEN on 13 slew pins and two router markers. Runs r26 to r32 are in `runs/runs.rst`.
 - Release 1.0 has not been made, because the top is not signed off.
 - The RTL was frozen at commit 97a2931 (`doc/verification.rst`, RTL freeze); since then the allocator's count of `zero_written` was retimed (commit 57ef311), the three mends above went in, and simulation-only assertions and the testbench changed.
 
@@ -29,57 +29,55 @@ The design is **not signed off**. Run r33 (`runs/r33_both_levels.rst`) builds bo
 | combining throughput | 32 LLRs per cycle | 32.00 | `make bench` (test=workload), commit 20228ec |
 | compaction during the virus | a move every 4 cycles or fewer | 2.78 cycles per move, at every `QUEUE_DEPTH` from 2 to 6 | `make bench` and `make depths` (test=workload), commit 20228ec |
 | combining latency without contention | 11 cycles or less | 10 | `make bench` (test=latency), commit 20228ec |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 16 of 20; slice 27 of 30, 16 of 20 | r33 sign-off (both levels; `make ci` on a fresh clone of commit 6df093b reads the same at the top) |
-| line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | r33 sign-off (both levels; `make ci` on a fresh clone of commit 6df093b reads the same at the top) |
-| no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r33 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 17 of 20; slice 27 of 30, 16 of 20 | r34 top sign-off, slice sign-off at commit 9cfcbe1 (`make ci` on a fresh clone of commit 8578fef passed) |
+| line and branch coverage | 90% | top 100% lines, 99.8% branches; slice 100% and 100% | r34 top sign-off, slice sign-off at commit 9cfcbe1 |
+| no control output unknown after reset | none | none, on the final netlists of both levels; without reset the check fails, as it must | `make four-state`, r34 |
 | setup in both modes at SS and FF, slice, routed | closed | +8.5 ps (func SS), met in every mode and corner | r33 sign-off |
 | hold in both modes at SS and FF, slice, routed | closed | +1.8 ps (FF), met | r33 sign-off |
-| setup and hold, top | closed | setup -8.0 ps (func SS) and hold -1.0 ps (FF), missed (run r25, on the RTL before the mends: +3.8 ps and +0.9 ps, met) | r33 sign-off |
-| flat timing across the hierarchy | closed | on the SDC as delivered: setup -8.1 ps (func SS), the path of the top's sign-off across the slice boundary; hold -1.0 ps (FF, both modes); met at TT and in every other mode and corner; missed | r33, `scripts/flat_timing.tcl` |
-| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.591% of VDD and 0.613% of VSS (run r33), and in run r18 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.17% of VDD and 1.36% of VSS, met (run r25: 1.15% and 1.63%) | r33 sign-off, `make slice-ir-positions` on r18, `runs/ir_maps.rst` |
+| setup and hold, top | closed | setup +0.6 ps (func SS) and hold +2.3 ps (FF), met in every mode and corner (run r33: -8.0 ps and -1.0 ps) | r34 sign-off |
+| flat timing across the hierarchy | closed | on the SDC as delivered: setup +0.4 ps (func SS, `u_slice0/comb_done[1]` to `translate_ready`), hold +2.3 ps (FF, both modes), met in every mode and corner | r34, `scripts/flat_timing.tcl` |
+| static IR at 1.25 times virus power | 0.7% slice, 1.7% top (3% in all) | slice 0.591% of VDD and 0.613% of VSS (run r33), and in run r18 0.504% to 0.552% fed at the top's M7 straps at the three slice positions (r16: 0.479% to 0.562% at all 25 alignments); top 1.18% of VDD and 1.45% of VSS, met (run r33: 1.17% and 1.36%) | r33 slice and r34 top sign-off, `make slice-ir-positions` on r18, `runs/ir_maps.rst` |
 | clock skew in a slice | 80 ps or less | 72.3 ps at SS and 61.2 ps at FF, met, after the clock patch (run r29 without it: 95.2 ps at SS) | r33, `scripts/clock_skew.tcl` |
-| clock skew across the hierarchy | 100 ps or less | 94.5 ps at SS, 81.3 ps at FF, met (run r24: 93.3 ps and 87.1 ps) | r33, `scripts/clock_skew.tcl` |
-| port-register skew (sign-off) | 47 ps of the mean | slice 40.2 ps, top 38.7 ps (FF), met | r33 sign-off |
-| clock slew at every clock pin, TT | 60 ps | slice 40.7 ps, top 56.6 ps, met | r33 sign-off |
-| data slew at SS | 320 ps | slice met; top 8 pins over, worst 448.9 ps at `wire17104/A`, the input of a repair buffer on a long net, missed (run r25: 13 pins, 828 ps) | r33 sign-off |
-| SLVT share | 25% of cells or less | 0.0% of 232,836 cells in the whole design (LVT 26.1%, RVT 73.9%) | r33, `make own-checks` |
+| clock skew across the hierarchy | 100 ps or less | 91.8 ps at SS, 78.7 ps at FF, met (run r33: 94.5 ps and 81.3 ps) | r34, `scripts/clock_skew.tcl` |
+| port-register skew (sign-off) | 47 ps of the mean | slice 40.2 ps, top 38.4 ps (FF), met | slice r33, top r34 sign-off |
+| clock slew at every clock pin, TT | 60 ps | slice 40.7 ps, met; top 60.8 ps at `req_llr[102]`'s clock pin (1 of 10,068 pins), missed (run r33: 56.6 ps) | r34 sign-off |
+| data slew at SS | 320 ps | slice met; top met, worst 318.2 ps (run r33: 8 pins over, worst 448.9 ps) | r34 sign-off |
+| SLVT share | 25% of cells or less | 0.0% of 232,966 cells in the whole design, 0.1% of the top's (LVT 26.2%, RVT 73.8%) | r34, `make own-checks` |
 | slice utilization | 53% within 2 points | 55.1% routed, missed by 0.1 point (runs r29 and r32 the same; run r27 54.9%, met, in a slice whose sign-off misses the clock slew limit; run r18 56.1%) | r33, `utilization.tcl` |
 | hold cells in the slice | hundreds | 2,062 hold buffers at the tree and 53 at global route (run r27: 1,717 and 105; run r18 5,585 hold cells) | r33 |
 | DRC and LVS, slice | clean | pass | r33 sign-off |
-| DRC and LVS, top | clean | rule deck passed on 345 windows (every marker in rules that stock blocks break too), LVS 7 of 7; the routing check reads one router marker on M2, missed | r33 sign-off |
+| DRC and LVS, top | clean | rule deck passed (258 rules, every marker in rules that stock blocks break too), LVS 7 of 7, the routing check clean (run r33: one router marker at the notch) | r34 sign-off |
 | cells, slice | about 39,400 (first estimate about 24,000) | 39,855 after synthesis | r33 sign-off |
-| cells, top | about 51,400 (first estimate about 17,000) | 53,053 after synthesis | r33 |
+| cells, top | about 51,400 (first estimate about 17,000) | 53,047 after synthesis as sign-off counts them (53,053 in synthesis's own count) | r34 sign-off |
 | cells, all levels | about 209,000 (requirements about 113,000) | 212,473 after synthesis, 1.7% over the plan | r33 synthesis of both levels |
-| memory BIST on the final netlists | every macro passes, a fault is found at its macro | pass, and faults in a bank and in the owner table reported at their macros | `make bist-gatesim` on the r24 top and r18 slice (`runs/bist_gatesim.rst`) |
+| memory BIST on the final netlists | every macro passes, a fault is found at its macro | pass, and faults in a bank, the owner table and the page map reported at their own bits; a fault reported at another macro fails, as it must | `make bist-gatesim` on r34's top and r33's slice |
 
 The locked `cells` settings (48,000 for the slice and 34,000 for the top) are the plan's ceilings at twice each level's first estimate, not a misstatement.
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
-The bench figures, coverage and mutants come from run r33's sign-off of each level, the mended RTL.
-CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 6df093b in 11.5 minutes, with an empty environment (only `PATH` and an empty `HOME` set); the commits after it change the top's patch stage, the hold swap stage, the slice's fill source, run records, the pending list and this README, none of which CI runs.
-Both levels' layout figures come from run r33, built by the scripts of commit 58d0297 in an empty build folder and signed off in that checkout (`runs/r33_both_levels.rst`); `runs/signoff.csv` holds run r29's slice figures, within 2% of run r33's, and run r33's top figures.
+The bench figures, coverage and mutants come from run r34's sign-off of the top and the slice's sign-off at commit 9cfcbe1, both on the mended RTL.
+CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 8578fef in 12.6 minutes, with an empty environment (only `PATH` and an empty `HOME` set); the commits after it change run records, the pending list's `flat_timing` row and this README, none of which CI runs.
+The slice's layout figures come from run r33, built by the scripts of commit 58d0297 in an empty build folder (`runs/r33_both_levels.rst`), and the top's from run r34, whose stages up to the hold swap are run r33's and whose closing stages, fill, GDS and delivered SDC were built by the scripts of commit 23b790a and signed off in a checkout of commit 8578fef (`runs/r34_top_close.rst`); `runs/signoff.csv` holds the figures of both sign-offs (`--record`).
 Run r25's figures come from run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, and its route again, fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Each run record names its commit.
 
 ## Open items
 
 - **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
-- **Bank-port model.** The bank-port model (`doc/models.rst`, `model/`) still has one maintenance entry at `QUEUE_DEPTH` 2 and has not been run again.
+- **Bank-port model.** The bank-port model now has the RTL's three maintenance entries and credits and its arbiter order, and ends without error at `QUEUE_DEPTH` 2 to 4 (1,987,496 states). At its sizes the port queue never holds more than two operations, so the third entry is not exercised; with three pages and five rows it is, and that run stops on the model's 10-cycle drain bound (`doc/models.rst`, What the models leave out).
 - **Test reach.** `test=early_beats` covers process 3 with four pages; the grant times "with traffic" in the Specification (Grant timing) were measured over five traffic patterns and are not a proof; with a change of process on every beat while moves run, translation gives up cycles to the port (211 beats in 331 cycles).
-- **Top timing** (run r33 sign-off). Setup is 8.0 ps short at SS on `u_slice0/comb_done[1]` to `translate_ready`, a net of about 240 um from `u_slice0` to the top column, and hold 1.0 ps short at FF on two `hc_cmd_data` inputs. Both appeared with the patch's whole-block route, after which only threshold swaps, which change no wire, were made; the last swap found no more cells on those paths. A further patch needs sizing or buffers and so another route.
-- **Top slew** (run r33 sign-off: 8 pins at SS, worst 448.9 ps at `wire17104/A`; run r25: 13 pins, 828 ps). The patch's repair with a 25% margin, its chains on long nets and the swap of drivers to the low threshold took the pins after the route from 28 (run r31) to 8, all at inputs of repair buffers on long nets from the slices to the top column.
-- **Top routing** (run r33 sign-off). The routing check reads one router marker, on M2 against the obstruction at 202.6, 212.9 um, the notch's west edge, where runs r23 to r31 left markers of the same kind. Keep-out bands along that edge (run r26) moved the markers into 16 violations at `u_slice0`'s northeast corner.
+- **Top clock slew** (run r34 sign-off). One register clock pin, `req_llr[102]`, reads 60.8 ps at TT against 60 ps, after the closing route routed the clock nets again (62.8 ps before its leaf buffer took the super-low threshold). A larger leaf buffer, or a split of that leaf, needs a placement change and a local route. This is the one open item of the top's sign-off (`signoff/pending`).
+- **Top setup margin** (run r34 sign-off). Setup closes by 0.6 ps at SS on `u_slice0/comb_done[1]` to `translate_ready`, all of whose top cells now have the super-low threshold; the next layout needs this net shorter (the slice pin nearer the top column) rather than another swap.
+- **Mutant survivors.** The top's mutant run leaves five survivors (0, 27, 93, 98 and 99 of its draw). `doc/verification.rst` (Coverage and mutants) gives each reason: four change no value that the specification fixes at the ports, and the fifth, bank 15's destination-write count, rests on a measured bound of how far one bank lags, not on a proof.
 - **Spine** (run r25, not measured again). 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
 - **Top clock tree.** The balance delays every group to the latest one. In run r23 (and so in runs r24 and r25) that was the page-map table's clock gate at 782.8 ps (run r22: 695.0 ps), because the tree builder hung it and the slice-2 gate, 200 um apart, on one leaf buffer between them; the delays then cost 1,361 delay buffers and 3,767 hold buffers at the tree. The gates' own tree needs clustering by place.
 - **Slice clock pin.** The branch to `u_slice0` ends 64 um from the slice's clock pin, because the spine has no rows (101.6 ps of slew at that pin in run r23's ECO, which sign-off does not count as a clock pin). The planned fix for the next slice build is the clock pin on the east edge near the northeast corner, with the narrow buses that the architecture's revision moves there.
-- **Flat timing on the delivered constraints.** `scripts/flat_timing.tcl` times the top flat with its SDC files as `make handoff` delivers them, in both modes at SS, TT and FF. On run r33 it reads setup -8.1 ps at SS in the func mode and hold -1.0 ps at FF in both modes, the paths of the top's sign-off; every other mode and corner is met (`flat_timing` in `signoff/pending`).
-- **Port-budget reference.** The top's SDC files name `bist_clear_valid` as the `clk` budget reference, which lay at the mean over the top's registers in run r31. In run r33 its clock arrives 7.2 ps before that mean at SS, so sign-off reads every `clk` budget 7.2 ps off and fails the `sdc` check's four budget items. A named register does not follow the mean from one layout to the next; a reference that the flow places with `at_mean_arrival`, with the register it resolves to written into the hand-off SDC from the final layout, would keep both in step.
-- **Hand-off and release.** `make handoff`, `make bist-gatesim` and `make ir-maps` were not run on run r33; their last results are on runs r24, r25 and r18 (`runs/r24_top_eco.rst`, `runs/bist_gatesim.rst`, `runs/ir_maps.rst`). Release 1.0 waits for a signed-off top.
+- **Hand-off and release.** On run r34, `make handoff` passed its read-back check and `make bist-gatesim` passed with its faulted runs failing as they must; `make ir-maps` was not run (its maps are from runs r18 and r23, `runs/ir_maps.rst`). Release 1.0 waits for a signed-off top.
 - Every figure above names its run; `signoff/pending` holds each miss with its figure, one row per sign-off item. Sign-off's slew items are per mode and corner and name no pin, so a slew row covers its item's pins, which its reason lists; a new pin over the limit in that mode and corner still falls under it and shows only in the item's text.
 
 ## Release
 
 Release 1.0 has not been made.
-The slice's `signoff run signoff/sbm_slice.toml --release` on run r18 ended SIGNOFF PASS with 29 groups (`runs/signoff_slice.rst`); it was not run on run r33's slice, and the top's has not been run, since the top's sign-off of run r33 fails.
+The slice's `signoff run signoff/sbm_slice.toml --release` on run r18 ended SIGNOFF PASS with 29 groups (`runs/signoff_slice.rst`); it was not run on run r33's slice, and the top's has not been run, since the top's sign-off of run r34 is open on its clock slew.
 It needs one `make signoff` from a clean checkout at one commit that ends SIGNOFF PASS at both levels with every own script passing, followed by `make handoff` and `make bist-gatesim`, and `signoff run signoff/NAME.toml --release` at both levels.
 
 ## Layout of the repository
