@@ -26,7 +26,7 @@ Closing ECO
 
 The first attempt chained every net with a pin over 240 ps at SS, buffers 50 um apart, with a slice output in the channel getting one buffer at its first row: 346 nets and 510 buffers, most of them where the channels meet the top column.
 Its global route was still in its overflow rounds after 40 minutes and was stopped.
-The same global route with the guard strips alone and no buffers, run on the side, ended with no overflow in under two minutes, so the buffers' clustering was the cause.
+The same global route with the guard strips alone and no buffers, run on the side, ended with no overflow in under two minutes, so the buffers were the cause.
 
 The second attempt chains nets over 290 ps, 65 um apart, with a channel net's first buffer on the row nearest its driver where that row is more than 40 um away, and stops on overflow after 20 rounds:
 
