@@ -110,7 +110,7 @@ $(B)/%/route.odb: $(B)/%/route.sha256 | libs
 eco-%: $(B)/%/eco.odb ;
 # The top has no detailed route ahead of its ECO, so its fill stage has a rule of its own,
 # without the pattern rule's route.odb.
-$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_clock_slew.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
+$(B)/sbm_top/finish.sha256: $(B)/sbm_top/eco_clock_leaf.odb flow/scripts/finish.tcl flow/scripts/net_names.tcl flow/scripts/common.tcl FORCE
 	$(call digest,$(SLOW_LIBS))
 $(B)/sbm_slice/finish.sha256: $(B)/sbm_slice/$(SLICE_FILL_SOURCE).odb
 
@@ -138,7 +138,7 @@ $(B)/sbm_top/eco_hold.odb: $(B)/sbm_top/eco_hold.sha256 | libs
 # strips along the notch and a route of the whole block (eco_close.tcl), then threshold swaps
 # on its extracted wires (eco_swap.tcl), both with the clk and pclk budgets counted from the
 # mean clock arrival. The top's fill stage reads the swaps' database.
-close-top: $(B)/sbm_top/eco_clock_slew.odb ;
+close-top: $(B)/sbm_top/eco_clock_leaf.odb ;
 
 $(B)/sbm_top/eco_slew.spef: $(B)/sbm_top/eco_slew.odb ;
 
@@ -174,7 +174,7 @@ $(B)/sbm_top/eco_repair.odb: $(B)/sbm_top/eco_repair.sha256 | libs
 $(B)/sbm_top/eco_repair.spef: $(B)/sbm_top/eco_repair.odb ;
 
 # Clock buffers that drive a register clock pin over 58 ps at TT step one threshold down
-# (eco_clock_slew.tcl). The top's fill stage reads it.
+# (eco_clock_slew.tcl).
 $(B)/sbm_top/eco_clock_slew.sha256: $(B)/sbm_top/eco_repair.odb $(B)/sbm_top/eco_repair.spef \
   flow/scripts/eco_clock_slew.tcl flow/scripts/slvt.tcl flow/scripts/budget_reference.tcl \
   flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc FORCE
@@ -182,6 +182,22 @@ $(B)/sbm_top/eco_clock_slew.sha256: $(B)/sbm_top/eco_repair.odb $(B)/sbm_top/eco
 
 $(B)/sbm_top/eco_clock_slew.odb: $(B)/sbm_top/eco_clock_slew.sha256 | libs
 	$(call OPENROAD,sbm_top,eco_clock_slew)
+
+# Clock nets with a register clock pin over 58 ps at TT are split in two, with a local route,
+# and every register clock pin is measured again on the routed wires (eco_clock_leaf.tcl).
+# The top's fill stage reads it.
+$(B)/sbm_top/eco_clock_leaf.sha256: $(B)/sbm_top/eco_clock_slew.odb $(B)/sbm_top/eco_repair.spef \
+  flow/scripts/eco_clock_leaf.tcl flow/scripts/eco_clock_leaf_edit.tcl flow/scripts/eco_clock_leaf_route.tcl \
+  flow/scripts/eco_clock_leaf_timing.tcl flow/scripts/slvt.tcl flow/scripts/budget_reference.tcl \
+  flow/scripts/net_names.tcl flow/scripts/common.tcl flow/constraints/sbm_top.func.sdc \
+  flow/constraints/sbm_top.shift.sdc FORCE
+	$(call digest,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(SLVT_SLOW_LIBS) $(SLVT_FAST_LIBS) \
+	  $(SLVT_TYPICAL_LIBS) $(ROUTE_THREADS_sbm_top))
+
+$(B)/sbm_top/eco_clock_leaf.odb: $(B)/sbm_top/eco_clock_leaf.sha256 | libs
+	$(call OPENROAD,sbm_top,eco_clock_leaf)
+
+$(B)/sbm_top/eco_clock_leaf.spef: $(B)/sbm_top/eco_clock_leaf.odb ;
 
 # Clock patch on the slice's ECO database: a register more than 72 ps before the latest
 # gets a clock buffer of its own (run r32). It feeds the fill stage only with

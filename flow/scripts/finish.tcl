@@ -2,10 +2,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The last setup and hold misses are patched on the routed database (eco.tcl), and the
 # fill goes into the patched one: at the top after the closing ECO, its threshold swaps,
-# the repair of its last slew pins and markers and the clock slew swap
-# (eco_clock_slew.tcl); at the slice the ECO's, or the clock patch after it (eco_clock.tcl,
-# SLICE_FILL_SOURCE).
-read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_clock_slew"}]
+# the repair of its last slew pins and markers, the clock slew swap and the clock leaf
+# repair (eco_clock_leaf.tcl); at the slice the ECO's, or the clock patch after it
+# (eco_clock.tcl, SLICE_FILL_SOURCE).
+read_stage [expr {$level eq "sbm_slice" ? $::env(SLICE_FILL_SOURCE) : "eco_clock_leaf"}]
 
 # nets that share a name with an instance take a suffix, or the netlist does not read
 source [file join [file dirname [info script]] net_names.tcl]

@@ -107,7 +107,7 @@ The Rumur models need Debian's `rumur` package (`apt-get install rumur`).
 | `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route, and fill with GDS, for `LEVEL` `sbm_slice` or `sbm_top`; the top's fill stage follows its ECO on the global route, its patch, its hold swap and its closing stages (`make close-top`), and its `route` stage is no longer in that chain |
 | `make eco-LEVEL` | the ECO: on the slice's routed database, and on the top's global route, routed globally again in the ECO's session (slew repair, off-row repair buffers moved onto a row or taken out, cells sized on setup-short paths, hold at FF with buffers on the short branch where an endpoint has no room, input port buffers); legalized into `eco_place.odb` and routed in a session of its own (`eco_route.tcl`) into `eco.odb`, at the top over the whole block from its guides, then threshold swaps on the extracted wires for setup and for the drivers of nets over the slew limit |
 | `make build/sbm_top/eco_hold.odb` | threshold swaps on the patch's extracted wires (`eco_hold.tcl`): regular-threshold cells on setup-short paths and drivers of nets over the slew limit take the low threshold where their output keeps 15 ps of hold, then low-threshold cells on hold-short paths take the regular threshold where their output keeps 25 ps of setup; the closing stages read it |
-| `make close-top` | the top's closing stages on the hold swap's database, with the port budgets counted from `at_mean_arrival`: chains on nets with a pin over 290 ps at SS, 0.1 um guard strips along the notch's edges and a whole-block route (`eco_close.tcl`, `eco_close_route.tcl`); threshold swaps on its wires, one step down (regular to low, low to super-low) on setup-short paths and slew drivers and one step up on hold-short paths (`eco_swap.tcl`); a buffer on each net still over 300 ps and a local route of those nets and of the route's marker nets (`eco_repair.tcl`, `eco_repair_route.tcl`); clock buffers that drive a register clock pin over 58 ps at TT one step down (`eco_clock_slew.tcl`); the top's fill stage reads the last |
+| `make close-top` | the top's closing stages on the hold swap's database, with the port budgets counted from `at_mean_arrival`: chains on nets with a pin over 290 ps at SS, 0.1 um guard strips along the notch's edges and a whole-block route (`eco_close.tcl`, `eco_close_route.tcl`); threshold swaps on its wires, one step down (regular to low, low to super-low) on setup-short paths and slew drivers and one step up on hold-short paths (`eco_swap.tcl`); a buffer on each net still over 300 ps and a local route of those nets and of the route's marker nets (`eco_repair.tcl`, `eco_repair_route.tcl`); clock buffers that drive a register clock pin over 58 ps at TT one step down (`eco_clock_slew.tcl`); then each clock net with a register clock pin still over 58 ps at TT split in two, a copy of its driver on the same input nets taking the half of its loads farther from it, both drivers at the centres of their halves, with a local route of the nets that change, and every register clock pin measured again at TT in both modes on the extracted wires, in up to three rounds, the stage stopping with an error if a pin stays over 60 ps or the route leaves a marker (`eco_clock_leaf.tcl`, `eco_clock_leaf_edit.tcl`, `eco_clock_leaf_route.tcl`, with setup and hold at SS and FF from `eco_clock_leaf_timing.tcl`); the top's fill stage reads the last |
 | `make sdc-top` | the delivered SDC files of the top, `signoff/sbm_top.func.sdc` and `sbm_top.shift.sdc`: the committed SDC files with the `clk` and `pclk` references named as the registers that `at_mean_arrival` chooses in the final layout at SS, TT and FF (`reference.tcl`); sign-off, hand-off and flat timing read them, and `make signoff` runs it |
 | `make eco-clock-slice` | the slice's clock patch on its ECO database (`eco_clock.tcl`): a clock buffer for each register more than 72 ps before the latest; the slice's fill stage reads it (`SLICE_FILL_SOURCE=eco` skips it) |
 | `make eco-slew-top` | the top's patch on its ECO database, on the extracted wires: slew repair with a 25% margin (new buffers that stand off the rows taken out again), chains of buffers along a row-covered L-shaped path on long nets still over the slew limit, and hold buffers at endpoints below 5 ps at either corner; then the whole block routed globally and in detail again (`eco_slew.tcl`, `eco_slew_route.tcl`); the hold swap reads it |
