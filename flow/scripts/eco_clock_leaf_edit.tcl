@@ -6,13 +6,14 @@ source [file join [file dirname [info script]] slvt.tcl]
 # It reads a routed database and its extracted wires and measures the slew at every register
 # clock pin at TT, the corner of the sign-off's clock slew limit. In an edit round, each
 # clock net with a register clock pin over the round's threshold is split in two: its loads
-# are halved across the longer side of their bounding box, the driver keeps the half nearer
-# to it and stands at that half's centre, and a copy of the driver, on the same input nets,
-# drives the other half from that half's centre. Each half then has half the load and a
-# shorter wire, and every load stays one stage below the same parent, so the arrivals move
-# by a few picoseconds only. A net whose driver's own clock input is over the threshold is
-# split as well. The new and moved cells are legalized with every other cell held, and the
-# nets they touch lose their wires and get new guides for the local route.
+# fall into two groups by place (2-means), the driver keeps the group nearer to it and
+# stands at the centre of that group's bounding box, and a copy of the driver, on the same
+# input nets, drives the other group from the centre of its box. A load far from the rest,
+# whose wire set its slew, then has a driver near it, and every load stays one stage below
+# the same parent, so the arrivals move by a few picoseconds only. From the second round on,
+# a net whose driver's own clock input is over the threshold is split as well. The new and moved cells are legalized
+# with every other cell held, and the nets they touch lose their wires and get new guides
+# for the local route.
 #
 # CLOCK_LEAF_IN      database to read
 # CLOCK_LEAF_SPEF    its extracted wires
@@ -136,7 +137,7 @@ foreach entry $over {
 
 if {$mode eq "check"} {
   write_result $worst $worst_pin $over ""
-  return
+  exit
 }
 foreach name {OUT NETS} {
   if {![info exists ::env(CLOCK_LEAF_$name)]} {
@@ -148,7 +149,7 @@ if {[llength $over] == 0} {
   close $nets_file
   write_result $worst $worst_pin $over ""
   puts "eco_clock_leaf: no register clock pin over $limit ps, nothing to split"
-  return
+  exit
 }
 
 # the nets to split
@@ -182,7 +183,8 @@ proc clock_input {inst} {
 set split [dict create]
 foreach entry $over {
   set net [[lindex $entry 2] getNet]
-  # up the tree while the driver's clock input is over the threshold as well
+  # After the first round, up the tree while the driver's clock input is over the
+  # threshold as well: the leaf was split once and its pin is still over.
   while {$net ne "NULL" && ![dict exists $split [$net getName]]} {
     set driver [driver_iterm $net]
     set inst [$driver getInst]
@@ -191,7 +193,7 @@ foreach entry $over {
     }
     dict set split [$net getName] $net
     set input [clock_input $inst]
-    if {[pin_slew [iterm_pin $input]] <= $limit} {
+    if {$round == 1 || [pin_slew [iterm_pin $input]] <= $limit} {
       break
     }
     set net [$input getNet]
@@ -255,6 +257,62 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# the centre of the loads' bounding box, where a driver is nearest the farthest load
+proc box_centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [centre $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [centre $iterm] 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc farthest {iterms point} {
+  set best ""
+  set best_d -1
+  foreach iterm $iterms {
+    set d [distance [centre $iterm] $point]
+    if {$d > $best_d} {
+      set best $iterm
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+# Two groups of loads by 2-means on their places, seeded with the load farthest from the
+# driver and the load farthest from that one. The group whose centre is nearer the driver
+# comes first.
+proc two_groups {loads here} {
+  set seed_a [centre [farthest $loads $here]]
+  set seed_b [centre [farthest $loads $seed_a]]
+  set centres [list $seed_a $seed_b]
+  set groups {}
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set a {}
+    set b {}
+    foreach iterm $loads {
+      set point [centre $iterm]
+      if {[distance $point [lindex $centres 0]] <= [distance $point [lindex $centres 1]]} {
+        lappend a $iterm
+      } else {
+        lappend b $iterm
+      }
+    }
+    if {[llength $a] == 0 || [llength $b] == 0} {
+      error "the loads of a net fell into one group"
+    }
+    if {[list $a $b] eq $groups} {
+      break
+    }
+    set groups [list $a $b]
+    set centres [list [mean_point $a] [mean_point $b]]
+  }
+  lassign $groups a b
+  if {[distance [box_centre $a] $here] <= [distance [box_centre $b] $here]} {
+    return [list $a $b]
+  }
+  return [list $b $a]
+}
+
 set original [dict create]
 foreach inst [[block] getInsts] {
   dict set original [$inst getName] 1
@@ -276,27 +334,10 @@ dict for {name net} $split {
   if {[llength $loads] < 2} {
     error "$name has [llength $loads] load, and a net with one load cannot be split"
   }
-  # halves across the longer side of the loads' bounding box
-  set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    set ca [lindex [centre $a] $axis]
-    set cb [lindex [centre $b] $axis]
-    expr {$ca < $cb ? -1 : ($ca > $cb ? 1 : 0)}
-  }} $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set first [lrange $sorted 0 [expr {$half - 1}]]
-  set second [lrange $sorted $half end]
+  # two groups by place (2-means from the load farthest from the driver and the load
+  # farthest from that one), so that a load far from the rest gets a driver near it
   set here [centre $driver]
-  if {[distance [mean_point $first] $here] <= [distance [mean_point $second] $here]} {
-    set keep $first
-    set give $second
-  } else {
-    set keep $second
-    set give $first
-  }
+  lassign [two_groups $loads $here] keep give
   set worst_before [tcl::mathfunc::max {*}[lmap iterm $loads {pin_slew [iterm_pin $iterm]}]]
 
   # the copy, on the driver's input nets
@@ -322,13 +363,13 @@ dict for {name net} $split {
   dict set changed [$new_net getName] 1
 
   # each driver at the centre of its half
-  lassign [row_origin [mean_point $give] $master] x y
+  lassign [row_origin [box_centre $give] $master] x y
   $copy setOrient R0
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   # A driver that the flow has fixed keeps its place.
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lassign [row_origin [mean_point $keep] $master] x y
+    lassign [row_origin [box_centre $keep] $master] x y
     $inst setLocation $x $y
     lappend moved $inst
   }

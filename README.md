@@ -11,7 +11,8 @@ The routed top of run r34 is in `runs/route_top.png` (M2 to M7 of its final GDS 
 
 ## Status
 
-The design is **not signed off**. The slice is run r33's (`runs/r33_both_levels.rst`), built by the scripts of commit 58d0297 from an empty build folder; the top is run r34 (`runs/r34_top_close.rst`), which takes run r33's top from its hold swap through the closing stages, and `make` from this commit builds both.
+The design is **not signed off**. The last finished layouts are run r33's slice (`runs/r33_both_levels.rst`), built by the scripts of commit 58d0297 from an empty build folder, and run r34's top (`runs/r34_top_close.rst`), which takes run r33's top from its hold swap through the closing stages built by the scripts of commit 23b790a and was signed off in a checkout of commit 8578fef; the figures below are theirs.
+The top's chain now ends in a clock leaf repair after the clock slew swap (`eco_clock_leaf.tcl`, in `make close-top`), which has run on the slice as a trial only (`runs/r35_clock_leaf.rst`). Run r34's build folder did not survive, and the rebuild from an empty folder (run r35) did not repeat run r33's slice: it gave the slice of runs r29 and r32 again, and its top had not reached the closing stages when this was written. `make` from this commit therefore builds a new layout, on which none of the top's figures below was measured.
 
 - **Slice, run r33**: synthesis to GDS with its ECO and its clock patch (18 registers more than 72 ps before the latest given a clock buffer each). Its sign-off, run again at commit 9cfcbe1 with the testbench of that commit, ends **SIGNOFF PASS** with 28 groups: setup +8.5 ps at SS, hold +1.8 ps at FF, clock slew at TT 40.7 ps, port-register skew 40.2 ps, IR 0.591% of VDD and 0.613% of VSS, mutants 27 of 30. The own checks read a register skew of **72.3 ps at SS** (61.2 ps at FF), met, and a routed utilization of **55.1%**, 0.1 point over the plan's band, missed.
 - **Top, run r34**: on run r33's slice and run r33's top up to its hold swap, the closing stages (`make close-top`): chains on 149 long nets, guard strips along the notch and a whole-block route, threshold swaps on its wires (111 cells one step down, to the super-low threshold among them), a buffer on each of 12 nets still over 300 ps with a local route of those nets and of the route's three marker nets, and one clock leaf buffer to the super-low threshold. The port budgets now count from the registers that lie at the mean clock arrival in this layout, which the delivered SDC names (`make sdc-top`). Its sign-off, in a checkout of commit 8578fef with that commit's pending list, ends **SIGNOFF OPEN** with 28 groups passed: setup **+0.6 ps** at SS and hold **+2.3 ps** at FF, the port budgets, slew, routing, LVS, IR (1.18% of VDD, 1.45% of VSS), equivalence, gate-level simulation, mutants (28 of 30, 17 of 20) and levels pass, and so does the rule deck with no marker outside the stock blocks' rules; open is the clock slew at TT, **60.8 ps** at one register clock pin (`req_llr[102]`) against 60 ps, after its leaf buffer took the super-low threshold.
@@ -65,7 +66,7 @@ Run r25's figures come from run r23's stages built by the scripts of commit 69bf
 - **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
 - **Bank-port model.** The bank-port model now has the RTL's three maintenance entries and credits and its arbiter order, and ends without error at `QUEUE_DEPTH` 2 to 4 (1,987,496 states). At its sizes the port queue never holds more than two operations, so the third entry is not exercised; with three pages and five rows it is, and that run stops on the model's 10-cycle drain bound (`doc/models.rst`, What the models leave out).
 - **Test reach.** `test=early_beats` covers process 3 with four pages; the grant times "with traffic" in the Specification (Grant timing) were measured over five traffic patterns and are not a proof; with a change of process on every beat while moves run, translation gives up cycles to the port (211 beats in 331 cycles).
-- **Top clock slew** (run r34 sign-off). One register clock pin, `req_llr[102]`, reads 60.8 ps at TT against 60 ps, after the closing route routed the clock nets again (62.8 ps before its leaf buffer took the super-low threshold). A larger leaf buffer, or a split of that leaf, needs a placement change and a local route. This is the one open item of the top's sign-off (`signoff/pending`).
+- **Top clock slew** (run r34 sign-off). One register clock pin, `req_llr[102]`, reads 60.8 ps at TT against 60 ps, after the closing route routed the clock nets again (62.8 ps before its leaf buffer took the super-low threshold). The clock leaf repair (`eco_clock_leaf.tcl`) splits each clock net with a register clock pin over 58 ps, routes the changed nets locally and measures every register clock pin again on the routed wires; it has not run on a top yet, since run r34's database is gone and run r35's top had not reached its closing stages. This is the one open item of the top's sign-off (`signoff/pending`, whose two rows stay until a sign-off passes them).
 - **Top setup margin** (run r34 sign-off). Setup closes by 0.6 ps at SS on `u_slice0/comb_done[1]` to `translate_ready`, all of whose top cells now have the super-low threshold; the next layout needs this net shorter (the slice pin nearer the top column) rather than another swap.
 - **Mutant survivors.** The top's mutant run leaves five survivors (0, 27, 93, 98 and 99 of its draw). `doc/verification.rst` (Coverage and mutants) gives each reason: four change no value that the specification fixes at the ports, and the fifth, bank 15's destination-write count, rests on a measured bound of how far one bank lags, not on a proof.
 - **Spine** (run r25, not measured again). 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
