@@ -16,6 +16,7 @@ The top's chain now ends in a clock leaf repair after the clock slew swap (`eco_
 
 - **Slice, run r33**: synthesis to GDS with its ECO and its clock patch (18 registers more than 72 ps before the latest given a clock buffer each). Its sign-off, run again at commit 9cfcbe1 with the testbench of that commit, ends **SIGNOFF PASS** with 28 groups: setup +8.5 ps at SS, hold +1.8 ps at FF, clock slew at TT 40.7 ps, port-register skew 40.2 ps, IR 0.591% of VDD and 0.613% of VSS, mutants 27 of 30. The own checks read a register skew of **72.3 ps at SS** (61.2 ps at FF), met, and a routed utilization of **55.1%**, 0.1 point over the plan's band, missed.
 - **Top, run r34**: on run r33's slice and run r33's top up to its hold swap, the closing stages (`make close-top`): chains on 149 long nets, guard strips along the notch and a whole-block route, threshold swaps on its wires (111 cells one step down, to the super-low threshold among them), a buffer on each of 12 nets still over 300 ps with a local route of those nets and of the route's three marker nets, and one clock leaf buffer to the super-low threshold. The port budgets now count from the registers that lie at the mean clock arrival in this layout, which the delivered SDC names (`make sdc-top`). Its sign-off, in a checkout of commit 8578fef with that commit's pending list, ends **SIGNOFF OPEN** with 28 groups passed: setup **+0.6 ps** at SS and hold **+2.3 ps** at FF, the port budgets, slew, routing, LVS, IR (1.18% of VDD, 1.45% of VSS), equivalence, gate-level simulation, mutants (28 of 30, 17 of 20) and levels pass, and so does the rule deck with no marker outside the stock blocks' rules; open is the clock slew at TT, **60.8 ps** at one register clock pin (`req_llr[102]`) against 60 ps, after its leaf buffer took the super-low threshold.
+- **Run r35** (`runs/r35_clock_leaf.rst`): both levels again from an empty build folder. The slice came out as the slice of runs r29 and r32 (44 hold buffers at global route against run r33's 53, the same two registers in the clock patch), and its sign-off ends **SIGNOFF PASS** with 29 groups (setup +3.9 ps, hold +6.9 ps, clock slew at TT 40.9 ps, IR 0.583% and 0.604%, mutants 27 of 30 and 16 of 20). The clock leaf repair, tried on that slice's route with its threshold lowered to 37 ps, split two nets and brought the five pins over 37 ps (37.8 to 40.9 ps) down to 19.5 ps or less, and every pin of the two nets to 21.8 ps or less, with no router marker; on one of the nets the registers' clock came 12 to 20 ps earlier. The top was at its global route when this was written.
 - **RTL mends** (commits 37bbd13, 26329b2, 159b3c7 and ee569a5), each with a testbench run that fails on the RTL before it (`doc/verification.rst`, Changes after the freeze):
   - a beat accepted just before a grant for its process combines with the pages it was sent for, and the new block reads zero after the response (`test=early_beats`);
   - translation starts no page-map read for two cycles after it has refused the planner or the allocator the port, so grants are answered and moves close while every beat changes process (`test=map_port`: the grant answered in 66 cycles, 60 moves within about 330 cycles);
@@ -57,7 +58,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures, coverage and mutants come from run r34's sign-off of the top and the slice's sign-off at commit 9cfcbe1, both on the mended RTL.
-CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 8578fef in 12.6 minutes, with an empty environment (only `PATH` and an empty `HOME` set); the commits after it change run records, the pending list's `flat_timing` row and this README, none of which CI runs.
+CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 2c23421 in 16.8 minutes, with an empty environment (only `PATH` and an empty `HOME` set), beside the layout runs of run r35; the commit after it changes run records and this README, which CI does not run.
 The slice's layout figures come from run r33, built by the scripts of commit 58d0297 in an empty build folder (`runs/r33_both_levels.rst`), and the top's from run r34, whose stages up to the hold swap are run r33's and whose closing stages, fill, GDS and delivered SDC were built by the scripts of commit 23b790a and signed off in a checkout of commit 8578fef (`runs/r34_top_close.rst`); `runs/signoff.csv` holds the figures of both sign-offs (`--record`).
 Run r25's figures come from run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, and its route again, fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Each run record names its commit.
 
@@ -66,7 +67,7 @@ Run r25's figures come from run r23's stages built by the scripts of commit 69bf
 - **`QUEUE_DEPTH`.** Depths 2 and 3 now meet the compaction rate, which was the reason for depth 4 (Specification, Size plan). Depth 2 would bring the cells nearer the requirements' estimate (about 8,640 fewer combining-queue flip-flops), but both floorplans are sized at depth 4, so the choice is left to the next layout of both levels.
 - **Bank-port model.** The bank-port model now has the RTL's three maintenance entries and credits and its arbiter order, and ends without error at `QUEUE_DEPTH` 2 to 4 (1,987,496 states). At its sizes the port queue never holds more than two operations, so the third entry is not exercised; with three pages and five rows it is, and that run stops on the model's 10-cycle drain bound (`doc/models.rst`, What the models leave out).
 - **Test reach.** `test=early_beats` covers process 3 with four pages; the grant times "with traffic" in the Specification (Grant timing) were measured over five traffic patterns and are not a proof; with a change of process on every beat while moves run, translation gives up cycles to the port (211 beats in 331 cycles).
-- **Top clock slew** (run r34 sign-off). One register clock pin, `req_llr[102]`, reads 60.8 ps at TT against 60 ps, after the closing route routed the clock nets again (62.8 ps before its leaf buffer took the super-low threshold). The clock leaf repair (`eco_clock_leaf.tcl`) splits each clock net with a register clock pin over 58 ps, routes the changed nets locally and measures every register clock pin again on the routed wires; it has not run on a top yet, since run r34's database is gone and run r35's top had not reached its closing stages. This is the one open item of the top's sign-off (`signoff/pending`, whose two rows stay until a sign-off passes them).
+- **Top clock slew** (run r34 sign-off). One register clock pin, `req_llr[102]`, reads 60.8 ps at TT against 60 ps, after the closing route routed the clock nets again (62.8 ps before its leaf buffer took the super-low threshold). The clock leaf repair (`eco_clock_leaf.tcl`) splits each clock net with a register clock pin over 58 ps, routes the changed nets locally and measures every register clock pin again on the routed wires; it reports setup and hold at SS and FF after its route and repairs neither, and on the slice's trial one split brought 14 registers' clock 12 to 20 ps earlier, which at the top's margins (run r34: +0.6 ps setup, +2.3 ps hold) can open a timing item. It has not run on a top yet, since run r34's database is gone and run r35's top had not reached its closing stages. This is the one open item of the top's sign-off (`signoff/pending`, whose two rows stay until a sign-off passes them).
 - **Top setup margin** (run r34 sign-off). Setup closes by 0.6 ps at SS on `u_slice0/comb_done[1]` to `translate_ready`, all of whose top cells now have the super-low threshold; the next layout needs this net shorter (the slice pin nearer the top column) rather than another swap.
 - **Mutant survivors.** The top's mutant run leaves five survivors (0, 27, 93, 98 and 99 of its draw). `doc/verification.rst` (Coverage and mutants) gives each reason: four change no value that the specification fixes at the ports, and the fifth, bank 15's destination-write count, rests on a measured bound of how far one bank lags, not on a proof.
 - **Spine** (run r25, not measured again). 598 wires cross the 12 um spine against about 740 tracks (81%), over the 75% the floorplan allows. The route now ends clean there and setup and hold are met, but three `u_slice0` result nets that leave through it keep up to 350 ps of slew.
