@@ -124,6 +124,9 @@ The hold miss at FF (-1.2 ps, ``g_port[2].u_port.u_llr_queue.entry[239]$_DFFE_PP
 How far the split moved the hold of paths through the registers of the second net was not measured endpoint by endpoint.
 At the top, where run r34 held +2.3 ps of hold and +0.6 ps of setup, a shift of that size at a leaf would need the timing sessions' figures read before fill; the stage reports them but does not repair them.
 
+The stage's own guard was run once on a bad input: on the trial's result with ``CLOCK_LEAF_FIRST=99`` (no split) and ``CLOCK_LEAF_MAX=30``, its check counted 574 of 7,798 pins over 30 ps in each mode and the stage stopped with an error, writing no database, as it must.
+Its message then said "after 3 rounds" where no round had split; it now gives the count of pins and of rounds that split.
+
 Top
 ---
 

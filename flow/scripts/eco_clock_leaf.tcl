@@ -154,7 +154,7 @@ foreach mode {func shift} {
   incr over [dict get $check count]
 }
 if {$over > 0} {
-  error "register clock pins over $limit ps at TT after $rounds rounds"
+  error "$over register clock pins over $limit ps at TT (both modes counted) after $edited rounds of splits"
 }
 
 # setup and hold at each corner in each mode, for the record
