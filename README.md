@@ -58,7 +58,7 @@ The locked `cells` settings (48,000 for the slice and 34,000 for the top) are th
 The specification gives the corrected plan and its derivation (Specification, Size plan), and the measured cells lie within 2% of it, so the size is no longer listed as a miss.
 
 The bench figures, coverage and mutants come from run r34's sign-off of the top and the slice's sign-off at commit 9cfcbe1, both on the mended RTL.
-CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 2c23421 in 16.8 minutes, with an empty environment (only `PATH` and an empty `HOME` set), beside the layout runs of run r35; the commit after it changes run records and this README, which CI does not run.
+CI (`make ci` through `.ci/run`, bench, coverage, mutants and `make depths` included) passed on a fresh clone of commit 2c23421 in 16.8 minutes, with an empty environment (only `PATH` and an empty `HOME` set), beside the layout runs of run r35; the commits after it change run records, this README and the clock leaf repair's error message, none of which CI runs.
 The slice's layout figures come from run r33, built by the scripts of commit 58d0297 in an empty build folder (`runs/r33_both_levels.rst`), and the top's from run r34, whose stages up to the hold swap are run r33's and whose closing stages, fill, GDS and delivered SDC were built by the scripts of commit 23b790a and signed off in a checkout of commit 8578fef (`runs/r34_top_close.rst`); `runs/signoff.csv` holds the figures of both sign-offs (`--record`).
 Run r25's figures come from run r23's stages built by the scripts of commit 69bfa0c, run r24's ECO by those of commit 672ac36, and its route again, fill and GDS by those of commit 6945b8f, signed off in a checkout of 6945b8f. Each run record names its commit.
 
