@@ -4,7 +4,7 @@ Both levels again from an empty build folder, and the clock leaf repair
 Run r35 was to take run r34's final top to the clock slew limit at TT by the new clock leaf repair (``eco_clock_leaf.tcl``).
 The build folder that held runs r33 and r34 was gone when the run started, so ``make -j3 build/sbm_slice/final.gds build/sbm_top/eco_clock_slew.odb`` started both levels again from synthesis in an empty build folder, with the scripts of commit cd664cb (the layout scripts of runs r33 and r34, unchanged since).
 Stages ran at four threads, detailed routes at six for the slice and 14 for the top, as in run r33.
-This record says what the run reached when the session's time ran out; the top's layout did not finish.
+This record says what the run had reached when it was written; the top's layout had not finished.
 
 Slice
 -----

@@ -739,7 +739,7 @@ Figures after the clock tree use propagated clocks, both corners and estimated p
      - r34_top_close.rst
    * - r35
      - slice, top
-     - both levels again from an empty build folder (commit cd664cb's layout scripts): the slice repeated runs r29 and r32 (44 hold buffers at global route, 2 clock patch buffers), SIGNOFF PASS with 29 groups; the clock leaf repair tried on that slice's route (two nets split, the five pins over 37 ps from up to 40.9 ps to 19.5 ps or less, 0 router markers); the top reached its global route (tree at 694.6 ps, 2,562 hold buffers) before the session's end
+     - both levels again from an empty build folder (commit cd664cb's layout scripts): the slice repeated runs r29 and r32 (44 hold buffers at global route, 2 clock patch buffers), SIGNOFF PASS with 29 groups; the clock leaf repair tried on that slice's route (two nets split, the five pins over 37 ps from up to 40.9 ps to 19.5 ps or less, 0 router markers); the top reached its global route (tree at 694.6 ps, 2,562 hold buffers) when this row was written
      - slice +3.9 ps (sign-off, func SS)
      - 0
      - slice +6.9 ps (sign-off, FF)
